@@ -100,11 +100,13 @@ $(TOP)/synth.v: $(TOP)/synth.digest
 	$(call run_logged,env TOP=trk_top SOURCES=$(TOP)/synth.files BLACKBOXES=trk_part SDC=$(TOP_SDC) MACROS="$(TOP_MACROS)" OUT_DIR=$(TOP) THREADS=$(THREADS) $(GATESYN) tools/synth.tcl,$(TOP)/logs/1_synth.log)
 
 # The top's clock tree and routing run on the routed partition's views. With
-# one of their goals on the command line the top's floorplan and placement read
-# those views too; otherwise the placed views, as in CI.
+# one of their goals, or a goal that reads the routed top, on the command line
+# the top's floorplan and placement read those views too; otherwise the placed
+# views, as in CI.
 FINAL_VIEWS := $(PART)/views
-TOP_LAYOUT_GOALS := cts-top global-route-top route-top final-top gds-top layout-top flat-top runs-layout
-ifneq ($(filter $(TOP_LAYOUT_GOALS),$(MAKECMDGOALS)),)
+TOP_LAYOUT_GOALS := cts-top global-route-top route-top final-top gds-top layout-top flat-top runs-layout \
+	signoff reports reports-gray reports-flat reports-clock-tree reports-floorplan reports-ir lane-latency
+ifneq ($(filter $(TOP_LAYOUT_GOALS) $(BUILD)/reports/%,$(MAKECMDGOALS)),)
 TOP_VIEWS ?= $(FINAL_VIEWS)
 endif
 TOP_VIEWS ?= $(VIEWS)
