@@ -96,11 +96,12 @@ reports-self-test:
 # SIGN-OFF
 # Every level from its sources to GDS, then the sign-off command on each level and the project's own checks.
 # Each step runs even when an earlier one fails, and the target fails if any did.
+# RECORD=--record renews runs/signoff.csv from these runs.
 .PHONY: signoff lane-latency
 signoff: layout-part layout-top
 	@failed=0; \
-	signoff run signoff/trk_part.toml -j $(THREADS) || failed=1; \
-	signoff run signoff/trk_top.toml -j $(THREADS) || failed=1; \
+	signoff run signoff/trk_part.toml -j $(THREADS) $(RECORD) || failed=1; \
+	signoff run signoff/trk_top.toml -j $(THREADS) $(RECORD) || failed=1; \
 	$(MAKE) -k reports scan-shift four-state lane-latency || failed=1; \
 	exit $$failed
 
