@@ -29,7 +29,7 @@ The figures that sign-off does not report, as the Butternut-TRK plan lists them 
    * - Flat timing ``shift``, setup and hold WNS
      - not negative
      - -1.278, +0.186 ns; +6.784, +0.186 ns after the fix below
-     - +4.485, +0.069 ns
+     - +4.485, +0.069 ns; +7.815, +0.069 ns after the fix below
      - **FAIL** at slow, then pass
    * - ``core_clk`` and ``axi_clk`` insertion, skew
      - 5.1 ns, 0.7 ns
@@ -163,5 +163,10 @@ The shift failure was the tester's reset: with ``test_mode`` at 1 the port ``cor
     axi_clk          29.050      0.000        0      0.321      0.000        0
     lane_clk0         7.631      0.000        0      0.499      0.000        0
 
-The fast corner of shift mode was not rerun after the change.
+and ``make build/reports/flat_shift_fast.txt``, on the same routed levels::
+
+    clock         setup WNS  setup TNS  failing   hold WNS   hold TNS  failing
+    core_clk          7.815      0.000        0      0.069      0.000        0
+    axi_clk          31.852      0.000        0      0.087      0.000        0
+    lane_clk0         8.150      0.000        0      0.175      0.000        0
 
