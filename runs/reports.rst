@@ -170,3 +170,13 @@ and ``make build/reports/flat_shift_fast.txt``, on the same routed levels::
     axi_clk          31.852      0.000        0      0.087      0.000        0
     lane_clk0         8.150      0.000        0      0.175      0.000        0
 
+
+Antenna rules across the partition edges
+----------------------------------------
+
+A partition's abstract carries no antenna figures, so neither the router nor sign-off's antenna check can judge a top-level net that ends on a partition pin, and the kit's antenna deck credits any diode on a net. ``scripts/antenna_strict.py`` runs a run-time copy of the kit's antenna deck without that credit (``make reports-antenna``). On the routed GDS of commit 48e1ebf (the layouts of the RTL freeze), two threads each:
+
+- partition: no violations (459 s);
+- top: no violations (788 s).
+
+``make antenna-self-test`` checks the same top GDS with the 669 edge diodes (``sg13g2_antennanp`` beside each partition input and each gate that a partition drives) removed, and expects a failure. It gave 418 violations (cumulative ratio on Metal2 26, Metal3 34, Metal4 88, Metal5, TopMetal1 and TopMetal2 90 each), exit 1.
