@@ -1,7 +1,7 @@
 Butternut-TRK verification plan
 ===============================
 
-The top-level testbench ``tb/trk_top_tb.sv`` is self-checking and is written from the plan and the interface note. Measurement records are checked bit for bit against the reference model in ``model/``. The bench runs in Verilator, in at most twelve runs that together take under 40 seconds, each with a watchdog, and each ends with ``BENCH PASS`` or ``BENCH FAIL``.
+The top-level testbench ``tb/trk_top_tb.sv`` is self-checking and is written from the plan and the interface note. Measurement records are checked bit for bit against the reference model in ``model/``. The bench runs in Verilator, in at most twelve runs that together take under 40 seconds, each with a watchdog, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. One more run of the same bench, ``+test=history``, takes about 35 seconds alone; the sign-off runs it as an extra bench, which counts for coverage and mutants but not at a release.
 
 Runs
 ----
@@ -37,7 +37,7 @@ Runs
      - All resets together at their minimum lengths from a random start state, and in each cycle of a lane-to-core transfer
      - DR-05, DR-06
    * - ``+test=tracking``
-     - Channels 0 and 15 dumping in the same block; L1 and L5 at +/-5 kHz Doppler, aided; an L5 channel at +100 ppm with epochs inside words; L1 and L5 channels in one partition; DUMP_LEN of 2 on I5 and Q5 channels; ``MEAS_INTERVAL`` of 2 in partition 0; L1 and L5 channels started at 0.55 to 0.97 chip a sample, so that the code moves 3 to 6 chips a cycle until the first loop update; all against the model
+     - Channels 0 and 15 dumping in the same block; L1 and L5 at +/-5 kHz Doppler, aided; an L5 channel at +100 ppm with epochs inside words; L1 and L5 channels in one partition; ``MEAS_INTERVAL`` of 2 in partition 0; L1 and L5 channels started at 0.55 to 0.99 chip a sample, so that the code moves 3 to 6 chips a cycle until the first loop update; ``DUMP_LEN`` of 2 on I5 and Q5 channels in partition 1, with fast-started Q5 and I5 dumps over NH symbols 0 to 5, so that a sign error on one period of a dump shows; ``DUMP_LEN`` of 20 in partition 2, whose 14 L1, one I5 and one Q5 channels start at symbol 0 (the Q5 at 12) and 0.80 to 0.99 chip a sample, so that each passes up to 20 epochs at 4 to 6 chips a cycle, with the epoch at every place of the cycle's advance and of the chip window, before its one dump at the end of the symbol; ``DUMP_LEN`` of 3 in partition 3, which does not divide a symbol, with fast-started L1 and Q5 dumps of two periods closed at symbol 19; every fast-started channel makes a record; all against the model
      - DR-03, DR-04, DR-09, DR-11, case 5
    * - ``+test=start``
      - A start at an acquired code phase, a late start flagged and left disabled, a stop, a re-arm of a running channel
@@ -48,6 +48,9 @@ Runs
    * - ``+test=axi``
      - Address decode, SLVERR and DECERR, write strobes, misaligned addresses, read-only registers, write and read ordering, data before address; band and pilot of every channel kept through control writes to the others
      - register rules
+   * - ``+test=history`` (extra bench)
+     - Lanes 0 and 3 alone, 16 channels each on their eight satellites with ``HIST_SPACING`` and ``MEAS_INTERVAL`` of 1, for 33 dumps of 1 ms, with the lane signals repeated from their start every 5 ms; the slope sums of the 32nd and 33rd dumps over the history SRAM, with ``SLOPE_THRESHOLD`` at 0x100000 and 0xC0000, so that some slopes restart the window and others do not; every record against the model
+     - smoother rules
 
 The lane latency and the same-cycle write need internal visibility, so they are measured by ``tests/lane_latency``, a test of its own that reaches into the partitions. Its output is the lane-latency report.
 
@@ -56,10 +59,17 @@ Out of the runs' reach
 
 Some logic acts only where the runs cannot take the block, or changes nothing at the ports:
 
-- The history slope sum, with the history SRAM reads that feed it, acts only once a channel holds 32 history entries. An entry takes a dump, a dump at least one code period, and after the first loop update the code rate stays within 2% of nominal, so the first slope needs over 31 ms of tracking. The lane signals hold 5 ms, and at the workload's pace of about 0.6 ms a second 31 ms would take 50 seconds, more than all runs together may. The loop update's unit bench in ``tests/unit/loop`` feeds dump events directly and reaches it.
+- The history slope sum, with the history SRAM reads that feed it, acts only once a channel holds 32 history entries. An entry takes a dump, a dump at least one code period, and after the first loop update the code rate stays within 2% of nominal, so the first slope needs over 31 ms of tracking, more than the twelve runs may take. The extra run ``+test=history`` reaches it, and so does the loop update's unit bench in ``tests/unit/loop``, which feeds dump events directly.
 - A strobe during a running lane position measurement restarts it. A measurement takes 1,024 sample changes, 2,943 core cycles, and ``EPOCH_PERIOD`` cannot be below 4,096, so strobes never come that close.
 - A deskew load to a lane always follows the lane reset that clears its word assembly, so the load's own clearing of it cannot show.
 - The southernmost column stage has nothing to its south; how soon it takes its partition's next record changes only the timing of records, which the interface leaves free.
+- ``lane_up_seen`` in the lane capture is loaded on every core clock edge, which runs through a core reset, so its reset value changes nothing. ``close_wiped`` in the accumulator runs on the correlator's gated clock, and its value from before the first busy cycle reaches the running sums only together with a step, which comes later.
+- The sample feed goes on counting cycles after a block's last one only while no slot uses its samples, and a new slot restarts it, so neither its last-cycle constant nor its active flag can show.
+- The code generators restart at most five chips past an epoch: a cycle moves the code at most six chips, since the code moves at most one chip a sample, and the epoch is at least one chip ahead. The six-chip restart entry is never selected.
+- A slot's steps follow its load without a gap, so the code advance that the NCO holds between steps is never used.
+- The rate forwarding to the shadow set takes the loop update's accesses to word 6, which are always writes, so its write qualifier cannot show.
+- A partition writes a released word into its buffer at most a few words after it arrives, the skew that the pending queue absorbs, so the release flag changes only the timing of records.
+- The block number reaches bit 13 after 8,192 blocks, over 200 ms of tracking.
 
 Model cases
 -----------
@@ -69,11 +79,12 @@ Vectors that the model generates are kept in ``tests/cases/`` with their generat
 - ``lane0.hex`` to ``lane3.hex``: 32-bit words, one a line, word ``w`` holding samples ``8w`` to ``8w+7`` of the lane from sample 0, sample ``j`` of the word in bits ``[4j+3:4j]``. The lanes share a TCXO at +100 ppm, so a true millisecond is 40,924.092 samples. Lanes 0 and 2 are L1 front ends (antennas A and B), lanes 1 and 3 L5 front ends, each with eight satellites at Dopplers within +/-5 kHz, navigation data and NH codes, and noise, quantized to two bits.
 - The TCXO error is on each front end's local oscillator as well as its sample clock, so every carrier carries the clock error (about -157.5 kHz on L1 and -117.6 kHz on L5) on top of its Doppler, and start and aiding rates include it. Only then does the code rate derived from the carrier follow the code. The Q5 component is a quarter cycle behind I5.
 - The lanes are released together with equal phases, so every lane's base ``B_L`` is 0 and global sample time is the sample index.
+- The files hold 200 blocks. A case that runs longer has the front ends start each lane's signal again after them, and the model takes the same repeated samples; the satellites' code and carrier jump there, so the channels lose lock and go on tracking noise.
 
 Each tracking run ``RUN`` has ``tests/cases/RUN/``:
 
 - ``setup.hex``: register writes, one a line, as ``AAAA DDDDDDDD`` (16-bit address and 32-bit data in hex), done in order after the lanes are aligned and before the start block. A line ``ffff BBBBBBBB`` is no write: the bench waits there until ``BLOCK_TIME`` is at least ``B``, and the model takes the writes that follow as landing while block ``B`` is written, so a stop or start among them acts from block ``B``.
 - ``aiding.hex``: aiding words, 16 hex digits a line, sent before ``setup.hex``.
 - ``records.hex``: the expected records, four 64-bit lines each, grouped by partition and channel in time order.
-- ``run.txt``: the start block, the last block needed and the number of records, as ``name value`` lines. The workload case adds ``aid_change_block`` and ``aid_change_deadline``.
+- ``run.txt``: the start block, the last block needed and the number of records, as ``name value`` lines. The workload case adds ``aid_change_block`` and ``aid_change_deadline``; the history case adds ``lanes``, the mask of the lanes brought up (all four when absent), and ``lane_blocks``, the blocks after which the lane signals start again.
 - ``aid_change.hex`` (workload only): new aiding words, sent from ``aid_change_block`` on while aiding reads are served and before block ``aid_change_deadline``. The model uses the new rates for dumps from ``aid_change_block`` on, and no changed channel dumps between the two blocks.

@@ -38,6 +38,7 @@ module front_end_model (
   real edge_times [LANES][HISTORY];
   int exhausted;
   longint needed_samples;                // samples the run relies on; later ones may run past the file
+  longint repeat_samples;                // the lane signals start again after this many samples; 0 for never
   real core_start_ns;                    // core clock edges lie at core_start_ns + k * core_half_ns
   real core_half_ns;
 
@@ -53,6 +54,7 @@ module front_end_model (
     sky = 1'b0;
     exhausted = 0;
     needed_samples = 64'h7FFF_FFFF_FFFF_FFFF;
+    repeat_samples = 0;
     core_start_ns = 0.0;
     core_half_ns = 0.0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -157,6 +159,9 @@ module front_end_model (
     logic [32:0] word;
     if (index < 0 || !sky) begin
       return random_sample(lane, index);
+    end
+    if (repeat_samples > 0) begin
+      index = index % repeat_samples;
     end
     if (index >= longint'(WORDS) * 8) begin
       exhausted += index < needed_samples ? 1 : 0;

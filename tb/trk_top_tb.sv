@@ -494,6 +494,8 @@ module trk_top_tb;
   int case_last_block;
   int case_records;
   int case_end_block;                      // last block the run goes to, at most the case's own
+  int case_lane_blocks;                    // blocks after which the lane signals repeat; -1 for never
+  bit [3:0] case_lanes;                    // lanes that the case brings up
   logic [15:0] setup_address [$];
   logic [31:0] setup_data [$];
   logic [63:0] aiding_words [$];
@@ -540,6 +542,8 @@ module trk_top_tb;
     case_records = -1;
     aid_change_block = -1;
     aid_change_deadline = -1;
+    case_lane_blocks = -1;
+    case_lanes = 4'hF;
     handle = $fopen(path, "r");
     if (handle == 0) begin
       return;
@@ -558,6 +562,10 @@ module trk_top_tb;
         aid_change_block = parse_number(value);
       end else if (name == "aid_change_deadline") begin
         aid_change_deadline = parse_number(value);
+      end else if (name == "lane_blocks") begin
+        case_lane_blocks = parse_number(value);
+      end else if (name == "lanes") begin
+        case_lanes = 4'(parse_number(value));
       end
     end
     $fclose(handle);
@@ -620,6 +628,10 @@ module trk_top_tb;
       finish_run();
     end
     needed_words = (longint'(case_last_block) + 2) * 128;
+    if (case_lane_blocks > 0) begin
+      needed_words = longint'(case_lane_blocks) * 128;
+      u_front_ends.repeat_samples = needed_words * 8;
+    end
     u_front_ends.needed_samples = needed_words * 8;
     for (int lane = 0; lane < 4; lane++) begin
       u_front_ends.load_sky(lane, $sformatf("tests/cases/sky/lane%0d.hex", lane), lines);
@@ -655,22 +667,31 @@ module trk_top_tb;
     end
   endtask
 
-  // Brings the lanes up together with equal phases, so every lane's base is 0, then aids and sets up.
+  // Brings the case's lanes up together with equal phases, so every lane's base is 0, then aids and sets up.
   task automatic start_case(input string name);
     logic [31:0] status;
     logic [31:0] block;
     int first_timed;
+    int reference;
     load_case(name);
     watchdog_ns = (real'(case_last_block) + 30.0) * 1024.0 * lane_period_ns(ppm) + 2.0e5;
     power_on(1'b0);
-    for (int lane = 0; lane < 4; lane++) begin
-      u_front_ends.start_clock(lane, $realtime + 11.0);
+    reference = -1;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (case_lanes[lane]) begin
+        u_front_ends.start_clock(lane, $realtime + 11.0);
+        reference = lane;
+      end
+    end
+    if (reference < 0) begin
+      fail($sformatf("%srun.txt brings no lane up", case_path));
+      finish_run();
     end
     core_cycles(CORE_BEFORE_LANE_CYCLES + 8);
-    release_lanes(4'hF);
-    wait_aligned(4'hF, status);
-    take_grid(status, 0);
-    check_deskew(4'hF, 1'b1, "case");
+    release_lanes(case_lanes);
+    wait_aligned(case_lanes, status);
+    take_grid(status, reference);
+    check_deskew(case_lanes, 1'b1, "case");
     foreach (aiding_words[i]) begin
       u_aid.send(aiding_words[i]);
     end
@@ -854,7 +875,8 @@ module trk_top_tb;
     for (int partition = 0; partition < 4; partition++) begin
       reg_read(part_address(partition, PART_MEAS_DROP), value);
       drops += value;
-      expect_read(part_address(partition, PART_STATUS), 32'h3, 32'hF, "PART_STATUS at the end");
+      expect_read(part_address(partition, PART_STATUS), case_lanes[partition] ? 32'h3 : 32'h0, 32'hF,
+                  "PART_STATUS at the end");
     end
     if (!drops_allowed && drops != 0) begin
       fail($sformatf("%0d records dropped with the collector draining", drops));
@@ -955,6 +977,15 @@ module trk_top_tb;
     u_records.ready_percent = 60;
     u_aid.gap_percent = 30;
     start_case("tracking");
+    finish_case();
+    check_final_counts(1'b0);
+  endtask
+
+  // HISTORY SLOPE
+  task automatic run_history();
+    u_records.ready_mode = u_records.READY_RANDOM;
+    u_records.ready_percent = 80;
+    start_case("history");
     finish_case();
     check_final_counts(1'b0);
   endtask
@@ -1878,6 +1909,7 @@ module trk_top_tb;
       "axi_reset": run_axi_reset();
       "all_resets": run_all_resets();
       "tracking": run_tracking();
+      "history": run_history();
       "start": run_start();
       "backpressure": run_backpressure();
       "axi": run_axi();

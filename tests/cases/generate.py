@@ -84,6 +84,10 @@ class Run:
         self.aid_change_block = None
         self.aid_change_deadline = None
         self.block = 0
+        self.recorded = []
+        self.lane_blocks = None
+        self.lane_mask = 0xF
+        self.mixed_slopes = ()
 
     def shared(self, partition, **fields):
         settings = self.settings[partition]
@@ -101,7 +105,7 @@ class Run:
 
     def start(self, partition, channel, satellite, block, pilot=False, band=None,
               code_offset=0.0, phase_offset=0.0, rate_offset_hz=0.0, aid_offset_hz=0.0, at=None,
-              chips_per_sample=None):
+              chips_per_sample=None, symbol=None, recorded=False):
         lane = self.lanes[partition]
         band = band or satellite.band
         truth = lane.truth(satellite, block * 1024, pilot)
@@ -125,6 +129,8 @@ class Run:
             code_rate = NOMINAL_CODE_RATE[band]
         if chips_per_sample is not None:
             code_rate = round(chips_per_sample * 2.0**32)
+        if symbol is not None:
+            start_code = chip | symbol << 16
         start_lfsr = codes.start_lfsr(band, epoch_lfsr, chip)
         carr_rate = (truth["carr_rate"] + round(rate_offset_hz * rate_step)) & 0xFFFFFFFF
         fields = StartFields(
@@ -145,6 +151,8 @@ class Run:
         control = CH_CTRL_START | (band == "L5") << 2 | (bool(pilot) and band == "L5") << 3
         self.writes.append((base, control))
         action = ("start", partition, channel, fields, band, pilot)
+        if recorded:
+            self.recorded.append((partition, channel))
         if at is None:
             self.first_block = block if self.first_block is None else min(self.first_block, block)
             self.actions.setdefault(0, []).append(action)
@@ -175,6 +183,9 @@ class Run:
         self.actions.setdefault(at, []).append(("stop", partition, channel))
 
     def model(self, samples, last_block):
+        if self.lane_blocks is not None:
+            # The bench repeats the lane signals from the start, and so does the model
+            samples = [np.resize(lane[:self.lane_blocks * 1024], (last_block + 1) * 1024) for lane in samples]
         partitions = [
             Partition(number, self.settings[number], self.aid)
             for number in range(len(self.lanes))
@@ -195,6 +206,15 @@ class Run:
                         and self.aid_change_block <= dump.block <= self.aid_change_deadline):
                     raise ValueError("partition %d channel %d dumps in block %d, while its aiding changes"
                                      % (dump.partition, dump.channel, dump.block))
+        for number, channel in self.recorded:
+            if not any(record["channel"] == channel for record in partitions[number].records):
+                raise ValueError("partition %d channel %d makes no record by block %d"
+                                 % (number, channel, last_block))
+        for number in self.mixed_slopes:
+            restarts = {update["restart"] for update in partitions[number].updates if update["slope"] is not None}
+            if restarts != {False, True}:
+                raise ValueError("partition %d: no slope by block %d, or all slopes restart or none"
+                                 % (number, last_block))
         return partitions
 
 
@@ -228,8 +248,8 @@ def tracking(lanes, prns):
     satellites = [lane.satellites for lane in lanes]
     run.shared(0, meas_interval=2, hist_spacing=1)
     run.shared(1, dump_len=2, meas_interval=1, hist_spacing=1)
-    run.shared(2, meas_interval=1, hist_spacing=1)
-    run.shared(3, meas_interval=1, hist_spacing=1)
+    run.shared(2, dump_len=20, meas_interval=1, hist_spacing=1)
+    run.shared(3, dump_len=3, meas_interval=1, hist_spacing=1)
 
     # Same satellite on channels 0 and 15, Dopplers of +/-4.9 kHz, an L5 channel on the L1 lane
     run.start(0, 0, satellites[0][0], START_BLOCK, aid_offset_hz=3.0)
@@ -246,16 +266,32 @@ def tracking(lanes, prns):
     run.start(1, 4, satellites[1][3], START_BLOCK, band="L1")
     run.start(1, 15, satellites[1][5], START_BLOCK, pilot=True)
 
-    for channel in range(4):
-        run.start(2, channel, satellites[2][channel], START_BLOCK)
-        run.start(3, channel, satellites[3][channel], START_BLOCK, pilot=channel % 2 == 1)
-
     # Start code rates near one chip a sample, so that the code moves 3 to 6 chips a cycle
     # until the first loop update
     run.start(1, 5, satellites[1][6], START_BLOCK, band="L1", chips_per_sample=0.70)
     run.start(1, 6, satellites[1][6], START_BLOCK, chips_per_sample=0.90)
-    run.start(2, 4, satellites[2][6], START_BLOCK, chips_per_sample=0.97)
     run.start(3, 4, satellites[3][7], START_BLOCK, pilot=True, chips_per_sample=0.55)
+
+    # Dumps of two periods over NH symbols 0 to 5, the first ones at a high code rate
+    run.start(1, 7, satellites[1][2], START_BLOCK, pilot=True, chips_per_sample=0.93, symbol=0, recorded=True)
+    run.start(1, 8, satellites[1][3], START_BLOCK, pilot=True, chips_per_sample=0.86, symbol=2, recorded=True)
+    run.start(1, 9, satellites[1][4], START_BLOCK, chips_per_sample=0.96, symbol=0, recorded=True)
+
+    # DUMP_LEN of 20: every epoch of a whole data symbol at 0.80 to 0.99 chip a sample, with the
+    # epoch at every place in a cycle's advance of 4 to 6 chips, until the dump at symbol 19
+    for channel in range(14):
+        run.start(2, channel, satellites[2][channel % 8], START_BLOCK, code_offset=73.3 * channel,
+                  chips_per_sample=0.80 + 0.19 * channel / 13, symbol=0, recorded=True)
+    run.start(2, 14, satellites[2][5], START_BLOCK, band="L5", chips_per_sample=0.95, symbol=0, recorded=True)
+    run.start(2, 15, satellites[2][6], START_BLOCK, band="L5", pilot=True, chips_per_sample=0.98, symbol=12,
+              recorded=True)
+
+    # DUMP_LEN of 3, which does not divide a symbol: a dump closes early at symbol 19
+    for channel in range(4):
+        run.start(3, channel, satellites[3][channel], START_BLOCK, pilot=channel % 2 == 1)
+    run.start(3, 5, satellites[3][4], START_BLOCK, band="L1", chips_per_sample=0.91, symbol=16, recorded=True)
+    run.start(3, 6, satellites[3][5], START_BLOCK, band="L1", chips_per_sample=0.84, symbol=18, recorded=True)
+    run.start(3, 7, satellites[3][6], START_BLOCK, pilot=True, chips_per_sample=0.97, symbol=16, recorded=True)
     return run, BLOCKS - 1
 
 
@@ -279,6 +315,29 @@ def start(lanes, prns):
     return run, 150
 
 
+def history(lanes, prns):
+    # The lane signals repeat every BLOCKS blocks, so that 33 dumps of 1 ms need no longer file
+    run = Run(lanes)
+    run.lane_blocks = BLOCKS
+    run.lane_mask = 0x9
+    satellites = [lane.satellites for lane in lanes]
+    start_block = 10                                # the set-up ends by block 5
+
+    # Every satellite of lanes 0 and 3 on two channels, with slope thresholds at which some
+    # slopes restart the window and others do not
+    run.shared(0, meas_interval=1, hist_spacing=1, slope_threshold=0x00100000)
+    run.shared(3, meas_interval=1, hist_spacing=1, slope_threshold=0x000C0000)
+    run.mixed_slopes = (0, 3)
+    for channel in range(16):
+        offset = 0.0 if channel < 8 else 0.25
+        run.start(0, channel, satellites[0][channel % 8], start_block, code_offset=offset, phase_offset=offset / 2)
+        run.start(3, channel, satellites[3][channel % 8], start_block, pilot=channel >= 8)
+
+    # The first slopes come with the 32nd dumps; the run ends after the 33rd
+    blocks_per_millisecond = stimulus.SAMPLE_RATE * (1.0 + CLOCK_ERROR) / 1.0e3 / 1024
+    return run, start_block + round(33.0 * blocks_per_millisecond)
+
+
 def backpressure(lanes, prns):
     # The run rewrites the case's own aiding words throughout, so its rates never change
     run, last_block = workload(lanes, prns)
@@ -291,6 +350,7 @@ RUNS = {
     "tracking": tracking,
     "start": start,
     "backpressure": backpressure,
+    "history": history,
 }
 
 
@@ -358,6 +418,10 @@ def write_run(folder, run, partitions):
         output.write("start_block %d\n" % run.first_block)
         output.write("last_block %d\n" % last_block)
         output.write("records %d\n" % len(records))
+        if run.lane_mask != 0xF:
+            output.write("lanes 0x%x\n" % run.lane_mask)
+        if run.lane_blocks is not None:
+            output.write("lane_blocks %d\n" % run.lane_blocks)
         if run.aid_changes:
             output.write("aid_change_block %d\n" % run.aid_change_block)
             output.write("aid_change_deadline %d\n" % run.aid_change_deadline)
