@@ -64,13 +64,14 @@ def main():
     parser.add_argument("--strip", help="check a copy without the instances of this cell in the top")
     arguments = parser.parse_args()
 
-    out = pathlib.Path(arguments.out)
+    # The deck takes a relative report path from the input's folder
+    out = pathlib.Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     kit_deck = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"
     deck = out / "strict.drc"
     strict_deck(kit_deck, deck)
 
-    gds = pathlib.Path(arguments.gds)
+    gds = pathlib.Path(arguments.gds).resolve()
     if arguments.strip:
         stripped = out / ("%s.stripped.gds" % arguments.top)
         removed = strip_cells(gds, stripped, arguments.top, arguments.strip)

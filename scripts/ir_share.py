@@ -28,9 +28,12 @@ def signoff_figures(path):
     if check is None or check.get("status") in (None, "n/a", "not run"):
         return None
     figures = {**report.get("figures", {}), **check.get("figures", {})}
+    figures = {name: value["value"] if isinstance(value, dict) else value for name, value in figures.items()}
     if "ir_drop_pct" not in figures:
         raise Missing(f"{path} has an ir check but no ir_drop_pct")
     power = report.get("checks", {}).get("power", {}).get("figures", {}).get("power_mw", figures.get("power_mw"))
+    if isinstance(power, dict):
+        power = power["value"]
     return float(figures["ir_drop_pct"]), None if power is None else float(power) / 1000
 
 
