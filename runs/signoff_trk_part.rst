@@ -52,3 +52,8 @@ Surviving mutants
 -----------------
 
 Eleven of the thirty survived. Some need long runs (history slope, which needs 32 history entries of at least a millisecond each) or reach logic that no input can (a loop-port read of the rate word, which the loop update never reads, and jump tables for more chips a cycle than six samples can move). Others are test gaps: the NH20 sign of period 2 and the dump close at symbol 16 and above are not checked because the tracking case's pilot channels never reach those symbols within the run. The list is in the run's ``mutants/mutants.csv``; the item stays in ``signoff/pending`` with its figure.
+
+Later run
+---------
+
+The whole run of ``make signoff`` from a clean checkout, with the bench of commit 145e62f, is recorded in ``make_signoff.rst``.

@@ -49,3 +49,7 @@ The gate-simulation failures came from the bench, not the netlist. The bench hel
 
 so the row is gone from ``signoff/pending``. A whole run of the top has not been repeated since.
 
+Later run
+---------
+
+The whole run of ``make signoff`` from a clean checkout, with the bench of commit 145e62f, is recorded in ``make_signoff.rst``.
