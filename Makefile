@@ -28,6 +28,7 @@ help:
 	@echo "reports-self-test  each of those scripts on its bad inputs"
 	@echo "antenna-self-test  the strict antenna check on the top without its edge diodes"
 	@echo "lane-latency    lane pin to sample-buffer write on the routed netlists"
+	@echo "survivors       proofs that mutant-check survivors change no output of their unit, with failing cases"
 	@echo "signoff         every level to GDS, the sign-off command on each, and the own checks"
 	@echo "ci              what continuous integration runs"
 
@@ -122,8 +123,14 @@ signoff: layout-part layout-top
 	@failed=0; \
 	signoff run signoff/trk_part.toml -j $(THREADS) $(RECORD) || failed=1; \
 	signoff run signoff/trk_top.toml -j $(THREADS) $(RECORD) || failed=1; \
-	$(MAKE) -k reports scan-shift four-state lane-latency || failed=1; \
+	$(MAKE) -k reports scan-shift four-state lane-latency survivors || failed=1; \
 	exit $$failed
 
 lane-latency: $(PART)/final.v $(TOP)/final.v
 	python3 tests/lane_latency/run.py --netlist $(TOP)/final.v --netlist $(PART)/final.v --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(BUILD)/lane_latency --report $(BUILD)/lane_latency/report.txt
+
+# SURVIVOR PROOFS
+# Each proof runs on one core; the cases that must fail run with the rest.
+.PHONY: survivors
+survivors:
+	python3 tests/survivors/run.py --build $(BUILD)/survivors --report $(BUILD)/survivors/report.txt --jobs 6
