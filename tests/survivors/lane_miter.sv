@@ -1,8 +1,14 @@
 // Top with a mutant lane capture in partition 3 beside its own, compared after the first core reset.
-module lane_miter;
+module lane_miter (
+  input  logic core_clk,
+  input  logic core_rst_n
+);
 
-  // Its ports are left open and become free inputs in the proof.
-  trk_top u_top ();
+  // Its other ports are left open and become free inputs in the proof.
+  trk_top u_top (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n)
+  );
 
   // MUTANT COPY
   logic [31:0] mutant_lane_count;
@@ -35,8 +41,8 @@ module lane_miter;
   // CHECK
   logic reset_seen;
 
-  always_ff @(posedge u_top.core_clk or negedge u_top.core_rst_n) begin
-    if (!u_top.core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       reset_seen <= 1'b1;
     end else begin
       reset_seen <= reset_seen;
