@@ -71,6 +71,40 @@ Some logic acts only where the runs cannot take the block, or changes nothing at
 - A partition writes a released word into its buffer at most a few words after it arrives, the skew that the pending queue absorbs, so the release flag changes only the timing of records.
 - The block number reaches bit 13 after 8,192 blocks, over 200 ms of tracking.
 
+Survivor proofs
+---------------
+
+The mutant check replaces a mutant that its proof shows to change no output, but on the top that proof stops at 20 s of processor time and answers for none of the five survivors (``runs/survivor_proofs.rst``). ``make survivors`` runs our own proofs in ``tests/survivors``, each on the smallest unit that holds every signal the change reaches:
+
+- The unit is the unchanged RTL with, beside it, the mutant copy of one module and copies of the modules that the mutant's outputs feed. The copies take the original's inputs by hierarchical names, and the check asserts in every cycle after the first reset that their outputs equal the original's. Until the first difference the copies see exactly what they would see in the mutant design, so any difference in the mutant design shows first at these outputs.
+- The unit's ports, the SRAM read data and the clocks are free inputs. Clock gates and asynchronous resets act as in the circuit, and every register starts at zero. The design's own assertions are dropped, as in the mutant check.
+- Each unit also has a mutant that does change it, which must end in a counterexample: ``close_wiped_without_close``, ``code_advance_step``, ``feed_first_cycle`` and ``lane_lost_without_up``.
+- A proof that ends without an answer within its time-out (an hour unless the case gives one) fails its case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Unit
+     - Case
+   * - 1, the sample feed's last cycle
+     - correlator, with the mutant feed and a second accumulator
+     - ``feed_last_cycle``
+   * - 9, ``close_wiped`` without reset
+     - accumulator
+     - ``close_wiped_reset``
+   * - 14, the code advance held between steps
+     - correlator, with the mutant NCO and a second code generator
+     - ``code_advance_hold``
+   * - 20, the deskew load's clearing of the word slot
+     - top, with a second lane capture in partition 3 and the modules that the deskew loads do not pass through cut to their ports
+     - ``deskew_load_slot``
+   * - 12, the southernmost column stage
+     - not an equivalent mutant
+     - none
+
+Survivor 12 leaves the southernmost column stage holding its own record after the record ends. The stage's ready then stays high while the partition has nothing to send, so the partition's next record is taken in the cycle its valid rises instead of the cycle after, and can leave the top a cycle earlier. The interface leaves the timing of records, and their order across partitions, free, so no bench checks it.
+
 Model cases
 -----------
 
