@@ -77,7 +77,7 @@ def write_job(case, unit, folder, files, top, timeout):
         f"timeout {timeout}",
         "",
         "[engines]",
-        "abc pdr",
+        "abc pdr -l",
         "",
         "[script]",
         f"read_slang {names} --top {top}",
