@@ -130,7 +130,7 @@ lane-latency: $(PART)/final.v $(TOP)/final.v
 	python3 tests/lane_latency/run.py --netlist $(TOP)/final.v --netlist $(PART)/final.v --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(BUILD)/lane_latency --report $(BUILD)/lane_latency/report.txt
 
 # SURVIVOR PROOFS
-# Each proof runs on one core; the cases that must fail run with the rest.
+# Two cases side by side, each on four threads.
 .PHONY: survivors
 survivors:
-	python3 tests/survivors/run.py --build $(BUILD)/survivors --report $(BUILD)/survivors/report.txt --jobs 6
+	python3 tools/survivors.py --cases tests/survivors/cases.toml --build $(BUILD)/survivors --report $(BUILD)/survivors/report.txt --jobs 2 --threads 4

@@ -74,12 +74,12 @@ Some logic acts only where the runs cannot take the block, or changes nothing at
 Survivor proofs
 ---------------
 
-The mutant check replaces a mutant that its proof shows to change no output, but on the top that proof stops at 20 s of processor time and answers for none of the five survivors (``runs/survivor_proofs.rst``). ``make survivors`` runs our own proofs in ``tests/survivors``, each on the smallest unit that holds every signal the change reaches:
+The mutant check replaces a mutant that its proof shows to change no output, but on the top that proof stops at 20 s of processor time and answers for none of the five survivors (``runs/survivor_proofs.rst``). ``make survivors`` proves them with the project's equivalence checker instead, each on the smallest unit that holds every signal the change reaches (``tests/survivors/cases.toml``):
 
-- The unit is the unchanged RTL with, beside it, the mutant copy of one module and copies of the modules that the mutant's outputs feed. The copies take the original's inputs by hierarchical names, and the check asserts in every cycle after the first reset that their outputs equal the original's. Until the first difference the copies see exactly what they would see in the mutant design, so any difference in the mutant design shows first at these outputs.
-- The unit's ports, the SRAM read data and the clocks are free inputs. Clock gates and asynchronous resets act as in the circuit, and every register starts at zero. The design's own assertions are dropped, as in the mutant check.
-- Each unit also has a mutant that does change it, which must end in a counterexample: ``close_wiped_without_close``, ``code_advance_step``, ``feed_first_cycle`` and ``lane_lost_without_up``.
-- A proof that ends without an answer within its time-out (an hour unless the case gives one) fails its case.
+- The reference is the unchanged unit. The candidate is the same unit, synthesized, with the mutant in the one instance that the mutant check changed; each module on the way to that instance gets a renamed copy.
+- The check is sequential. Both designs leave a common reset (every reset of the unit held low for four clock cycles), then take any inputs on every clock, and every output must agree in every cycle. Registers need not correspond one to one. The SRAMs' pins count as outputs, and ``test_mode`` and ``scan_en`` are held at 0, as the mutant check holds scan inputs.
+- "Equivalent" passes a survivor's case only when the checker's certificate is accepted; no answer within the case's time fails it.
+- Each unit also has a mutant that does change it, which must come out "different": ``close_wiped_without_close``, ``code_advance_step``, ``feed_first_cycle`` and ``lane_lost_without_up``.
 
 .. list-table::
    :header-rows: 1
@@ -88,16 +88,16 @@ The mutant check replaces a mutant that its proof shows to change no output, but
      - Unit
      - Case
    * - 1, the sample feed's last cycle
-     - correlator, with the mutant feed and a second accumulator
+     - ``correlator``, the feed of partition 1's correlator
      - ``feed_last_cycle``
    * - 9, ``close_wiped`` without reset
-     - accumulator
+     - ``corr_accum``
      - ``close_wiped_reset``
    * - 14, the code advance held between steps
-     - correlator, with the mutant NCO and a second code generator
+     - ``correlator``, the NCO
      - ``code_advance_hold``
    * - 20, the deskew load's clearing of the word slot
-     - top, with a second lane capture in partition 3 and the modules that the deskew loads do not pass through cut to their ports
+     - ``trk_top``, the lane capture of partition 3
      - ``deskew_load_slot``
    * - 12, the southernmost column stage
      - not an equivalent mutant
