@@ -76,7 +76,7 @@ Runs
      - 0 router violations
      - 0 (kit deck)
      - 291,490
-   * - ``make signoff`` from a clean checkout (``make_signoff.rst``)
+   * - ``make signoff`` from clean checkouts of e18ea8e and f0dd179 (``make_signoff.rst``)
      - ``trk_part``
      - sign-off, all checks: PASS
      - +1.080
@@ -85,7 +85,7 @@ Runs
      - 0 router violations
      - 0 (kit deck)
      - 585,639
-   * - ``make signoff`` from a clean checkout (``make_signoff.rst``)
+   * - ``make signoff`` from clean checkouts of e18ea8e and f0dd179 (``make_signoff.rst``)
      - ``trk_top``
      - sign-off, all checks: OPEN (mutants)
      - +0.645
@@ -93,7 +93,7 @@ Runs
      - +0.069
      - 0 router violations
      - 0 (kit deck)
-     - 291,490
+     - 291,487
 
 WNS and TNS are setup at the slow corner; hold is the fast corner's. The placed rows are core_clk with ideal clocks, the routed rows every path group with extracted parasitics; DRC is the router's checker. Records: ``sizing.rst`` (correlator width), ``early_signoff.rst`` (constraints), ``flow/`` (placed pictures and summaries), ``layout.rst`` and ``layout/`` (clock trees, routing, sign-off and routed pictures), ``reports.rst`` (the project's own checks), ``scan_shift_four_state.rst``, ``signoff_trk_part.rst`` and ``signoff_trk_top.rst`` (the first whole sign-off runs), ``make_signoff.rst`` (every level and check from a clean checkout, with ``signoff.csv``, the sign-off record that it wrote), ``survivor_proofs.rst`` (the top's mutant survivors and the own proofs that stand in for the check's).
 
