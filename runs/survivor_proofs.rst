@@ -9,7 +9,7 @@ The mutant check of ``trk_top`` catches 25 of 30 mutants (bar 26) and 20 of 20 i
     survivor 14 (all): rtl/corr_nco.sv:123: u_part2.u_correlator.u_nco.code_advance[3] inverted in 'if (step) begin'
     survivor 20 (all): rtl/lane_capture.sv:167: u_part3.u_lane_capture.dsk_load stuck at 0 as the condition of 'if (dsk_load) begin', in the logic of u_part3.u_lane_capture.slot
 
-The check replaces a mutant that its proof shows to change no output. Its logs give that proof as ``prlimit --cpu=20 ... dprove`` for every mutant (56 proof commands in the 1.6d run, and 17 spread analyses at ``--cpu=48``); none of the five survivors' proof logs has any output, so each ended at the 20 s limit. The configuration sets ``patience = 3``. A copy of the configuration with ``patience = 10`` wrote the same limits, although the sign-off help says that patience multiplies every tool's time-out. The check therefore cannot decide an equivalent mutant on a top of 125,803 cells, and ``signoff/pending`` marks the item as ``tool:``.
+The check replaces a mutant that its proof shows to change no output. Its logs give that proof as ``prlimit --cpu=20 ... dprove`` for every mutant (56 proof commands in the 1.6d run, and 17 spread analyses at ``--cpu=48``); none of the five survivors' proof logs has any output, so each ended at the 20 s limit. The mutant run of ``make ci`` in a fresh clone of commit 765b8e3 (signoff 1.6d, 610 s) drew the same mutants, again wrote 56 proofs at ``--cpu=20`` and 17 at ``--cpu=48``, and left the same five survivors. The configuration sets ``patience = 3``. A copy of the configuration with ``patience = 10`` wrote the same limits, although the sign-off help says that patience multiplies every tool's time-out. The check therefore cannot decide an equivalent mutant on a top of 125,803 cells, and ``signoff/pending`` marks the item as ``tool:``.
 
 Survivor 12 is no equivalent mutant. It leaves the southernmost column stage holding its own record after the record ends, so the partition's next record is taken a cycle earlier. The interface leaves the timing of records free, and the mutant check reads the design flattened and without internal names, so a bench can only see this as record timing at the east port, which no requirement fixes. A bench monitor of the partitions' ``meas_ready`` (raised only for a presented record) was written and passed every bench run on the unchanged design, but the mutant check could not build it, since the partition instances do not exist in its flattened netlist; it was taken out again.
 
