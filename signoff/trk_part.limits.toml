@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 36000                      # ceiling: twice the planned 18,000 cells
+cells = 60000                      # ceiling: twice the corrected estimate of 30,000 cells (first synthesis, six samples a cycle)
 
 [limits]
 ir_drop_pct = 1.5                  # the partition's share of the 3% per rail
@@ -35,3 +35,8 @@ name = ["lane_clk*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.7]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # 2:1 outline at 52% starting utilization, fixed at RTL freeze
+max = 1601000

@@ -73,3 +73,8 @@ output_ns = [0.0, 6.8]
 [[goal]]
 figure = "bench_block_cycles"      # busiest block of the workload run, in core cycles
 max = 2943
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # four partition outlines, their channels, the north SRAM strip and the east column, fixed at RTL freeze
+max = 8330000
