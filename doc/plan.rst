@@ -25,12 +25,36 @@ Levels and units
      - ``axi_regs``, ``epoch_timebase``, ``deskew_ctrl``, ``word_release_ctrl``, ``aiding_table``, ``meas_collector``, ``column_stage`` (one per partition), ``reset_ctrl``
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``, ``RM_IHPSG13_1P_256x64_c2_bm_bist``
 
-Every SRAM sits behind a wrapper (``sram_*``), as do clock gates (``clock_gate``, on ``sg13g2_slgcp_1`` with ``test_mode`` on its test enable), bit synchronizers (``sync_bit``) and reset synchronizers (``sync_reset``). Every SRAM output is registered by a flop beside its pins with no logic between, because the slow-corner access time is 5.2 to 6.4 ns of the 8.503 ns period. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST pins are tied off. ``SAMPLES_PER_CYCLE`` (6 to 8, planned 8) is set in ``trk_pkg``.
+Every SRAM sits behind a wrapper (``sram_*``), as do clock gates (``clock_gate``, on ``sg13g2_slgcp_1`` with ``test_mode`` on its test enable), bit synchronizers (``sync_bit``) and reset synchronizers (``sync_reset``). Every SRAM output is registered by a flop beside its pins with no logic between, because the slow-corner access time is 5.2 to 6.4 ns of the 8.503 ns period. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST pins are tied off. ``SAMPLES_PER_CYCLE`` (6 to 8 allowed) is set in ``trk_pkg`` to 6, the width chosen from the first synthesis (Sizes).
 
 Sizes
 ~~~~~
 
-The estimates are 18,000 cells for a partition and 12,000 for the top's own logic, about 84,000 placed in all. Correlator width moves the size most. At 8 samples a cycle a channel takes 128 cycles of samples and 9 of fill, drain and the closing sums, so 16 channels take about 2,200 of the 2,943 core cycles between blocks (1,024 samples at 40.92 Msps is 2,942.9 core cycles). At 6 a channel takes 171 + 9 and a block about 2,890. The width is set from the first synthesis and recorded in the run records.
+The specification's estimates are 18,000 cells for a partition and 12,000 for the top's own logic, about 84,000 placed in all. Correlator width moves the size most. At 8 samples a cycle a channel takes 128 cycles of samples and 9 of fill, drain and the closing sums, so 16 channels take about 2,190 of the 2,943 core cycles between blocks (1,024 samples at 40.92 Msps is 2,942.9 core cycles). At 6 a channel takes 171 + 9, so a block takes about 2,880.
+
+The first synthesis gave about 30,000 cells a partition at either width (the sizing record), because the accumulators and NCOs barely shrink with it. We set the width to 6 and corrected the partition's estimate to 30,000 cells. The size ceiling in the partition's limits is twice that, 60,000. The counts below come from the layouts of the closing run (the run index).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - ``trk_part``
+     - ``trk_top`` own logic
+     - All levels
+   * - Specification's estimate
+     - 18,000 (corrected to 30,000)
+     - 12,000
+     - 84,000 placed
+   * - Synthesized, buffers and ties aside (sign-off's ``logic_cells`` and ``all_levels_cells``)
+     - 29,000
+     - 9,803
+     - 125,803
+   * - Routed, fill cells aside (buffers, clock trees, repair, taps and diodes included)
+     - 35,326
+     - 15,461
+     - 156,765
+
+All-level totals count the partition four times. The sizing record's total of about 151,000 is the placed count after the first global placement (4 x 34,100 + 14,600), before clock trees and repair. The 125,803 of the sign-off record counts the synthesized logic alone, which is what the size limit judges.
 
 Time base
 ---------
@@ -348,8 +372,8 @@ The core is a 2:1 rectangle, long side west to east, whose standard cells (after
 - Lane pins at the middle of the west edge, in the order clock, data, reset, with lane capture within 100 um of them.
 - Sample buffer on the north edge at the west end, R0, so its pins on its bottom edge face south into the core.
 - Channel state SRAM on the south edge, west of centre, MX, pins facing north, beside the correlator.
-- History SRAM on the north edge at the east end, R0, beside the smoother.
-- Correlator in the middle band between the SRAM rows, loop update and smoother to the east. All top interfaces, ``core_clk`` (centre of the east edge) and scan on the east edge.
+- History SRAM on the north edge at the east end, R0, beside the smoother. It reaches the core's east edge.
+- Correlator in the middle band between the SRAM rows, loop update and smoother to the east. All top interfaces, ``core_clk`` (centre of the east edge) and scan on the east edge, spread evenly between 20 um above the core's south edge and 20 um below the history SRAM's halo. Pins beside the SRAM could escape only through the 4.8 um die margin east of it, which overflowed global routing by 12 tracks.
 - Signals on Metal1 to Metal5. Power grid on Metal5 and TopMetal1, with Metal5 straps over the SRAMs to reach their Metal4 supply pins, and supply pins on TopMetal1.
 
 Top
@@ -357,9 +381,40 @@ Top
 
 - The four partitions stacked north to south at the west, lane 0 at the north, 20 um from the west edge, with 50 um channels between them (the limit is 60 um).
 - The two top SRAMs side by side along the north edge above partition 0, R0, with a logic strip under their pins.
-- An east column holds the AXI slave at the north-east under the AXI pins, the collector and aiding logic near the SRAMs and the east pins, the epoch timebase and deskew control at mid-height, and one column stage beside each partition's east pins. It is sized by its north-south routing as well as its cells: about 300 nets cross each cut and the partitions offer no routing above them. It starts 300 um wide and is set from the first global route's congestion. At 300 um the top's global route, with the layer adjustments of the layout record, leaves 2 tracks of overflow on 2 edges, while 350 and 400 um left 62 to 122 beside the partitions' pins, so the column stays at 300 um. The partitions' pitch rounds to whole rows, which makes the channels 52.9 um.
+- An east column holds the AXI slave at the north-east under the AXI pins, the collector and aiding logic near the SRAMs and the east pins, the epoch timebase and deskew control at mid-height, and one column stage beside each partition's east pins. It is sized by its north-south routing as well as its cells: about 300 nets cross each cut and the partitions offer no routing above them. It starts 300 um wide and is set from the first global route's congestion. At 300 um the top's global route, with the layer adjustments below, left 2 tracks of overflow on 2 edges, while 350 and 400 um left 62 to 122 beside the partitions' pins, so the column stays at 300 um. Since the partitions' east pins moved below their history SRAM it leaves 4 tracks on 4 edges, one each, in the first 45 um east of partitions 2 and 3 where the column's north-south wires pass. Every such edge keeps free real tracks, and detailed routing closes there with no violation. The partitions' pitch rounds to whole rows, which makes the channels 52.9 um.
 - ``core_clk`` enters at mid-height of the east edge. Its trunk runs down the column to the four partitions' pins with equal delay, and the top's own leaves are delayed to the partitions' internal latency.
 - Signals on Metal1 to TopMetal1. Grid on Metal5, TopMetal1 and TopMetal2, and the partitions' TopMetal1 supply pins are joined from TopMetal2.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The global router counts tracks and not the room that detailed routing needs to reach cell pins, so each level holds back part of each layer's capacity (the layer adjustment). The share held back follows the density of pin access, which we measure as vias per square millimetre of standard-cell area in the routed layouts of the closing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Vias per mm2
+     - Metal2
+     - Metal3
+     - Metal4 and up
+   * - ``trk_part``
+     - 207,000 (267,932 vias on 1.29 mm2)
+     - 0.65
+     - 0.5
+     - 0.15
+   * - ``trk_top``
+     - 79,000 (134,660 vias on 1.71 mm2)
+     - 0.3
+     - 0.3
+     - 0.1
+
+- Partition, Metal2: every cell pin is on Metal1, and nearly every connection climbs through a Metal2 via and a short jog there. At 54% utilization two thirds of the vertical tracks go to that access.
+- Partition, Metal3: the first horizontal layer above the pins takes the via stacks that climb further and the east pins' escape, so half is held back.
+- Partition, Metal4 and Metal5: long wires, crossed by the via stacks to them and by the Metal5 straps' vias into the SRAMs' Metal4 supply pins. The straps themselves are blockages, so 15% covers the vias alone.
+- Top: the column's pin access is about 0.38 times as dense as the partition's, so it holds back about half as much (0.3 on Metal2 and Metal3, 0.1 above). Most of the top's wiring is the column's north-south buses, about 300 nets across each cut, which need the lower layers. At the partition's adjustments the column overflowed by 3,466 tracks.
+
+Each adjustment is a capacity assumption, and detailed routing must bear it out. At both levels it closes with no router violation (the layout record). A global-route overflow against the adjusted capacity is reported as such and never removed by changing the adjustment.
 
 Budgets
 -------
@@ -384,7 +439,7 @@ Budgets
      - 1.5% within the partition from its TopMetal1 pins, 1.5% within the top
    * - Throughput
      - a block per 2,943 cycles
-     - about 2,200 at 8 samples a cycle
+     - about 2,880 at 6 samples a cycle
    * - Lane latency
      - 18 core cycles
      - 13

@@ -37,7 +37,14 @@ repair_timing -setup -hold -hold_margin $hold_margin
 # the cells' limit: a margin keeps them clear of it.
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
+# An incremental route that ends clean stores no markers and writes the first
+# route's markers again as its report: drop them, so that the count below is
+# the overflow of the guides that detailed routing takes.
 file delete $stage_dir/5_grt.congestion.txt
+set first_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$first_markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $first_markers
+}
 global_route -end_incremental -congestion_report_file $stage_dir/5_grt.congestion.txt
 global_connect
 check_placement

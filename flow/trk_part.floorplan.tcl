@@ -64,6 +64,7 @@ set height [expr {double([[$history getMaster] getHeight]) / $dbu}]
 set north_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $height) / $row_height) * $row_height}]
 set east_x [expr {$core_x1 - ceil($width / $site_width) * $site_width}]
 place_macro_at $history $east_x $north_y R0
+set history_y $north_y
 
 set state [macro_of $macro_state]
 set width [expr {double([[$state getMaster] getWidth]) / $dbu}]
@@ -80,14 +81,19 @@ set lane_span [expr {[llength $lane_pins] * $lane_pin_pitch}]
 place_edge_pins [lreverse $lane_pins] west [expr {$middle_y - $lane_span / 2}] [expr {$middle_y + $lane_span / 2}]
 
 # The east edge takes every other port, in two halves round the clock pin.
+# The history SRAM reaches the core's east edge, so the pins stop below its
+# halo: above it they could escape only through the die margin.
 set east_pins {}
 foreach name [port_names] {
   if {$name ni $lane_pins && $name ne $clock_pin} {
     lappend east_pins $name
   }
 }
-set half [expr {[llength $east_pins] / 2}]
 set pin_room 20.0
-place_edge_pins [lreverse [lrange $east_pins 0 [expr {$half - 1}]]] east [expr {$middle_y + $pin_room}] [expr {$core_y1 - $pin_room}]
-place_edge_pins [lreverse [lrange $east_pins $half end]] east [expr {$core_y0 + $pin_room}] [expr {$middle_y - $pin_room}]
+set east_top [expr {min($core_y1, $history_y - $macro_halo) - $pin_room}]
+set upper_span [expr {$east_top - $middle_y - $pin_room}]
+set lower_span [expr {$middle_y - $pin_room - $core_y0 - $pin_room}]
+set upper_count [expr {int(round([llength $east_pins] * $upper_span / ($upper_span + $lower_span)))}]
+place_edge_pins [lreverse [lrange $east_pins 0 [expr {$upper_count - 1}]]] east [expr {$middle_y + $pin_room}] $east_top
+place_edge_pins [lreverse [lrange $east_pins $upper_count end]] east [expr {$core_y0 + $pin_room}] [expr {$middle_y - $pin_room}]
 place_pin -pin_name $clock_pin -layer Metal3 -location [list [expr {double([[$block getDieArea] xMax]) / $dbu}] $middle_y] -force_to_die_boundary

@@ -187,3 +187,46 @@ Every item of slack, electrical, clocks, placement and routing passed at both le
 The top's first run, on the placed views, failed slew at the partitions' ``core_clk`` pins (2.19 ns at the slow corner), since a placed view carries every register's clock pin as the pin's load, and hold into the partitions by up to 0.28 ns. Its run on the routed views then failed one capacitance limit, 311 fF on a buffer that setup repair had left on a long net; the global-route stage now repairs electrical limits with a margin of 10% after timing repair.
 
 Pictures: ``layout/trk_part.route.png`` and ``layout/trk_top.route.png``.
+
+East-edge pin escape
+--------------------
+
+The partition's floorplan now spreads the east pins evenly between 20 um above the core's south edge and 20 um below the history SRAM's halo, with the clock pin at mid-height as before. The pins above the SRAM's lower edge (y = 700 to 872 um) had to escape through the 4.8 um die margin east of it. Both levels were rebuilt to GDS and views with ``make layout-part layout-top THREADS=8`` on the frozen RTL.
+
+The global-route stage also counted overflow wrongly. An incremental route that ends clean stores no congestion markers and writes the first route's markers again as its report, so the stage reported the overflow of the route before antenna and timing repair. It now drops those markers before the incremental route, and the count is that of the guides that detailed routing takes. The first route of the new partition still shows 1 track on 1 gcell edge inside the correlator, which the incremental route clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``trk_part`` before
+     - ``trk_part`` after
+     - ``trk_top`` before
+     - ``trk_top`` after
+   * - Global-route overflow (adjusted capacity)
+     - 12 tracks on 4 edges
+     - 0
+     - 2 tracks on 2 edges
+     - 4 tracks on 4 edges
+   * - Router violations, antenna violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - Setup slow / hold fast, routed (ns)
+     - +1.066 / +0.070
+     - +1.212 / +0.073
+     - +0.689 / +0.087
+     - +0.508 / +0.097
+   * - Cells, fill aside
+     - 35,781
+     - 35,326
+     - 15,607
+     - 15,461
+   * - Wire, vias
+     - 1.96 m, 270,902
+     - 1.89 m, 267,932
+     - 2.34 m, 135,675
+     - 2.35 m, 134,660
+
+The top's four edges lie in the first 45 um east of the partitions, one track each: one beside the upper end of partition 3's east pins and three at partition 2's north-east corner, where the column's north-south wires pass. Each keeps free real tracks (the router's GRT-9010 note), and detailed routing closes with no violation, so the adjustments hold there. The plan, section Routing layers, gives the reason for every adjustment.
