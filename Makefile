@@ -26,7 +26,6 @@ help:
 	@echo "four-state      resets from an unknown start: top RTL, placed partition, placed top"
 	@echo "reports         Gray buses, flat timing, clock trees, floorplan and static drop of the routed levels"
 	@echo "reports-self-test  each of those scripts on its bad inputs"
-	@echo "antenna-self-test  the strict antenna check on the top without its edge diodes"
 	@echo "lane-latency    lane pin to sample-buffer write on the routed netlists"
 	@echo "survivors       proofs that mutant-check survivors change no output of their unit, with failing cases"
 	@echo "signoff         every level to GDS, the sign-off command on each, and the own checks"
@@ -60,10 +59,10 @@ corner_of = $(word 2,$(subst _, ,$(1)))
 # The functional sessions also measure the Gray buses of every partition.
 gray_top = $(if $(filter func,$(call mode_of,$*)),$(REPORTS)/gray_top_$(call corner_of,$*).txt)
 
-.PHONY: reports reports-gray reports-flat reports-clock-tree reports-floorplan reports-ir reports-antenna reports-self-test antenna-self-test
-.NOTPARALLEL: reports reports-gray reports-flat reports-antenna
+.PHONY: reports reports-gray reports-flat reports-clock-tree reports-floorplan reports-ir reports-self-test
+.NOTPARALLEL: reports reports-gray reports-flat
 
-reports: reports-gray reports-flat reports-clock-tree reports-floorplan reports-ir reports-antenna
+reports: reports-gray reports-flat reports-clock-tree reports-floorplan reports-ir
 
 # Gray buses of the partition alone.
 reports-gray: $(REPORTS)/gray_part_slow.txt $(REPORTS)/gray_part_fast.txt
@@ -90,25 +89,6 @@ reports-floorplan: $(ROUTED)
 reports-ir: $(ROUTED) $(FINAL_VIEWS)/trk_part_typ.lib
 	$(call run_logged,python3 scripts/ir_share.py --build $(BUILD) --signoff $(BUILD)/signoff --out $(REPORTS)/ir,$(REPORTS)/ir.txt)
 	@cat $(REPORTS)/ir.txt
-
-# The kit's antenna rules without the credit for any diode on the net, on each
-# level's GDS: the partition's abstract has no antenna figures, so sign-off's
-# antenna check cannot judge the nets across its edge.
-reports-antenna: $(REPORTS)/antenna_part.txt $(REPORTS)/antenna_top.txt
-
-$(REPORTS)/antenna_part.txt: $(PART)/final.gds
-	$(call run_logged,python3 scripts/antenna_strict.py --gds $< --top trk_part --out $(REPORTS)/antenna_part --threads 4,$@)
-	@cat $@
-
-$(REPORTS)/antenna_top.txt: $(TOP)/final.gds
-	$(call run_logged,python3 scripts/antenna_strict.py --gds $< --top trk_top --out $(REPORTS)/antenna_top --threads 4,$@)
-	@cat $@
-
-# The top without its edge diodes must fail.
-antenna-self-test: $(TOP)/final.gds
-	@python3 scripts/antenna_strict.py --gds $< --top trk_top --out $(REPORTS)/antenna_self_test --threads 4 --strip sg13g2_antennanp > $(REPORTS)/antenna_self_test.txt 2>&1; \
-	status=$$?; cat $(REPORTS)/antenna_self_test.txt; \
-	if [ $$status -eq 1 ]; then echo "antenna self-test: the stripped top fails as it should"; else echo "antenna self-test: exit $$status, expected 1"; exit 1; fi
 
 reports-self-test:
 	$(call run_logged,python3 scripts/targets.py self-test --out $(REPORTS)/self_test,$(REPORTS)/self_test.txt)

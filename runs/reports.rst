@@ -180,3 +180,5 @@ A partition's abstract carries no antenna figures, so neither the router nor sig
 - top: no violations (788 s).
 
 ``make antenna-self-test`` checks the same top GDS with the 669 edge diodes (``sg13g2_antennanp`` beside each partition input and each gate that a partition drives) removed, and expects a failure. It gave 418 violations (cumulative ratio on Metal2 26, Metal3 34, Metal4 88, Metal5, TopMetal1 and TopMetal2 90 each), exit 1.
+
+That premise was wrong. The partition's routed LEF view, from the same abstract writer, carries antenna figures on its pins: gate area on the 160 inputs that reach a gate (``cfg_addr[1:0]`` reach none), diffusion area on every signal pin, and the partial metal areas of the partition's own wiring. Sign-off's antenna check of the top reads that LEF, and its checker counts each partition pin as a gate of the top's net: ``check_antennas -net u_column0.part_aid_ack -verbose`` on the routed top of this build lists ``u_part0/aid_ack (trk_part)`` with its area ratios, and the top passed sign-off's antenna check (0 nets break a rule, ``signoff run signoff/trk_top.toml --only antenna``). The strict script, which ran an altered copy of the kit's deck, and its make targets were removed. The edge diodes stay.
