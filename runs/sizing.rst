@@ -36,3 +36,5 @@ Both widths are well above the estimate, and the width moves the size far less t
 The top's own logic synthesized to 10,180 cells (9,653 logic, 2,810 registers), against 12,000 planned. The placed total is about 4 x 34,100 + 14,600 = 151,000 cells, against 84,000 planned. The locked size ceiling (36,000 cells a partition, 24,000 for the top, with synthesis allowed 1.5 times that) is met at both levels.
 
 The placed figures come from ``make place-part`` and ``make place-top`` at global placement with ideal clocks, slow corner.
+
+The placed total above counts every cell after the first global placement, buffers and repair included, with the partition four times. The sign-off record's 125,803 over all levels counts the synthesized logic alone, buffers and ties aside (4 x 29,000 + 9,803), which is what the size limit judges. The routed layouts of the closing run hold 4 x 35,326 + 15,461 = 156,765 cells, fill aside (the plan, section Sizes). At the RTL freeze the partition's estimate was corrected to 30,000 cells, and its locked ceiling is now 60,000.
