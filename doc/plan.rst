@@ -374,14 +374,15 @@ The core is a 2:1 rectangle, long side west to east, whose standard cells (after
 - Channel state SRAM on the south edge, west of centre, MX, pins facing north, beside the correlator.
 - History SRAM on the north edge at the east end, R0, beside the smoother. It reaches the core's east edge.
 - Correlator in the middle band between the SRAM rows, loop update and smoother to the east. All top interfaces, ``core_clk`` (centre of the east edge) and scan on the east edge, spread evenly between 20 um above the core's south edge and 20 um below the history SRAM's halo. Pins beside the SRAM could escape only through the 4.8 um die margin east of it, which overflowed global routing by 12 tracks.
+- At both levels the read registers of each SRAM sit in a fence 20 um deep in front of its pins, past the 10 um halo, which only they may use. The placer otherwise pulls them toward their loads: at the top the measurement FIFO's read registers stood up to 1 mm from its pins, and its read path kept 0.28 ns of setup slack at sign-off.
 - Signals on Metal1 to Metal5. Power grid on Metal5 and TopMetal1, with Metal5 straps over the SRAMs to reach their Metal4 supply pins, and supply pins on TopMetal1.
 
 Top
 ~~~
 
-- The four partitions stacked north to south at the west, lane 0 at the north, 20 um from the west edge, with 50 um channels between them (the limit is 60 um).
-- The two top SRAMs side by side along the north edge above partition 0, R0, with a logic strip under their pins.
-- An east column holds the AXI slave at the north-east under the AXI pins, the collector and aiding logic near the SRAMs and the east pins, the epoch timebase and deskew control at mid-height, and one column stage beside each partition's east pins. It is sized by its north-south routing as well as its cells: about 300 nets cross each cut and the partitions offer no routing above them. It starts 300 um wide and is set from the first global route's congestion. At 300 um the top's global route, with the layer adjustments below, left 2 tracks of overflow on 2 edges, while 350 and 400 um left 62 to 122 beside the partitions' pins, so the column stays at 300 um. Since the partitions' east pins moved below their history SRAM it leaves 4 tracks on 4 edges, one each, in the first 45 um east of partitions 2 and 3 where the column's north-south wires pass. Every such edge keeps free real tracks, and detailed routing closes there with no violation. The partitions' pitch rounds to whole rows, which makes the channels 52.9 um.
+- The four partitions stacked north to south at the west, lane 0 at the north, 20 um from the west edge, with 37.8 um channels between them (the limit is 60 um). The channels carry few wires and no cells.
+- The two top SRAMs side by side along the north edge above partition 0, R0, with an 85 um logic strip under their pins. The strip carries both memories' interfaces to the east column, about 250 nets at its east end. At 40 um, once the measurement FIFO's read registers sat beside its pins, global routing overflowed there by 75 to 115 tracks, so the channels went from 52.9 to 37.8 um and the strip took the 45 um they gave up. The outline kept its width and lost 3.8 um of height.
+- An east column holds the AXI slave at the north-east under the AXI pins, the collector and aiding logic near the SRAMs and the east pins, the epoch timebase and deskew control at mid-height, and one column stage beside each partition's east pins. It is sized by its north-south routing as well as its cells: about 300 nets cross each cut and the partitions offer no routing above them. It starts 300 um wide and is set from the first global route's congestion. At 300 um the top's global route, with the layer adjustments below, left 2 tracks of overflow on 2 edges, while 350 and 400 um left 62 to 122 beside the partitions' pins, so the column stays at 300 um. In the closing layout it leaves 2 tracks on 2 edges, one each, in the first 15 um east of partition 1, where the column's north-south wires pass. Every such edge keeps free real tracks, and detailed routing closes there with no violation. The partitions' pitch rounds to whole rows, which keeps the channels at 37.8 um.
 - ``core_clk`` enters at mid-height of the east edge. Its trunk runs down the column to the four partitions' pins with equal delay, and the top's own leaves are delayed to the partitions' internal latency.
 - Signals on Metal1 to TopMetal1. Grid on Metal5, TopMetal1 and TopMetal2, and the partitions' TopMetal1 supply pins are joined from TopMetal2.
 

@@ -18,3 +18,37 @@ proc place_macro_at {inst x y orientation} {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
 }
+
+# Fences the registers that take a memory's read data into a strip in front of
+# its pin edge, past the halo, as deep as given in microns. The placer otherwise
+# pulls them toward their loads, and the memory's access time leaves no room for
+# the wire.
+proc fence_read_registers {inst halo depth} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set name [$inst getName]
+  set prefix [string range $name 0 end-[string length u_macro]]read_data
+  if {[$inst getOrient] in {R0 MY}} {
+    set y1 [expr {[$box yMin] - round($halo * $dbu)}]
+    set y0 [expr {$y1 - round($depth * $dbu)}]
+  } else {
+    set y0 [expr {[$box yMax] + round($halo * $dbu)}]
+    set y1 [expr {$y0 + round($depth * $dbu)}]
+  }
+  set region [odb::dbRegion_create $block ${prefix}_fence]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+  set group [odb::dbGroup_create $region ${prefix}_fence]
+  set members 0
+  foreach candidate [$block getInsts] {
+    if {[string first $prefix [$candidate getName]] == 0 && [$candidate findITerm CLK] ne "NULL"} {
+      $group addInst $candidate
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no read registers found for $name"
+  }
+  puts "read register fence of $name: $members registers"
+}

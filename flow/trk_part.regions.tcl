@@ -22,3 +22,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "lane capture region: $members registers"
+
+# MEMORY READ REGISTERS
+foreach master [list $macro_sample $macro_state $macro_history] {
+  fence_read_registers [macro_of $master] $macro_halo $read_fence_depth
+}

@@ -3,6 +3,8 @@ set utilization 0.52
 set aspect_ratio 2.0
 set core_margin {4.8 7.56}
 set macro_halo 10.0
+# Depth of the strip that holds each memory's read registers in front of its pins
+set read_fence_depth 20.0
 set macro_sample RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_state RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_history RM_IHPSG13_1P_512x32_c2_bm_bist

@@ -8,3 +8,8 @@ foreach partition [lreverse $partitions] {
   $blockage setSoft
   set previous_top [$box yMax]
 }
+
+# MEMORY READ REGISTERS
+foreach master [list $macro_aiding $macro_fifo] {
+  fence_read_registers [macro_of $master] $macro_halo $read_fence_depth
+}

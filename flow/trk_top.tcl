@@ -2,11 +2,13 @@
 set core_margin {4.8 7.56}
 set partition_west 20.0
 set partition_south 20.0
-set partition_channel 50.0
+set partition_channel 37.8
 set east_column 300.0
-set sram_strip 40.0
+set sram_strip 85.0
 set sram_gap 20.0
 set macro_halo 10.0
+# Depth of the strip that holds each memory's read registers in front of its pins
+set read_fence_depth 20.0
 set macro_aiding RM_IHPSG13_1P_64x64_c2_bm_bist
 set macro_fifo RM_IHPSG13_1P_256x64_c2_bm_bist
 
