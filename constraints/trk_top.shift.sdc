@@ -42,9 +42,8 @@ set axi_outside [at_mean_arrival axi_clk]
 # LANE INTERFACE
 # The front end launches 3.0 to 10.0 ns after the rising edge; the top has no lane registers, so this is the edge at the pin
 foreach lane {0 1 2 3} {
-    set lane_outside [at_mean_arrival lane_clk$lane]
-    set_input_delay {*}$lane_outside -min 3.0 [get_ports lane_data$lane*]
-    set_input_delay {*}$lane_outside -max 10.0 [get_ports lane_data$lane*]
+    set_input_delay -clock lane_clk$lane -min 3.0 [get_ports lane_data$lane*]
+    set_input_delay -clock lane_clk$lane -max 10.0 [get_ports lane_data$lane*]
 }
 
 # EAST INTERFACE
@@ -64,15 +63,15 @@ set_output_delay {*}$axi_outside -max 6.8 $axi_outputs
 set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 
 # SCAN PORTS
-# The tester's budget; chain 5p+c is chain c of partition p, 20 and 21 shift on core_clk and 22 on axi_clk
+# The tester's budget; chain 5p+c is chain c of partition p, 20 and 21 shift on core_clk and 22 on axi_clk.
+# The lane chains' registers lie inside the partitions, so their budget counts from the lane clock at the pin
 set core_scan_inputs {}
 set core_scan_outputs {}
 foreach part {0 1 2 3} {
-    set lane_outside [at_mean_arrival lane_clk$part]
-    set_input_delay {*}$lane_outside -max 6.0 [get_ports "scan_in[[expr {5 * $part + 4}]]"]
-    set_input_delay {*}$lane_outside -min 0.0 [get_ports "scan_in[[expr {5 * $part + 4}]]"]
-    set_output_delay {*}$lane_outside -max 6.0 [get_ports "scan_out[[expr {5 * $part + 4}]]"]
-    set_output_delay {*}$lane_outside -min 0.0 [get_ports "scan_out[[expr {5 * $part + 4}]]"]
+    set_input_delay -clock lane_clk$part -max 6.0 [get_ports "scan_in[[expr {5 * $part + 4}]]"]
+    set_input_delay -clock lane_clk$part -min 0.0 [get_ports "scan_in[[expr {5 * $part + 4}]]"]
+    set_output_delay -clock lane_clk$part -max 6.0 [get_ports "scan_out[[expr {5 * $part + 4}]]"]
+    set_output_delay -clock lane_clk$part -min 0.0 [get_ports "scan_out[[expr {5 * $part + 4}]]"]
     foreach chain {0 1 2 3} {
         lappend core_scan_inputs "scan_in[[expr {5 * $part + $chain}]]"
         lappend core_scan_outputs "scan_out[[expr {5 * $part + $chain}]]"
