@@ -105,7 +105,8 @@ $(TOP)/synth.v: $(TOP)/synth.digest
 # views, as in CI.
 FINAL_VIEWS := $(PART)/views
 TOP_LAYOUT_GOALS := cts-top global-route-top route-top final-top gds-top layout-top flat-top runs-layout \
-	signoff reports reports-gray reports-flat reports-clock-tree reports-floorplan reports-ir reports-antenna antenna-self-test lane-latency
+	signoff reports reports-gray reports-flat reports-clock-tree reports-floorplan reports-ir lane-latency \
+	reports-paths deskew-netlist handoff handoff-%
 ifneq ($(filter $(TOP_LAYOUT_GOALS) $(BUILD)/reports/%,$(MAKECMDGOALS)),)
 TOP_VIEWS ?= $(FINAL_VIEWS)
 endif
