@@ -51,47 +51,31 @@
     }
   ],
   "bench": {
-    "top": "trk_top_tb",
+    "top": "trk_part_tb",
     "files": [
-      "rtl/sync_reset_sync.sv",
-      "rtl/sram_1p_64x64.sv",
-      "rtl/reset_ctrl.sv",
-      "rtl/axi_regs.sv",
-      "rtl/top_regs.sv",
-      "rtl/epoch_timebase.sv",
-      "rtl/deskew_ctrl.sv",
-      "rtl/word_release_ctrl.sv",
-      "rtl/aiding_table.sv",
-      "rtl/meas_collector.sv",
-      "rtl/column_stage.sv",
-      "rtl/trk_top.sv",
       "tb/trk_tb_pkg.sv",
       "tb/front_end_model.sv",
-      "tb/axi_master.sv",
-      "tb/axi_checker.sv",
-      "tb/aid_driver.sv",
       "tb/record_checker.sv",
-      "tb/trk_top_tb.sv"
+      "tb/part_aid_server.sv",
+      "tb/trk_part_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload",
-      "+test=deskew +ppm=0 +seed=2",
-      "+test=deskew +ppm=100 +seed=3",
-      "+test=deskew_return +ppm=-100 +seed=4",
-      "+test=lane_reset +seed=5",
-      "+test=core_reset +seed=6",
-      "+test=axi_reset +seed=7",
-      "+test=all_resets +ppm=-100 +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=tracking +seed=9",
-      "+test=start +seed=10",
-      "+test=backpressure +seed=11",
-      "+test=axi +seed=12"
+      "+test=workload +part=0 +seed=1",
+      "+test=tracking +part=1 +seed=2",
+      "+test=tracking +part=2 +seed=3",
+      "+test=tracking +part=3 +seed=4",
+      "+test=start +part=0 +seed=5",
+      "+test=backpressure +part=1 +seed=6",
+      "+test=deskew +part=0 +ppm=-100 +seed=7",
+      "+test=lane_reset +part=1 +seed=8",
+      "+test=core_reset +part=2 +seed=9",
+      "+test=registers +part=3 +seed=10",
+      "+test=history +part=0 +seed=11"
     ]
   },
   "spec": [

@@ -1,7 +1,7 @@
 Butternut-TRK verification plan
 ===============================
 
-The top-level testbench ``tb/trk_top_tb.sv`` is self-checking and is written from the plan and the interface note. Measurement records are checked bit for bit against the reference model in ``model/``. The bench runs in Verilator, in at most twelve runs that together take under 40 seconds, each with a watchdog, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. One more run of the same bench, ``+test=history``, takes about 35 seconds alone; the sign-off runs it as an extra bench, which counts for coverage and mutants but not at a release.
+The top-level testbench ``tb/trk_top_tb.sv`` is self-checking and is written from the plan and the interface note. Measurement records are checked bit for bit against the reference model in ``model/``. The bench runs in Verilator, in at most twelve runs that together take under 40 seconds, each with a watchdog, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. One more run of the same bench, ``+test=history``, takes about 35 seconds alone; the top's sign-off runs it as an extra bench, which counts for coverage and mutants but not at a release. The partition is signed off by a testbench of its own, described under Partition testbench, whose history run fits within its 40 seconds.
 
 Runs
 ----
@@ -19,7 +19,7 @@ Runs
      - Lane phases swept across a whole sample, equal and near-equal phases; residual zero outside the tie band
      - DR-01
    * - ``+test=deskew +ppm=100``
-     - The same at +100 ppm. The bench cannot skew the partitions' core clocks, since there is one ``core_clk`` pin and the bench does not reach inside; skew between partitions is left to the deskew run on the final netlist
+     - The same at +100 ppm. The bench cannot skew the partitions' core clocks, since there is one ``core_clk`` pin and the bench does not reach inside. Arrival in the same cycle at every partition is shown by the flat timing of the routed top; the run on the final netlist below shows that the deskew function survives synthesis, scan and layout
      - DR-01
    * - ``+test=deskew_return +ppm=-100``
      - Lanes released from reset far apart (over a millisecond), the reference lane reset and returned at a new phase, a returning lane while the others run without loss; all lanes reset and lane 3 alone setting a new grid from a measurement made after its return
@@ -52,24 +52,78 @@ Runs
      - Lanes 0 and 3 alone, 16 channels each on their eight satellites with ``HIST_SPACING`` and ``MEAS_INTERVAL`` of 1, for 33 dumps of 1 ms, with the lane signals repeated from their start every 5 ms; the slope sums of the 32nd and 33rd dumps over the history SRAM, with ``SLOPE_THRESHOLD`` at 0x100000 and 0xC0000, so that some slopes restart the window and others do not; every record against the model
      - smoother rules
 
+The four deskew runs (``+test=deskew`` at 0 and +100 ppm, ``+test=deskew_return`` and ``+test=lane_reset``) also run on the final netlist with ``make deskew-netlist`` (``tests/final_netlist``): the routed top with the routed partition in all four places, cells from the typical Liberty without delays, the kit's SRAM models, and ``scan_en`` and ``test_mode`` at 0, with the sign-off plusargs and core period. Every run must end with ``BENCH PASS`` within its time limit. Its self-test swaps two bits of one partition's ``lane_phase`` and ties one partition's ``dsk_load`` low, each in a copy of the top netlist, and each faulty run must fail. The ``+test=deskew`` runs alone do not see a tied ``dsk_load``, because the lane base and fraction are registers of the top; ``deskew_return`` and ``lane_reset`` do.
+
 The lane latency and the same-cycle write need internal visibility, so they are measured by ``tests/lane_latency``, a test of its own that reaches into the partitions. Its output is the lane-latency report.
+
+Partition testbench
+-------------------
+
+``tb/trk_part_tb.sv`` is the partition's own design bench. It drives one ``trk_part`` through its ports as the top does and checks its records bit for bit against the model's records of that partition, taken from the same cases as the top bench. ``+part=N`` selects the partition, whose lane signal is ``tests/cases/sky/laneN.hex``. From a case the bench keeps that partition's register writes, aiding words and records, and the timed lines, and skips the rest. It reuses the top bench's front-end model, record checker and register map, and has its own aiding table (``tb/part_aid_server.sv``). Like the top bench it starts every run with the resets released and then asserts them, so that a netlist from a random start state is reset by an edge, and it judges no output before the core reset.
+
+The bench stands in for the top's logic around the partition:
+
+- Epoch strobes come 4,096 cycles after the core reset and then every 4,096 cycles, the shortest period the top allows.
+- A lane that is up at its strobe is aligned from the measurement that follows. The first alignment sets the grid as the top does with no lane aligned (base 0, first block ``lane_count >> 10`` plus 3), so global time is the lane's sample index. A lane that returns from reset, or joins a grid set earlier, gets its base from the front end's edge count and starts two blocks after the present one.
+- ``word_release`` follows each ``word_ready`` after 3 cycles (1 to 6 in the tracking runs), and the bench fails when more than four words wait, which is all the pending queue holds.
+- Aiding reads are answered from a table of the case's 16 rates after 3 cycles (1 to 12 in the tracking runs). Between answers ``aid_rate`` carries random values, so a rate taken without ``aid_ack`` shows.
+- The partition number, which the column stage writes into bits [63:62] of beat 0, is put there before the comparison.
+- Register requests go one at a time, only to registers and fields that the top passes on, and each must be answered within 64 cycles, with read data 0 for a write.
+
+Lane positions cannot be compared with a fixed value, since the interface gives the synchronizer delay only as the same in every lane. The first measurement of a run must lie 0 to 3 samples behind the lane's sample count at the strobe, and every later one within 1/32 sample of that same offset, whatever the lane's phase against the core clock. In the deskew run the offset was -0.945 sample and the largest difference 0.0013 sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+     - Verilator (s)
+   * - ``+test=workload +part=0``
+     - 16 L1 channels with aiding, every record against the model; new aiding rates for two channels written while another entry's read waits for its answer; ``FIGURE block_cycles N``, which must lie between 2,048 and 2,942; the carrier and code rates read back after the last records equal to those in the records
+     - 1.2
+   * - ``+test=tracking +part=1``, ``+part=2``, ``+part=3``
+     - The tracking case of each of these partitions (``DUMP_LEN`` of 2, 20 and 3, fast starts, NH symbols), with ``meas_ready`` high 60% of the time and random aiding and release delays
+     - 1.6, 1.6, 1.6
+   * - ``+test=start +part=0``
+     - A start at an acquired code phase, a stop, a re-arm of a running channel and a late start, from timed writes on the bench's block time; final ``CH_CTRL`` of every channel
+     - 1.0
+   * - ``+test=backpressure +part=1``
+     - ``meas_ready`` low until records are dropped, the partition holding one record with its data unchanged, ``MEAS_DROP`` still rising two blocks later; afterwards the records in order, and ``MEAS_DROP`` equal to the records missing
+     - 0.4
+   * - ``+test=deskew +part=0 +ppm=-100``
+     - The lane joining a grid 8,160 blocks old; lane positions at random phases, every other one after a strobe that restarts the measurement; a deskew load in the middle of a word; the lane reset and returning onto the grid with ``PART_STATUS`` lane lost; the tracking case of partition 0 on that grid, to block 8,282
+     - 0.9
+   * - ``+test=lane_reset +part=1``
+     - The lane reset twice at its minimum length in mid-traffic, after the first records: its channels stop with lane lost and make no more records, the lane returns onto the grid, lane lost clears by W1C, and a restarted channel runs
+     - 0.8
+   * - ``+test=core_reset +part=2``
+     - Core resets at the minimum length with a register request in flight, which is never answered; every register at its reset value; the lane back up by itself; all channels disabled until configured; then core and lane reset together and a channel configured afterwards running
+     - 0.4
+   * - ``+test=registers +part=3``
+     - Reset values; every bit of the settings and of all 16 channels' start fields written both ways and read back; band and pilot kept per channel; STOP to an idle channel; start fields written and read while four channels run; a channel started while the last word of its start block waits for ``word_release``, which must start in time; ``BLOCK_CYCLES`` cleared by a write; START with STOP; ``PART_STATUS`` W1C
+     - 0.2
+   * - ``+test=history +part=0``
+     - The history case of lane 0: 16 channels, 33 dumps of 1 ms, the slope sums of the 32nd and 33rd dumps with some windows restarting, all 528 records against the model
+     - 10.7
+
+Together the runs took 20.1 seconds in Verilator (the sign-off's ``rtl_simulation_s``; 25.8 in an earlier run on a more loaded machine), with lines covered at 99.0% and branches at 97.5%. This bench alone catches 26 of the 30 drawn mutants and all 20 control mutants. The four survivors are the sample feed's active flag, the reset of ``lane_up_seen``, the write qualifier of the rate forwarding and the six-chip restart entry of the code generators, which the next section explains.
 
 Out of the runs' reach
 ----------------------
 
 Some logic acts only where the runs cannot take the block, or changes nothing at the ports:
 
-- The history slope sum, with the history SRAM reads that feed it, acts only once a channel holds 32 history entries. An entry takes a dump, a dump at least one code period, and after the first loop update the code rate stays within 2% of nominal, so the first slope needs over 31 ms of tracking, more than the twelve runs may take. The extra run ``+test=history`` reaches it, and so does the loop update's unit bench in ``tests/unit/loop``, which feeds dump events directly.
-- A strobe during a running lane position measurement restarts it. A measurement takes 1,024 sample changes, 2,943 core cycles, and ``EPOCH_PERIOD`` cannot be below 4,096, so strobes never come that close.
-- A deskew load to a lane always follows the lane reset that clears its word assembly, so the load's own clearing of it cannot show.
+- The history slope sum, with the history SRAM reads that feed it, acts only once a channel holds 32 history entries. An entry takes a dump, a dump at least one code period, and after the first loop update the code rate stays within 2% of nominal, so the first slope needs over 31 ms of tracking, more than the top bench's twelve runs may take. The top's extra run ``+test=history`` reaches it, as do the partition bench's history run and the loop update's unit bench in ``tests/unit/loop``, which feeds dump events directly.
+- A strobe during a running lane position measurement restarts it. A measurement takes 1,024 sample changes, 2,943 core cycles, and ``EPOCH_PERIOD`` cannot be below 4,096, so strobes never come that close at the top. The partition bench's deskew run sends such strobes.
+- At the top a deskew load to a lane always follows the lane reset that clears its word assembly, so the load's own clearing of it cannot show. The partition bench's deskew run loads in the middle of a word.
 - The southernmost column stage has nothing to its south; how soon it takes its partition's next record changes only the timing of records, which the interface leaves free.
 - ``lane_up_seen`` in the lane capture is loaded on every core clock edge, which runs through a core reset, so its reset value changes nothing. ``close_wiped`` in the accumulator runs on the correlator's gated clock, and its value from before the first busy cycle reaches the running sums only together with a step, which comes later.
 - The sample feed goes on counting cycles after a block's last one only while no slot uses its samples, and a new slot restarts it, so neither its last-cycle constant nor its active flag can show.
 - The code generators restart at most five chips past an epoch: a cycle moves the code at most six chips, since the code moves at most one chip a sample, and the epoch is at least one chip ahead. The six-chip restart entry is never selected.
 - A slot's steps follow its load without a gap, so the code advance that the NCO holds between steps is never used.
 - The rate forwarding to the shadow set takes the loop update's accesses to word 6, which are always writes, so its write qualifier cannot show.
-- A partition writes a released word into its buffer at most a few words after it arrives, the skew that the pending queue absorbs, so the release flag changes only the timing of records.
-- The block number reaches bit 13 after 8,192 blocks, over 200 ms of tracking.
+- A partition writes a released word into its buffer at most a few words after it arrives, the skew that the pending queue absorbs, so at the top the release flag changes only the timing of records. The partition bench's registers run holds a block's last word back and starts a channel in that gap.
+- The block number reaches bit 13 after 8,192 blocks, over 200 ms of tracking. In the partition bench's deskew run the lane joins a grid set 8,160 blocks before, so the number passes 8,192 during the case.
 
 Survivor proofs
 ---------------

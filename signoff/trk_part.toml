@@ -22,10 +22,6 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# The aiding table of the top, which the bench builds around this partition
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
 # MODES
 [[mode]]
 name = "func"
@@ -115,11 +111,3 @@ reason = "flops are swapped to scan flops after the floorplan and stitched after
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]"]
 reason = "registers are whole words at byte addresses; the top answers an address with these bits set with SLVERR and never passes it on"
-
-# BENCHES
-# The history slope needs 33 ms of tracking, more than the main bench's runs may take together
-[[extra_bench]]
-top = "trk_top_tb"
-files = ["rtl/sync_reset_sync.sv", "rtl/sram_1p_64x64.sv", "rtl/reset_ctrl.sv", "rtl/axi_regs.sv", "rtl/top_regs.sv", "rtl/epoch_timebase.sv", "rtl/deskew_ctrl.sv", "rtl/word_release_ctrl.sv", "rtl/aiding_table.sv", "rtl/meas_collector.sv", "rtl/column_stage.sv", "rtl/trk_top.sv", "tb/trk_tb_pkg.sv", "tb/front_end_model.sv", "tb/axi_master.sv", "tb/axi_checker.sv", "tb/aid_driver.sv", "tb/record_checker.sv", "tb/trk_top_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=history +seed=13"]
