@@ -32,7 +32,7 @@ PARTITION = {
 TOP = {
     "partitions": ["u_part0", "u_part1", "u_part2", "u_part3"],
     "partition_west_um": 20.0,
-    "channel_um": 50.0,
+    "channel_um": 37.8,
     "channel_limit_um": 60.0,
     "macros": {
         "RM_IHPSG13_1P_64x64_c2_bm_bist": ("north", None, "N"),
