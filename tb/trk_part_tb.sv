@@ -221,8 +221,12 @@ module trk_part_tb;
   endtask
 
   // The top's reset synchronizer asserts at once and releases just after a rising edge.
+  // Outputs are judged only once the reset has acted: a netlist starts in any state.
+  bit reset_seen;
+
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
+    reset_seen = 1'b1;
   endtask
 
   task automatic release_core_reset();
@@ -260,7 +264,7 @@ module trk_part_tb;
   int cfg_longest;
 
   always @(posedge core_clk) begin
-    if (core_rst_n && cfg_done === 1'b1) begin
+    if (reset_seen && core_rst_n && cfg_done === 1'b1) begin
       if (!cfg_busy) begin
         fail($sformatf("cfg_done without a request (cfg_rdata 0x%08h)", cfg_rdata));
       end
@@ -492,7 +496,7 @@ module trk_part_tb;
   endtask
 
   always @(posedge core_clk) begin
-    if (core_rst_n && lane_phase_valid === 1'b1) begin
+    if (reset_seen && core_rst_n && lane_phase_valid === 1'b1) begin
       fork
         begin
           take_measurement();
@@ -517,7 +521,7 @@ module trk_part_tb;
 
   always @(negedge core_clk) begin
     word_release = 1'b0;
-    if (core_rst_n && lane_up === 1'b1) begin
+    if (reset_seen && core_rst_n && lane_up === 1'b1) begin
       if (word_ready === 1'b1) begin
         release_due.push_back(core_edges + longint'(release_latency_min
                               + next_random(release_latency_max - release_latency_min + 1)));
@@ -1502,6 +1506,7 @@ module trk_part_tb;
   // Resets start released, so that the power-on reset is an edge even from a random start state.
   initial begin
     core_rst_n = 1'b1;
+    reset_seen = 1'b0;
     epoch_strobe = 1'b0;
     dsk_load = 1'b0;
     dsk_base = 32'h0;
