@@ -3,6 +3,7 @@
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/handoff.mk
 
 help:
 	@echo "synth-part      synthesis of the partition, with its cell count"
@@ -27,6 +28,9 @@ help:
 	@echo "reports         Gray buses, flat timing, clock trees, floorplan and static drop of the routed levels"
 	@echo "reports-self-test  each of those scripts on its bad inputs"
 	@echo "lane-latency    lane pin to sample-buffer write on the routed netlists"
+	@echo "reports-paths   five worst setup and hold paths of each level, mode and corner, into runs/worst_paths.rst"
+	@echo "deskew-netlist  the deskew runs of the top bench on the routed netlists"
+	@echo "handoff         views of both routed levels for chip integration into build/handoff, with its manifest"
 	@echo "survivors       proofs that mutant-check survivors change no output of their unit, with failing cases"
 	@echo "signoff         every level to GDS, the sign-off command on each, and the own checks"
 	@echo "ci              what continuous integration runs"
@@ -35,6 +39,7 @@ help:
 .PHONY: ci
 ci:
 	signoff run signoff/trk_top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_bench
+	signoff run signoff/trk_part.toml --only design,bench,coverage,mutants -j 12 --out build/signoff/ci_bench_part
 	python3 -m unittest discover -s tests/model
 	python3 tests/cases/generate.py --check
 	python3 -m unittest tests/floorplan/test_check_floorplan.py
@@ -90,6 +95,24 @@ reports-ir: $(ROUTED) $(FINAL_VIEWS)/trk_part_typ.lib
 	$(call run_logged,python3 scripts/ir_share.py --build $(BUILD) --signoff $(BUILD)/signoff --out $(REPORTS)/ir,$(REPORTS)/ir.txt)
 	@cat $(REPORTS)/ir.txt
 
+# WORST PATHS
+# Five worst setup and hold paths of each level, mode and corner, one session
+# at a time; the record's tables are generated from the reports.
+PATHS_REPORTS ?= $(BUILD)/reports/paths
+PATHS_RECORD ?= runs/worst_paths.rst
+PATH_REPORTS := $(foreach level,trk_part trk_top,$(foreach mode,func shift,$(foreach corner,slow fast,$(PATHS_REPORTS)/$(level)_$(mode)_$(corner).txt)))
+.PHONY: reports-paths
+.NOTPARALLEL: reports-paths
+
+reports-paths: $(PATH_REPORTS)
+	python3 scripts/worst_paths.py --reports $(PATHS_REPORTS) --out $(PATHS_RECORD)
+
+$(PATHS_REPORTS)/trk_part_%.txt: $(PART)/final.odb FORCE
+	$(call run_logged,env LEVEL=trk_part MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) MACROS="$(PART_MACROS)" PART_NETLIST=$(PART)/final.v PART_SPEF=$(PART)/final.spef PART_SDC=constraints/trk_part.$(call mode_of,$*).sdc REPORT=$@ $(STA) scripts/worst_paths.tcl,$(PATHS_REPORTS)/logs/trk_part_$*.log)
+
+$(PATHS_REPORTS)/trk_top_%.txt: $(ROUTED) FORCE
+	$(call run_logged,env LEVEL=trk_top MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) $(FLAT_ENV) TOP_SDC=constraints/trk_top.$(call mode_of,$*).sdc PART_SDC=constraints/trk_part.$(call mode_of,$*).sdc REPORT=$@ $(STA) scripts/worst_paths.tcl,$(PATHS_REPORTS)/logs/trk_top_$*.log)
+
 reports-self-test:
 	$(call run_logged,python3 scripts/targets.py self-test --out $(REPORTS)/self_test,$(REPORTS)/self_test.txt)
 	@cat $(REPORTS)/self_test.txt
@@ -103,7 +126,7 @@ signoff: layout-part layout-top
 	@failed=0; \
 	signoff run signoff/trk_part.toml -j $(THREADS) $(RECORD) || failed=1; \
 	signoff run signoff/trk_top.toml -j $(THREADS) $(RECORD) || failed=1; \
-	$(MAKE) -k reports scan-shift four-state lane-latency survivors || failed=1; \
+	$(MAKE) -k reports reports-paths scan-shift four-state lane-latency deskew-netlist handoff handoff-sdc-check survivors || failed=1; \
 	exit $$failed
 
 lane-latency: $(PART)/final.v $(TOP)/final.v
