@@ -50,9 +50,9 @@ The first synthesis gave about 30,000 cells a partition at either width (the siz
      - 9,803
      - 125,803
    * - Routed, fill cells aside (buffers, clock trees, repair, taps and diodes included)
-     - 35,326
-     - 15,461
-     - 156,765
+     - 35,148
+     - 15,735
+     - 156,327
 
 All-level totals count the partition four times. The sizing record's total of about 151,000 is the placed count after the first global placement (4 x 34,100 + 14,600), before clock trees and repair. The 125,803 of the sign-off record counts the synthesized logic alone, which is what the size limit judges.
 
@@ -400,12 +400,12 @@ The global router counts tracks and not the room that detailed routing needs to 
      - Metal3
      - Metal4 and up
    * - ``trk_part``
-     - 207,000 (267,932 vias on 1.29 mm2)
+     - 207,000 (267,129 vias on 1.29 mm2)
      - 0.65
      - 0.5
      - 0.15
    * - ``trk_top``
-     - 79,000 (134,660 vias on 1.71 mm2)
+     - 79,000 (134,225 vias on 1.70 mm2)
      - 0.3
      - 0.3
      - 0.1

@@ -200,9 +200,9 @@ The global-route stage also counted overflow wrongly. An incremental route that 
 
    * - Figure
      - ``trk_part`` before
-     - ``trk_part`` after
+     - ``trk_part`` east pins moved
      - ``trk_top`` before
-     - ``trk_top`` after
+     - ``trk_top`` east pins moved
    * - Global-route overflow (adjusted capacity)
      - 12 tracks on 4 edges
      - 0
@@ -229,4 +229,73 @@ The global-route stage also counted overflow wrongly. An incremental route that 
      - 2.34 m, 135,675
      - 2.35 m, 134,660
 
-The top's four edges lie in the first 45 um east of the partitions, one track each: one beside the upper end of partition 3's east pins and three at partition 2's north-east corner, where the column's north-south wires pass. Each keeps free real tracks (the router's GRT-9010 note), and detailed routing closes with no violation, so the adjustments hold there. The plan, section Routing layers, gives the reason for every adjustment.
+In that layout the top's four edges lay in the first 45 um east of the partitions, one track each: one beside the upper end of partition 3's east pins and three at partition 2's north-east corner, where the column's north-south wires pass. Each keeps free real tracks (the router's GRT-9010 note), and detailed routing closes with no violation, so the adjustments hold there. The plan, section Routing layers, gives the reason for every adjustment.
+
+Memory read registers and the SRAM strip
+----------------------------------------
+
+Sign-off's timing of the top on that layout (``--only`` its layout checks) kept +0.276 ns of setup slack at the slow corner, against +0.645 before. The worst path ran from the measurement FIFO's read data to its read register through two ``sg13g2_inv_1`` that repair had left on a 206 fF net (1.3 ns slew). The placer had pulled all 64 read registers into the east column, toward their loads, up to 1 mm from the SRAM's pins, although the plan puts every SRAM's read register beside its pins. The partition's channel-state read registers also spread up to 260 um from their SRAM.
+
+Every SRAM's read registers now sit in an exclusive fence 20 um deep in front of its pins, past the halo (``fence_read_registers`` in ``flow/macros.tcl``), at both levels. At the top the 40 um strip under the two SRAMs could not carry their read buses to the east column once the registers sat there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top floorplan
+     - Global-route overflow
+     - Setup slow, flow (ns)
+   * - Fence, strip 40 um
+     - 115 tracks on 91 edges
+     - +0.855
+   * - Fence that other cells may share, strip 40 um
+     - 89 tracks on 71 edges
+     - +0.439
+   * - Fence, FIFO moved to the strip's east end, strip 40 um
+     - 75 tracks on 63 edges
+     - +0.547
+   * - Fence, strip 85 um, channels 37.8 um
+     - 2 tracks on 2 edges
+     - +0.646
+
+The congestion lay at the strip's east end, where about 250 nets of both memories turn into the column: 64 read and 64 write data of the FIFO, the aiding table's rate, addresses and controls. With the FIFO moved east the bottleneck only moved with it. The channels between the partitions carried no congested edge, so they gave 15.1 um each to the strip and the outline kept its width (the plan, section Floorplan). The FIFO stays at its first place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``trk_part`` east pins moved
+     - ``trk_part`` closing
+     - ``trk_top`` east pins moved
+     - ``trk_top`` closing
+   * - Global-route overflow (adjusted capacity)
+     - 0
+     - 0
+     - 4 tracks on 4 edges
+     - 2 tracks on 2 edges
+   * - Router violations, antenna violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - Setup slow / hold fast, routed (ns)
+     - +1.212 / +0.073
+     - +1.237 / +0.078
+     - +0.508 / +0.097
+     - +0.646 / +0.050
+   * - Sign-off setup slow / hold (ns)
+     - +1.307 / +0.070
+     - see the closing run
+     - +0.276 / +0.101
+     - +0.829 / +0.092
+   * - Cells, fill aside
+     - 35,326
+     - 35,148
+     - 15,461
+     - 15,735
+   * - Wire, vias
+     - 1.89 m, 267,932
+     - 1.90 m, 267,129
+     - 2.35 m, 134,660
+     - 2.33 m, 134,225
+
+The top's two remaining edges lie in the first 15 um east of partition 1, one track each, with free real tracks, and detailed routing closes with no violation. The top's worst hold at the fast corner, +0.050 ns in the flow's report, is the FIFO's write data from column stage 0 (the worst-path record); sign-off reads +0.092 ns on the top alone. Die of the top: 2,103.84 x 3,953.88 um (8,318,064 um2, goal 8,330,000). The sign-off figures of the two closing layouts are those of the closing run (the run index).

@@ -37,4 +37,4 @@ The top's own logic synthesized to 10,180 cells (9,653 logic, 2,810 registers), 
 
 The placed figures come from ``make place-part`` and ``make place-top`` at global placement with ideal clocks, slow corner.
 
-The placed total above counts every cell after the first global placement, buffers and repair included, with the partition four times. The sign-off record's 125,803 over all levels counts the synthesized logic alone, buffers and ties aside (4 x 29,000 + 9,803), which is what the size limit judges. The routed layouts of the closing run hold 4 x 35,326 + 15,461 = 156,765 cells, fill aside (the plan, section Sizes). At the RTL freeze the partition's estimate was corrected to 30,000 cells, and its locked ceiling is now 60,000.
+The placed total above counts every cell after the first global placement, buffers and repair included, with the partition four times. The sign-off record's 125,803 over all levels counts the synthesized logic alone, buffers and ties aside (4 x 29,000 + 9,803), which is what the size limit judges. The routed layouts of the closing run hold 4 x 35,148 + 15,735 = 156,327 cells, fill aside (the plan, section Sizes). At the RTL freeze the partition's estimate was corrected to 30,000 cells, and its locked ceiling is now 60,000.
