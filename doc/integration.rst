@@ -1,12 +1,127 @@
 Butternut-TRK integration notes
 ===============================
 
-These notes are for the chip team that places ``trk_top``. Port functions and registers are in the interface note; the plan gives the function and the floorplan.
+``trk_top`` is delivered as a hard block with its four partitions inside. These notes give the chip team what it needs to place, supply, clock and test the block. Port functions and registers are in the interface note, and the function and floorplan in the plan.
+
+Unless another source is named, the figures are measured on the routed levels of commit ea310c2, the layouts that the hand-off views are built from. The outline, pins, supply straps and scan chains are read from ``build/trk_top/final.def`` and ``build/trk_part/final.def``, and the clock trees from ``build/reports/clock_trees.txt``. The slacks come from the worst-path record (Worst paths of both levels, section Top port groups and clock pairs) of the same layouts.
+
+Outline and pins
+----------------
+
+The die is 2,103.84 um wide and 3,953.88 um high, with its origin at the lower left. The four partitions (1,778.88 x 899.64 um each) are stacked at x = 20.16 um with 37.8 um between them, ``u_part0`` at the north. Their lower left corners lie at y = 2,842.56 um (``u_part0``), 1,905.12 um, 967.68 um and 30.24 um (``u_part3``). The east column holds the top's own logic and pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+     - Span (um)
+   * - West
+     - ``lane_clk*``, ``lane_data*``, ``lane_rst_n*``
+     - Metal3
+     - 24
+     - y 430.08 to 3,342.36
+   * - East
+     - ``core_clk``, ``core_rst_n``, ``aid_*``, ``meas_*``
+     - Metal3
+     - 134
+     - y 42.00 to 3,911.88
+   * - North
+     - ``axi_clk``, ``axi_rst_n``, ``s_axi_*``
+     - Metal2
+     - 116
+     - x 1,820.16 to 2,077.92
+   * - South
+     - ``scan_en``, ``test_mode``, ``scan_in*``, ``scan_out*``
+     - Metal2
+     - 48
+     - x 1,821.60 to 2,076.48
+
+Spans are given between pin centres. Every signal pin is 0.2 um wide and 0.72 um deep. ``core_clk`` enters at mid-height of the east edge (2,103.48, 1,976.94) and ``axi_clk`` at the west end of the north pins (1,820.16, 3,953.52).
+
+Each lane's six pins are level with its partition, lane 0 at the north. From north to south they run ``lane_clk``, ``lane_data[3]``, ``lane_data[2]``, ``lane_data[1]``, ``lane_data[0]`` and ``lane_rst_n``, about 20 um apart, from y = 3,342.36 um for ``lane_clk0`` to y = 430.08 um for ``lane_rst_n3``. Their coordinates are in the west-edge pin table (West-edge lane pins), which the hand-off checks against the routed top.
+
+Routing layers
+--------------
+
+- The top routes its signals on Metal1 to TopMetal1, and the partitions on Metal1 to Metal5 under their own TopMetal1 grid.
+- The chip must not route on Metal1 to TopMetal1 anywhere over the outline.
+- TopMetal2 carries only the block's supply straps, which are also its supply pins. Chip signals may cross the block on TopMetal2, west to east, in the 35.6 um between neighbouring straps, with the kit's spacing to them. Shorter strap pieces, 2.2 um wide and starting at x = 4.8 um, lie in three of these gaps and along the south edge, so those three gaps are open to chip signals only east of the pieces. Their lower edges and east ends are:
+
+  - ``VDD`` at y = 12.9 um (south edge), 948.9 um and 2,812.9 um, each to x = 1,877.0 um
+  - ``VSS`` at y = 1,884.9 um, to x = 1,839.2 um
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V, with no power domains. Both pins lie on TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Lower edges (um)
+     - Width, pitch (um)
+     - Extent (um)
+   * - ``VDD``
+     - 52 across the whole width
+     - y = 63.16 + 75.6 k
+     - 2.2, 75.6
+     - x 4.8 to 2,099.04
+   * - ``VSS``
+     - 52 across the whole width
+     - y = 25.36 + 75.6 k
+     - 2.2, 75.6
+     - x 4.8 to 2,099.04
+
+Inside, the TopMetal2 straps land on TopMetal1 straps of the same pitch, which reach the Metal1 rails. The SRAMs are joined through Metal5 straps over their pins, and each partition's TopMetal1 supply pins are joined from the TopMetal2 straps above them.
+
+The chip's grid should join the block by laying its own TopMetal2 straps over the block's, at the same pitch and offset, and feeding them along their length. Our drop figures assume supply over the whole TopMetal2 layer. Straps joined only at their west and east ends would add the drop along 2.1 mm of 2.2 um TopMetal2, which we have not analysed.
+
+We take 1.5% of the 3% static drop allowed on each rail, counted from the block's TopMetal2 pins, so the chip's grid may drop the other 1.5% (18 mV) up to those pins. The drop inside the block, both levels added, was 0.500% at the typical corner (worst rail 0.189% in the partition and 0.310% in the top), and the block drew 377.5 mW (45.5 mW in the top's own logic and 83.0 mW in each partition, with the timer's default activity). Both figures come from our own static-drop run on these layouts (``build/reports/ir.txt``), not from sign-off.
+
+Clocks
+------
+
+- ``core_clk``, 117.6 MHz, from the SoC clock generator.
+- ``axi_clk``, 58.8 MHz, the same source divided by two, with its rising edges aligned to ``core_clk``. It must never be asynchronous to ``core_clk``.
+- ``lane_clk0`` to ``lane_clk3``, 40.92 MHz from each front end's synthesizer. All four come from one TCXO (+/-100 ppm) with unrelated phases, and they are asynchronous to ``core_clk``.
+- In scan shift all six clocks run at 25 MHz from the tester.
+
+The block's own trees run from its pins to every register of both levels. Arrivals after the edge at the pin, from ``make flat-top`` and its summary in ``build/reports/clock_trees.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Slow: insertion, skew (ns)
+     - Fast: insertion, skew (ns)
+     - Limit: insertion, skew (ns)
+   * - ``core_clk`` and ``axi_clk``, balanced together
+     - 20,907
+     - 1.599 to 1.921, 0.321
+     - 0.694 to 0.853, 0.159
+     - 5.1, 0.7
+   * - each of ``lane_clk0`` to ``lane_clk3``
+     - 150
+     - 0.417 to 0.423, 0.006
+     - 0.180 to 0.183, 0.003
+     - 2.7, 0.5
+
+What the chip's trees must match:
+
+- ``core_clk`` and ``axi_clk`` are timed as if their edges met at the two pins at the same time, and paths between them run both ways. ``axi_clk`` may reach its pin at most 0.06 ns after ``core_clk`` reaches its own, which is the hold slack from ``core_clk`` to ``axi_clk`` at the fast corner (+0.069 ns), and at most 0.52 ns before it (``axi_clk`` to ``core_clk``, +0.521 ns). Both should be taken from one divider with matched delay to the pins.
+- The east and AXI budgets count from the clock edge at the block's port registers, which lies one insertion from the table after the edge at the pin. The chip's registers on these interfaces should see their edge at that time. An earlier edge comes off the hold slack of the inputs (+0.209 ns east, +0.105 ns AXI, fast corner) and a later one off their setup slack. For the outputs it is the other way round.
+- The lane budgets count from the lane clock at the pin, because the front end launches on its own clock. The chip's wiring may delay a lane clock by up to 2.99 ns more than that lane's data (the lane inputs' hold slack, fast corner, +2.995 ns), and the data by up to 13.26 ns more than the clock (setup slack, slow corner, +13.268 ns).
 
 Port timing assumptions
 -----------------------
 
-We assume that every input is driven by an ``sg13g2_buf_4`` and that every output drives 20 fF. The budgets below are met at the top's pins with those drivers and loads.
+We assume that every input is driven by an ``sg13g2_buf_4`` and that every output drives 20 fF. The budgets below are met at the top's pins with those drivers and loads, with the worst slack given in the last column (setup at the slow corner, hold at the fast corner, functional mode).
 
 .. list-table::
    :header-rows: 1
@@ -15,41 +130,109 @@ We assume that every input is driven by an ``sg13g2_buf_4`` and that every outpu
      - Clock
      - Input delay
      - Output delay
+     - Slack, setup / hold (ns)
    * - ``lane_data0`` .. ``lane_data3``
      - own ``lane_clkN``, at the pin
      - 3.0 ns min, 10.0 ns max after the rising edge
      -
+     - +13.268 / +2.995
    * - ``aid_*``, ``meas_*``
      - ``core_clk``
      - 0 ns min, 4.3 ns max
      - 0 ns min, 3.8 ns max
+     - inputs +0.857 / +0.209, outputs +1.667 / +0.271
    * - ``s_axi_*``
      - ``axi_clk``
      - 0 ns min, 6.8 ns max
      - 0 ns min, 6.8 ns max
+     - inputs +7.267 / +0.105, outputs +7.637 / +0.178
+   * - ``scan_in*``, ``scan_out*`` (shift mode)
+     - chain's clock
+     - 0 ns min, 6.0 ns max
+     - 0 ns min, 6.0 ns max
+     - inputs +28.203 / +0.092, outputs +28.228 / +0.300
 
-The lane budgets are against the lane clock at the pin, because the front end launches on its own clock and the lane clock tree is kept under 2.7 ns of insertion to hold the 3.0 ns minimum. The east and AXI budgets are against the mean clock arrival at the port registers.
+The lane budgets count from the lane clock at the pin in both modes, and so do those of the lane chains' ports (``scan_in`` and ``scan_out`` 4, 9, 14 and 19), because the top has no lane register. The lane clock tree is kept under 2.7 ns of insertion to hold the 3.0 ns minimum. The east and AXI budgets and those of the other 19 chains count from the mean clock arrival at the port registers. The stand-alone SDC of the hand-off names one register's clock pin as the reference for each of these.
 
-Clocks
-------
+Scan
+----
 
-- ``core_clk``, 117.6 MHz, from the SoC clock generator.
-- ``axi_clk``, 58.8 MHz, from the same generator divided by two, with its rising edges aligned to ``core_clk``. The two are timed both ways and their trees are balanced together, so ``axi_clk`` must come from the same source as ``core_clk`` with matched delay to the pins. It must never be asynchronous to ``core_clk``.
-- ``lane_clk0`` to ``lane_clk3``, 40.92 MHz from each front end's synthesizer. All four come from one TCXO (+/-100 ppm) and have unrelated phases. They are asynchronous to ``core_clk``.
-- In scan shift all six clocks run at 25 MHz from the tester with ``scan_en`` and ``test_mode`` at 1. In functional use both are 0.
+The block has 23 scan chains, all shifted with ``scan_en`` and ``test_mode`` at 1 and every reset port held at 1. Every chain stays inside one clock domain and needs no lockup latch. Chain ``5p + c`` is chain ``c`` of partition ``p``, passed through the top to its south edge. Lengths are traced from each ``scan_in`` to its ``scan_out`` through the routed DEFs of both levels, across buffers and hold delay cells. They add up to the scan flops of the routed netlists (4,659 in each partition and 2,853 in the top's own logic, 21,489 in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops in each
+   * - 0 to 2, 5 to 7, 10 to 12, 15 to 17
+     - ``scan_in[i]``, ``scan_out[i]``
+     - ``core_clk``
+     - 1,128
+   * - 3, 8, 13, 18
+     - ``scan_in[i]``, ``scan_out[i]``
+     - ``core_clk``
+     - 1,125
+   * - 4, 9, 14, 19
+     - ``scan_in[i]``, ``scan_out[i]``
+     - ``lane_clk0`` to ``lane_clk3``, in that order
+     - 150
+   * - 20
+     - ``scan_in[20]``, ``scan_out[20]``
+     - ``core_clk``
+     - 1,359
+   * - 21
+     - ``scan_in[21]``, ``scan_out[21]``
+     - ``core_clk``
+     - 1,358
+   * - 22
+     - ``scan_in[22]``, ``scan_out[22]``
+     - ``axi_clk``
+     - 136
+
+The longest chain takes 1,359 shift cycles. In functional use ``scan_en`` and ``test_mode`` must be held at 0.
 
 Reset sequence
 --------------
 
-1. Hold ``core_rst_n`` and ``axi_rst_n`` low with ``core_clk`` and ``axi_clk`` running, for at least 16 ``core_clk`` cycles and 4 ``axi_clk`` cycles. Lane resets may stay low.
-2. Release ``core_rst_n`` and ``axi_rst_n``. Registers are reachable once both are out of reset; ``s_axi_awready`` and ``s_axi_arready`` rise then.
+1. Hold ``core_rst_n`` and ``axi_rst_n`` low with ``core_clk`` and ``axi_clk`` running, for at least 16 ``core_clk`` cycles and 4 ``axi_clk`` cycles. The lane resets may stay low.
+2. Release ``core_rst_n`` and ``axi_rst_n``. The registers can be reached once both are out of reset, when ``s_axi_awready`` and ``s_axi_arready`` rise.
 3. Write ``EPOCH_PERIOD`` if another strobe period is wanted, and the partitions' shared registers.
-4. Release the lane resets, at least 40 ``core_clk`` cycles after ``core_rst_n``. A lane is measured at the next epoch strobe after it comes up and is aligned about a block later; ``LANE_STATUS`` shows it.
-5. Write the aiding table over the east port and start channels with their start commands, each with a start block ahead of ``BLOCK_TIME``.
+4. Release the lane resets, at least 40 ``core_clk`` cycles after ``core_rst_n``. A lane is measured at the next epoch strobe after it comes up and is aligned about a block later, as ``LANE_STATUS`` shows.
+5. Write the aiding table over the east port, and start channels with their start commands, each with a start block ahead of ``BLOCK_TIME``.
 
-A lane reset alone, held for at least three lane periods, stops that lane's channels and leaves the others running. The lane is aligned again once it is back, and its channels need new start commands. A core reset alone disables everything in the core domain; AXI accesses in flight are answered with SLVERR.
+A lane reset alone, held for at least three lane periods, stops that lane's channels and leaves the others running. The lane is aligned again once it is back, and its channels need new start commands. A core reset alone disables everything in the core domain, and AXI accesses in flight are answered with SLVERR.
 
-West-edge pin order
--------------------
+Hand-off views
+--------------
 
-Each partition's lane pins sit at the middle of its west edge in the order ``lane_clk``, ``lane_data[3:0]`` (``lane_data[0]`` first, from north to south), ``lane_rst_n``. At the top, each lane's pins are level with its partition, lane 0 at the north, in the same order. The pin coordinates are written by the floorplan script into the run records with each layout.
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - LEF of ``trk_top``
+     - Chip floorplan, placement and routing. It gives the outline, the pins, the blockages and the supply straps.
+   * - Merged GDS of ``trk_top``
+     - Chip stream-out, DRC and LVS. It holds the four partitions and the SRAMs.
+   * - GDS and LEF of ``trk_part``
+     - Only where the top's own layout is read apart from its partitions, such as a hierarchical LVS.
+   * - Liberty of ``trk_top`` at slow, typical and fast
+     - Chip timing with the block as one cell. Its arcs include the block's own clock insertion.
+   * - Liberty of ``trk_part`` at slow, typical and fast
+     - Timing of the top's netlist with the partitions as cells.
+   * - Routed netlists of both levels
+     - Flat chip timing, gate-level simulation and the chip's equivalence check.
+   * - SPEF of each level at the slow, typical and fast extraction corners
+     - Flat chip timing with the routed netlists, the partition's SPEF read once under each of ``u_part0`` to ``u_part3``.
+   * - Stand-alone SDC of ``trk_top``, ``func`` and ``shift``
+     - The block's budgets in chip timing, and its own timing on the views above. It reads no other file.
+   * - Gray-bus and lane-latency reports
+     - The crossings inside the partitions, which the Liberty views do not show.
+   * - West-edge pin table
+     - Routing from the front ends to the lane pins.
+   * - Manifest
+     - The list of the delivered files, to check a copy against.
+
+When the block is timed flat, the partitions' own crossing exceptions must be applied under each partition instance with that partition's lane clock, as our flat timing sessions do. Without them the Gray buses are timed as synchronous paths and fail by about 3 ns.

@@ -1,7 +1,7 @@
 Hand-off views for chip integration
 ===================================
 
-``make handoff`` builds what chip integration needs to place ``trk_top`` as a hard block, from the routed databases of both levels, into ``build/handoff``. Nothing there is committed. We ran it from scratch on the layouts then in the build (commit fda5e11, work tree with uncommitted changes, so the manifest says ``dirty``). It took 4 min 24 s with four threads a session, and 2.4 s when run again with nothing changed.
+``make handoff`` builds what chip integration needs to place ``trk_top`` as a hard block, from the routed databases of both levels, into ``build/handoff``. Nothing there is committed. We ran it with ``THREADS=4`` on the closing layouts of commit ea310c2 (work tree with uncommitted changes, so the manifest says ``dirty``). The folder still held the views of the earlier layouts, all older than these, so every file was built again, while no synthesis or layout stage ran. It took 5 min 53 s with four threads a session, and 2.1 s when run again with nothing changed.
 
 What is built
 -------------
@@ -21,27 +21,27 @@ What is built
    * - File
      - Size (bytes)
    * - ``trk_top/trk_top.gds``
-     - 78,235,282
+     - 78,037,650
    * - ``trk_top/trk_top.lef``
-     - 164,292
+     - 163,044
    * - ``trk_top/trk_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - 889,846, 896,212, 897,772
+     - 888,622, 895,865, 898,474
    * - ``trk_top/trk_top.v``
-     - 6,646,916
+     - 6,662,720
    * - ``trk_top/trk_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - 32,079,117, 32,094,283, 32,100,970
+     - 31,802,921, 31,816,617, 31,824,705
    * - ``trk_top/trk_top.func.sdc``, ``trk_top.shift.sdc``
-     - 141,130, 139,631
+     - 141,314, 138,375
    * - ``trk_part/trk_part.gds``
-     - 48,744,152
+     - 48,800,240
    * - ``trk_part/trk_part.lef``
-     - 138,489
+     - 137,187
    * - ``trk_part/trk_part_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - 1,030,444, 1,052,945, 1,063,489
+     - 1,034,967, 1,053,426, 1,061,158
    * - ``trk_part/trk_part.v``
-     - 4,594,237
+     - 4,589,133
    * - ``trk_part/trk_part_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - 53,236,488, 53,255,278, 53,259,511
+     - 53,084,692, 53,104,892, 53,108,923
    * - ``reports/gray_part_slow.txt``, ``gray_part_fast.txt``
      - 478, 478
    * - ``reports/gray_top_slow.txt``, ``gray_top_fast.txt``
@@ -69,7 +69,7 @@ The router's abstract writer does write ``ANTENNAGATEAREA`` and ``ANTENNADIFFARE
      - Outputs with diffusion area
    * - ``trk_top``
      - 166 of 192
-     - 5
+     - 4
      - 130 of 130
    * - ``trk_part``
      - 160 of 162
@@ -95,60 +95,59 @@ Hand-off constraints against the project's
      - Figures over 1 ps apart
    * - ``func``
      - slow
-     - 0.2836
-     - 0.2836
-     - 0.2903
-     - 0.2903
+     - 0.4862
+     - 0.4862
+     - 0.2234
+     - 0.2234
      - 0 of 666
    * - ``func``
      - fast
-     - 2.6491
-     - 2.6491
-     - 0.0666
-     - 0.0666
+     - 2.6778
+     - 2.6778
+     - 0.0240
+     - 0.0240
      - 0 of 666
    * - ``shift``
      - slow
-     - 27.5157
-     - 27.5157
-     - 0.2904
-     - 0.2904
+     - 27.7488
+     - 27.7488
+     - 0.2234
+     - 0.2234
      - 0 of 666
    * - ``shift``
      - fast
-     - 29.1110
-     - 29.1110
-     - 0.0667
-     - 0.0667
+     - 29.1305
+     - 29.1305
+     - 0.0240
+     - 0.0240
      - 0 of 666
 
-The check took 1 min 10 s. With one budget changed in a copy of the hand-off constraints (``aid_data[0]``, ``-max`` 4.30 to 4.31 ns), it failed as it should, although no worst slack moved::
+The check took 1 min 1 s. These sessions read the hand-off's corner parasitics and the partition's Liberty views, so their slacks differ from those of the flat timing. The worst hold, +0.0240 ns at the fast corner, lies in the ``core_clk`` group, below the flat timing's +0.050 ns at the minimum RC. With one budget changed in a copy of the hand-off constraints (``aid_data[0]``, ``-max`` 4.30 to 4.31 ns), the functional check failed as it should, although no worst slack moved::
 
-   func   fast           2.6491          2.6491        0.0666         0.0666       666       1
-   func   slow           0.2836          0.2836        0.2903         0.2903       666       1
-   FAIL func fast setup from:aid_data[0]: project 3.2137, hand-off 3.2037
-   FAIL func slow setup from:aid_data[0]: project 2.1262, hand-off 2.1162
+   func   slow           0.4862          0.4862        0.2234         0.2234       666       1
+   func   fast           2.6778          2.6778        0.0240         0.0240       666       1
+   FAIL func slow setup from:aid_data[0]: project 2.3193, hand-off 2.3093
+   FAIL func fast setup from:aid_data[0]: project 3.297, hand-off 3.287
    sdc check: 2 slacks differ by more than 1 ps
 
-Two limits of the hand-off constraints should be known:
+One limit of the hand-off constraints should be known. ``at_mean_arrival`` picks the reference register nearest the mean at every loaded corner, while sign-off times one corner a session and may pick another. We timed the routed top that way too, one corner a session, with both sets of constraints. The hand-off constraints then moved the port paths of the east interface and of the ``core_clk`` scan chains by up to 1.5 ps at slow and 1.0 ps at fast, and the shift-mode ``core_clk`` group's setup at slow by 1.4 ps (28.7048 against 28.7062 ns). No worst slack and no AXI port moved by more than 1 ps. The tightest port path, a hold at fast from ``s_axi_araddr[12]``, has 0.1025 ns of slack in the check above.
 
-- ``at_mean_arrival`` picks the reference register nearest the mean at every loaded corner. Sign-off times one corner a session and may pick another. Timed that way, one corner a session, the hand-off constraints moved the port paths of the east and AXI interfaces by up to 1.5 ps at slow and 3.9 ps at fast, and the functional worst setup at fast by 0.4 ps (2.6491 against 2.6495 ns). The tightest port path, a hold at fast from ``s_axi_wdata[10]``, has 0.100 ns of slack.
-- In a plain timing session the helper takes the partitions' clock pins for registers, so the project's shift constraints count the lane budgets, and those of ``scan_in`` and ``scan_out`` 4, 9, 14 and 19, from ``u_partN/lane_clk``. Sign-off knows the partition as a block, finds no lane register in the top and counts them from the clock at the pin, as the constraint's comment intends. The two meanings are 36 to 45 ps apart at slow and 15 to 19 ps at fast, against at least 27 ns of setup and 3 ns of hold slack. The hand-off constraints follow the plain session, which is what an integrator runs. Giving these budgets with ``-clock lane_clkN`` alone, as the functional constraints do, would make all sessions agree.
+The lane budgets in shift mode no longer differ between sessions. In the earlier layouts the project's shift constraints took them, and those of ``scan_in`` and ``scan_out`` 4, 9, 14 and 19, from the mean arrival. A plain timing session then counted them from the partitions' ``lane_clk`` pins, while sign-off, which finds no lane register in the top, counted them from the clock at the pin, 15 to 45 ps apart. The project's constraints now give these budgets with ``-clock lane_clkN`` alone in both modes, as the functional lane inputs are given, and the hand-off constraints carry them in the same form with no reference register. The check above agrees in both modes, and in the sessions of one corner each no lane port and no port of the lane chains differs.
 
 West-edge pin table
 -------------------
 
 ``scripts/west_pins.py`` reads the top's routed DEF, the kit's cell LEF (for the pin directions) and the functional constraints (for the lane data budgets). It follows each lane pin's net through buffers and antenna diodes to the partition pin, and stops on any other cell, on a pin off the west edge, and on a pin that reaches another partition or another pin than its own. The committed table is the one generated from the layouts then in the build. ``make handoff`` generates it into ``build/handoff`` and fails on any difference.
 
-From the north, each lane's pins lie in the order ``lane_clk``, ``lane_data[3]`` to ``lane_data[0]``, ``lane_rst_n``. The integration notes, section West-edge pin order, say ``lane_data[0]`` comes first, which the layout does not do.
+From the north, each lane's pins lie in the order ``lane_clk``, ``lane_data[3]`` to ``lane_data[0]``, ``lane_rst_n``, as the integration notes (section Outline and pins) now give it. The committed table matches these layouts.
 
-With one pin moved 2 um in a copy of the DEF, ``make handoff-west-pins`` failed as it should::
+With ``lane_data0[1]`` moved 2 um north in a copy of the DEF, ``make handoff-west-pins`` failed as it should::
 
-   -     - 3327.660
-   +     - 3329.660
+   -     - 3282.300
+   +     - 3284.300
    failed: doc/west_pins.rst differs from the routed top's pins
 
-The script itself stopped on a DEF with ``lane_rst_n3`` moved 5 um into the die ("not on the west edge") and on one with ``lane_data2[2]`` wired to ``u_part1`` ("reaches u_part1/lane_data[2], not u_part2/lane_data[2]").
+On the earlier layouts the script itself stopped on a DEF with ``lane_rst_n3`` moved 5 um into the die ("not on the west edge") and on one with ``lane_data2[2]`` wired to ``u_part1`` ("reaches u_part1/lane_data[2], not u_part2/lane_data[2]").
 
 Times
 -----
@@ -158,20 +157,22 @@ Times
 
    * - Step
      - Time
-   * - ``make handoff`` from scratch (layouts current)
-     - 4 min 24 s
-   * - Flat functional timing and Gray buses, slow and fast
-     - 3 min 13 s
-   * - Lane latency
-     - 2 min 5 s
+   * - ``make handoff``, every file built again (layouts current)
+     - 5 min 53 s
+   * - GDS, netlists and corner parasitics
+     - 15 s
    * - LEF and Liberty, six sessions
-     - under 20 s
+     - 11 s
    * - Hand-off constraints, two sessions
-     - 20 s
+     - 28 s
+   * - Flat functional timing and Gray buses, slow and fast
+     - 2 min 51 s
+   * - Lane latency
+     - 2 min 7 s
    * - ``make handoff`` with nothing changed
-     - 2.4 s
+     - 2.1 s
    * - ``make handoff-sdc-check``
-     - 1 min 10 s
+     - 1 min 1 s
 
 Not built or not checked
 ------------------------
@@ -182,4 +183,4 @@ Not built or not checked
 - The Gray-bus and flat reports are the project's own rules. They time each level's extraction as it is at both corners, not the hand-off's corner parasitics. The lane latency comes from simulation and has no corner.
 - The hand-off constraints name registers inside ``trk_top``. They serve a timing run on the routed netlist, not one that takes the top as its Liberty model.
 - Every change of the top's floorplan or pins fails ``make handoff`` until the west-edge table is generated again and committed.
-- Our first run also ran the partition's synthesis again, because a design file had changed in the work tree. Its netlist came out the same, so no later stage ran.
+- The script's own failure runs on a pin off the edge and on a pin wired to the wrong partition were not repeated on these layouts.
