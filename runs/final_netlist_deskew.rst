@@ -87,3 +87,16 @@ Not run
 - The other eight bench runs on the final netlist, and the random and all-ones start states that the sign-off's gate simulation uses.
 - Verilator. The simulator that the project uses handled the netlist, so no other was tried.
 - The target is not part of ``make signoff`` or CI.
+
+Closing run
+-----------
+
+``make signoff`` on a clean checkout of commit feff563 (release 1.0) ran the same target on the closing layouts, whose netlists differ from those above (read-register fences and the wider SRAM strip)::
+
+    +test=deskew +ppm=0 +seed=2 +period_ns=8.503: pass (BENCH PASS) in 39 s, 513.6 us simulated
+    +test=deskew +ppm=100 +seed=3 +period_ns=8.503: pass (BENCH PASS) in 38 s, 513.6 us simulated
+    +test=deskew_return +ppm=-100 +seed=4 +period_ns=8.503: pass (BENCH PASS) in 127 s, 1494.0 us simulated
+    +test=lane_reset +seed=5 +period_ns=8.503: pass (BENCH PASS) in 186 s, 1703.7 us simulated
+    FINAL NETLIST DESKEW PASS: 4 runs
+
+The self-test was not run again on these netlists.

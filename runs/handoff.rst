@@ -184,3 +184,15 @@ Not built or not checked
 - The hand-off constraints name registers inside ``trk_top``. They serve a timing run on the routed netlist, not one that takes the top as its Liberty model.
 - Every change of the top's floorplan or pins fails ``make handoff`` until the west-edge table is generated again and committed.
 - The script's own failure runs on a pin off the edge and on a pin wired to the wrong partition were not repeated on these layouts.
+
+Closing run
+-----------
+
+``make signoff`` on a clean checkout of commit feff563 (release 1.0) built the hand-off again from scratch on the same layouts: 28 files and the manifest, which names commit feff563 as ``dirty`` because the recording run had rewritten ``runs/signoff.csv`` and the worst-path record in the clone before the hand-off ran. ``make handoff-sdc-check`` then found every one of the 666 compared slacks of each mode and corner equal::
+
+    mode   corner  project setup  hand-off setup  project hold  hand-off hold  compared  differ
+    func   slow           0.4862          0.4862        0.2234         0.2234       666       0
+    func   fast           2.6778          2.6778        0.0240         0.0240       666       0
+    shift  slow          27.7488         27.7488        0.2234         0.2234       666       0
+    shift  fast          29.1305         29.1305        0.0240         0.0240       666       0
+    sdc check: every slack agrees within 1 ps

@@ -94,7 +94,79 @@ Runs
      - 0 router violations
      - 0 (kit deck)
      - 291,487
+   * - East pins below the history SRAM (``layout.rst``)
+     - ``trk_part``
+     - GDS and views
+     - +1.212
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 579,156
+   * - On that partition (``layout.rst``)
+     - ``trk_top``
+     - GDS
+     - +0.508
+     - 0
+     - +0.097
+     - 4 tracks on 4 edges
+     - 0
+     - 293,717
+   * - Closing layout: read-register fences (``layout.rst``)
+     - ``trk_part``
+     - GDS and views
+     - +1.237
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 578,465
+   * - Closing layout: read-register fences, 85 um SRAM strip (``layout.rst``)
+     - ``trk_top``
+     - GDS
+     - +0.646
+     - 0
+     - +0.050
+     - 2 tracks on 2 edges
+     - 0
+     - 302,339
+   * - ``make signoff`` from a clean checkout of feff563 (``make_signoff.rst``)
+     - ``trk_part``
+     - sign-off, all checks: PASS
+     - +1.107
+     - 0
+     - +0.074
+     - 0 router violations
+     - 0 (kit deck)
+     - 578,465
+   * - ``make signoff`` from a clean checkout of feff563 (``make_signoff.rst``)
+     - ``trk_top``
+     - sign-off, all checks: OPEN (mutants)
+     - +0.829
+     - 0
+     - +0.092
+     - 0 router violations
+     - 0 (kit deck)
+     - 302,339
+   * - ``signoff run --release`` of release 1.0, feff563 (``release_1.0.rst``)
+     - ``trk_part``
+     - release: PASS
+     - +1.107
+     - 0
+     - +0.074
+     - 0 router violations
+     - 0 (kit deck)
+     - 578,465
+   * - ``signoff run --release`` of release 1.0, feff563 (``release_1.0.rst``)
+     - ``trk_top``
+     - release: FAIL (mutants by its own bench, 24 of 30)
+     - +0.829
+     - 0
+     - +0.092
+     - 0 router violations
+     - 0 (kit deck)
+     - 302,339
 
-WNS and TNS are setup at the slow corner; hold is the fast corner's. The placed rows are core_clk with ideal clocks, the routed rows every path group with extracted parasitics; DRC is the router's checker. Records: ``sizing.rst`` (correlator width), ``early_signoff.rst`` (constraints), ``flow/`` (placed pictures and summaries), ``layout.rst`` and ``layout/`` (clock trees, routing, sign-off and routed pictures), ``reports.rst`` (the project's own checks), ``scan_shift_four_state.rst``, ``signoff_trk_part.rst`` and ``signoff_trk_top.rst`` (the first whole sign-off runs), ``make_signoff.rst`` (every level and check from a clean checkout, with ``signoff.csv``, the sign-off record that it wrote), ``survivor_proofs.rst`` (the top's mutant survivors and the own proofs that stand in for the check's).
+WNS and TNS are setup at the slow corner; hold is the fast corner's. The placed rows are core_clk with ideal clocks, the routed rows every path group with extracted parasitics; DRC is the router's checker. Records: ``sizing.rst`` (correlator width), ``early_signoff.rst`` (constraints), ``flow/`` (placed pictures and summaries), ``layout.rst`` and ``layout/`` (clock trees, routing, sign-off and routed pictures), ``reports.rst`` (the project's own checks), ``scan_shift_four_state.rst``, ``signoff_trk_part.rst`` and ``signoff_trk_top.rst`` (the first whole sign-off runs), ``make_signoff.rst`` (every level and check from a clean checkout, with ``signoff.csv``, the sign-off record that it wrote), ``survivor_proofs.rst`` (the top's mutant survivors and the own proofs that stand in for the check's), ``worst_paths.rst`` (five worst setup and hold paths of each level, mode and corner), ``final_netlist_deskew.rst`` (the deskew runs on the routed netlist), ``handoff.rst`` (the hand-off views and their constraint check), ``release_1.0.rst`` (release 1.0).
 
 The RTL was frozen at commit 3d97fe7, after the first whole sign-off runs of both levels; every run from the routed rows on is built on it.

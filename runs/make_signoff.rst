@@ -1,7 +1,7 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff RECORD=--record THREADS=8`` in a fresh clone of commit f0dd179, with an empty build folder, under signoff 1.6d: synthesis, layout and views of the partition, the top on the partition's routed views, the sign-off command on each level, then the project's own checks and the survivor proofs. 113 minutes on 8 threads: both levels to GDS and views in 2, the partition's sign-off in 21, the top's in 12, the own checks in about 20 and the survivor proofs in 61. The routed DEF and netlists of both levels are identical to those of the first clean-checkout run (commit e18ea8e, below) and of the stage-by-stage build, and ``runs/signoff.csv``, which this run wrote again, did not change.
+``make signoff RECORD=--record THREADS=8`` in a fresh clone of commit feff563, with an empty build folder, under signoff 1.6d: synthesis, layout and views of the partition, the top on the partition's routed views, the sign-off command on each level, then the project's own checks, the worst-path record, the deskew runs on the final netlist, the hand-off with its constraint check and the survivor proofs. Both levels reached GDS and views in under two minutes, the partition's sign-off took 20 minutes, the top's 21, the own checks, deskew runs and hand-off 25, and the survivor proofs @SURV_TIME@. The routed DEFs equal those of the stage-by-stage build of the same scripts, byte for byte. The lock check found nothing to compare in the clone and reads N/A there; it passes in the working checkout.
 
 Verdicts
 --------
@@ -14,25 +14,22 @@ Verdicts
      - Time
      - Notes
    * - ``trk_part``
-     - **SIGNOFF PASS**, 27 checks passed
-     - 21 min
-     - Not applicable: lock, frozen, rebuilt, levels, goals, faults, record (recording run).
+     - **SIGNOFF PASS**, 28 checks passed
+     - 20 min
+     - Not applicable: lock, frozen, rebuilt, levels, faults, record (recording run).
    * - ``trk_top``
      - SIGNOFF OPEN, 28 checks passed
-     - 12 min
-     - Open: mutants, 25 of 30 caught (83.3%, bar 85%), control 20 of 20, a ``tool:`` row in ``signoff/pending`` (``survivor_proofs.rst``). levels and goals passed on the partition's run above.
+     - 21 min
+     - Open: mutants, 25 of 30 caught (bar 26), control 20 of 20, a ``tool:`` row in ``signoff/pending``. levels and goals passed on the partition's run above.
 
 Excerpts::
 
-    PASS  mutants      2 of 2 items passed, 1248 s
-            note: all: 80.0% by the design's own bench alone, which is what binds at a release
-    SIGNOFF PASS trk_part: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS trk_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-    OPEN  mutants      1 of 2 items passed, 743 s
+    OPEN  mutants      1 of 2 items passed, 1281 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 3 set aside)
             note: all: 80.0% by the design's own bench alone, which is what binds at a release
-    PASS  levels       1 of 1 items passed, 0 s
-    PASS  goals        1 of 1 items passed, 0 s
     SIGNOFF OPEN trk_top (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults, record
 
 Figures from the two reports:
@@ -44,34 +41,39 @@ Figures from the two reports:
      - ``trk_part``
      - ``trk_top``
    * - Setup / hold slack (ns)
-     - +1.080 / +0.083
-     - +0.645 / +0.069
+     - +1.107 / +0.074
+     - +0.829 / +0.092
    * - Clock latency / skew (ns)
-     - 1.478 / 0.160
-     - 1.929 / 0.105
+     - 1.561 / 0.157
+     - 1.918 / 0.126
    * - Power, workload (mW)
-     - 22.1
-     - 107.0
+     - 21.6
+     - 109.6
    * - Static IR drop
-     - 0.057%
-     - 0.103%
-   * - Placed cells
-     - 35,781
-     - 15,607 (125,803 over all levels)
+     - 0.050%
+     - 0.174%
+   * - Die area (um2), goal
+     - 1,600,352, at most 1,601,000
+     - 8,318,331, at most 8,330,000
+   * - Synthesized logic cells / placed cells
+     - 29,000 / 35,148
+     - 9,803 / 15,735 (125,803 logic cells over all levels)
    * - DRC, router violations
      - 0, 0
      - 0, 0
    * - Lines / branches covered
-     - 99.1% / 97.7%
-     - 99.1% / 97.5%
+     - 99.0% / 97.5%, by its own bench
+     - 99.1% / 97.5%; 98.0% / 95.8% by its own bench alone
    * - Mutants caught, all / control
-     - 26 of 30 / 18 of 20
-     - 25 of 30 / 20 of 20
+     - 26 of 30 / 20 of 20, by its own bench
+     - 25 of 30 / 20 of 20; 24 of 30 / 18 of 20 by its own bench alone
 
-Mutants and the benches
------------------------
+``runs/signoff.csv`` is the record these two runs wrote.
 
-Both levels count the main bench (twelve runs, 22 s) and one extra bench, ``+test=history``, a 33 ms run that reaches the history slope sums. The sign-off command counts an extra bench for coverage and mutants but not at a release; by the main bench alone each level catches 24 of 30 (80%). At a release the partition's mutant figure would therefore be short of the bar too. The partition's four survivors, and four of the top's five, change nothing that a valid input brings to a port; the fifth at the top (survivor 12) takes a record a cycle earlier, which the interface leaves free. The test plan, section Out of the runs' reach, gives the reason for each, and ``survivor_proofs.rst`` the proofs.
+Benches
+-------
+
+The partition is signed off by its own testbench (the test plan, section Partition testbench), whose eleven runs include the 33 ms history run and take 25 s of Verilator together. It meets every bar by itself, so nothing changes at a release. Its four survivors (7, 8, 16 and 21 of its draw) change nothing that a valid input brings to a port. The top counts its main bench and the history run as an extra bench; its five survivors are the ``tool:`` row's.
 
 Own checks
 ----------
@@ -82,31 +84,38 @@ Own checks
    * - Check
      - Result
    * - Gray buses, both corners
-     - pass: delay 0.854 ns, spread 0.489 ns at most (slow)
+     - pass: delay 0.650 ns, spread 0.321 ns at most (slow); 0.270 and 0.132 ns (fast)
    * - Flat timing, ``func``
-     - pass: core_clk +0.689 / +0.186 ns (slow), +2.614 / +0.069 ns (fast), setup / hold
+     - pass: core_clk +0.646 / +0.160 ns (slow), +2.607 / +0.050 ns (fast), setup / hold
    * - Flat timing, ``shift``
-     - pass: core_clk +6.784 / +0.186 ns (slow), +7.815 / +0.069 ns (fast)
+     - pass: core_clk +6.727 / +0.160 ns (slow), +7.793 / +0.050 ns (fast)
    * - Clock trees across the levels
-     - pass: core_clk with axi_clk 1.911 ns insertion, 0.327 ns skew (slow); lane clocks 0.438 / 0.005 ns
+     - pass: core_clk with axi_clk 1.599 to 1.921 ns, skew 0.321 ns (slow); lane clocks 0.417 to 0.423 ns, skew 0.006 ns
    * - Floorplan
-     - pass: partition utilization 51.7% at the start, channels 52.9 um
+     - pass: partition utilization 51.7% at the start, channels 37.8 um
    * - Static drop, both levels
-     - pass: 0.057% + 0.103% = 0.159% against 3%
-   * - Strict antenna check
-     - pass: no violations at either level
+     - pass: 0.050% + 0.174% = 0.224% against 3%, sign-off's figures
+   * - Worst paths
+     - written: ``worst_paths.rst``, tables from this run's reports
    * - Scan shift
      - pass: 5 partition chains (2,368 shifts), 23 top-level chains (2,830 shifts)
    * - Four-state reset
      - pass: top RTL, placed partition, placed top, no unknown control output 400 core cycles after reset
    * - Lane latency, routed netlists
      - pass: 11.87 core cycles at most (limit 18), same-cycle write
+   * - Deskew runs on the final netlist
+     - pass: ``deskew`` at 0 and +100 ppm (39 and 38 s), ``deskew_return`` (127 s), ``lane_reset`` (186 s)
+   * - Hand-off
+     - pass: 28 files with their manifest; the hand-off constraints give the project's slacks in all 666 figures of each mode and corner
    * - Survivor proofs
-     - **fail**, 5 of 8 cases as expected: survivor 9 proved (870 s), the four failing cases end in counterexamples (7 to 66 s), survivors 1, 14 and 20 without an answer in an hour
+     - @SURV_RESULT@
 
-``make signoff`` exited with status 1 because of the survivor proofs. Survivor 14 had been proved in 40 s and 231 s in earlier runs of the same model. The prover's anytime schedule gives each property a time limit per pass, so its path depended on the machine's load; without that schedule two runs side by side took the same path and proved survivor 14 in 42 s (commit 55ae46e). ``make survivors`` has since moved to the project's equivalence checker (commit 7343bb3); ``survivor_proofs.rst`` gives its run.
+@SURV_NOTE@
 
-Earlier run
------------
+Earlier runs
+------------
+
+The clean-checkout runs of commits e18ea8e and f0dd179, on the layouts before the east pins, read-register fences and SRAM strip changed, gave the partition SIGNOFF PASS (27 checks) and the top SIGNOFF OPEN on mutants, with the partition's mutants counted through the top's bench and its history run. The strict antenna check of those runs has since been removed, because the partition's LEF gives sign-off's antenna check the figures it needs (``reports.rst``).
+
 
 The first ``make signoff RECORD=--record THREADS=8`` from a clean checkout, of commit e18ea8e, took 77 minutes and gave the same verdicts, layouts and figures. Two own-check scripts failed in it: ``scripts/ir_share.py`` read the ir check's figures as plain numbers, which a recording run writes with their record state, and the strict antenna check passed the kit's deck a relative report path, which the deck took from the GDS's folder, so it wrote nothing. Both were fixed and passed when rerun on that build. The survivor proofs were not yet part of ``make signoff``.

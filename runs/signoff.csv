@@ -1,29 +1,29 @@
 name,figure,value
 trk_part,bench_block_cycles,2891
-trk_part,cell_area_um2,585639
+trk_part,cell_area_um2,578465
 trk_part,core_area_um2,1.56496e+06
 trk_part,die_area_um2,1.60035e+06
 trk_part,excepted_endpoints,206
 trk_part,exceptions,29
-trk_part,hold_slack_ns,0.082533
+trk_part,hold_slack_ns,0.073565
 trk_part,max_delays_ns,8.5
 trk_part,period_ns,8.503
-trk_part,power_mw,22.0834
-trk_part,setup_slack_ns,1.07975
+trk_part,power_mw,21.637
+trk_part,setup_slack_ns,1.10689
 trk_part,synth_cells,30417
 trk_part,timed_endpoints,23742
-trk_part,wire_length_um,1.96073e+06
+trk_part,wire_length_um,1.89894e+06
 trk_top,bench_block_cycles,2891
-trk_top,cell_area_um2,291487
-trk_top,core_area_um2,8.25662e+06
-trk_top,die_area_um2,8.32628e+06
+trk_top,cell_area_um2,302344
+trk_top,core_area_um2,8.24871e+06
+trk_top,die_area_um2,8.31833e+06
 trk_top,excepted_endpoints,72
 trk_top,exceptions,11
-trk_top,hold_slack_ns,0.069446
+trk_top,hold_slack_ns,0.092299
 trk_top,max_delays_ns,8.5
 trk_top,period_ns,8.503
-trk_top,power_mw,107.034
-trk_top,setup_slack_ns,0.645382
+trk_top,power_mw,109.583
+trk_top,setup_slack_ns,0.82938
 trk_top,synth_cells,10352
 trk_top,timed_endpoints,15834
-trk_top,wire_length_um,2.34153e+06
+trk_top,wire_length_um,2.33048e+06
