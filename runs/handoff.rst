@@ -11,7 +11,7 @@ What is built
 - The Liberty views come from ``write_timing_model``, one corner a session, on constraints without ``set_driving_cell``, each on its own corner's parasitics. The top's model is built on its routed netlist with the hand-off's partition views. The partition's typical view equals the flow's routed view byte for byte.
 - ``trk_top.v`` holds the routed ``trk_part`` module ahead of the routed ``trk_top``. The rule checks that each netlist defines its module alone and that the top has four partitions.
 - Sign-off extracts once and reads the capacitance 12% high at the slow corner (maximum RC) and 12% low at the fast one (minimum RC), with resistance unchanged. Its corner files of the partition differ only in ``*C_UNIT`` (1.12, 1 and 0.88 pF). We scale every capacitance of each level's own extraction by the same factors, and keep 1 pF as the unit, which every reader takes.
-- The two SDC files are written by ``write_sdc`` from a timing session of the routed top with the slow and fast corners loaded, after the tree and with the parasitics read first. Every port budget then names its reference register, so the files source nothing. ``set_driving_cell`` is written without ``-library``, because the slow library is not loaded at the other corners. The rule fails if ``source``, ``at_mean_arrival`` or the helper's path is left in.
+- The two SDC files are written by ``write_sdc`` from a timing session of the routed top with the slow and fast corners loaded, after the tree and with the parasitics read first. Every port budget then names its reference register, so the files source nothing. ``set_driving_cell`` is written without ``-library``, because the slow library is not loaded at the other corners. The rule fails if ``source``, ``at_mean_arrival`` or the path of sign-off's constraint library is left in.
 - The reports are those of ``make reports-gray``, the flat functional timing at slow and fast (which writes the Gray buses across the levels) and ``make lane-latency``.
 - ``west_pins.rst`` is generated again and compared with the committed west-edge pin table (see below).
 
