@@ -1,7 +1,7 @@
 Sign-off from a clean checkout
 ==============================
 
-``make signoff RECORD=--record THREADS=8`` in a fresh clone of commit feff563, with an empty build folder, under signoff 1.6d: synthesis, layout and views of the partition, the top on the partition's routed views, the sign-off command on each level, then the project's own checks, the worst-path record, the deskew runs on the final netlist, the hand-off with its constraint check and the survivor proofs. Both levels reached GDS and views in under two minutes, the partition's sign-off took 20 minutes, the top's 21, the own checks, deskew runs and hand-off 25, and the survivor proofs @SURV_TIME@. The routed DEFs equal those of the stage-by-stage build of the same scripts, byte for byte. The lock check found nothing to compare in the clone and reads N/A there; it passes in the working checkout.
+``make signoff RECORD=--record THREADS=8`` in a fresh clone of commit feff563, with an empty build folder, under signoff 1.6d: synthesis, layout and views of the partition, the top on the partition's routed views, the sign-off command on each level, then the project's own checks, the worst-path record, the deskew runs on the final netlist, the hand-off with its constraint check and the survivor proofs. Both levels reached GDS and views in under two minutes, the partition's sign-off took 20 minutes, the top's 21, the own checks, deskew runs and hand-off 25, and the survivor proofs 46 minutes. The routed DEFs equal those of the stage-by-stage build of the same scripts, byte for byte. The lock check found nothing to compare in the clone and reads N/A there; it passes in the working checkout.
 
 Verdicts
 --------
@@ -108,9 +108,9 @@ Own checks
    * - Hand-off
      - pass: 28 files with their manifest; the hand-off constraints give the project's slacks in all 666 figures of each mode and corner
    * - Survivor proofs
-     - @SURV_RESULT@
+     - **fail**, 6 of 8 cases as expected: survivors 9 (15 s) and 14 (242 s) proved equivalent, the four failing cases different (1 to 660 s), survivors 1 and 20 without an answer (exit 2 at 2,243 s and 1,777 s of their 2,400 s)
 
-@SURV_NOTE@
+``make signoff`` exited with status 1 because of the survivor proofs, whose two listed misses are the same as in ``survivor_proofs.rst``. Every other step passed.
 
 Earlier runs
 ------------

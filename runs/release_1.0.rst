@@ -40,7 +40,7 @@ All passed but the survivor proofs; ``make_signoff.rst`` gives each figure.
 - The four deskew runs on the routed flat netlist.
 - Hand-off: 28 files with their manifest, and the hand-off constraints equal to the project's in all 666 compared slacks of each mode and corner.
 - Worst paths: ``worst_paths.rst``, tables from this run's reports.
-- Survivor proofs: @SURV_RESULT@
+- Survivor proofs: fail as listed, 6 of 8 cases as expected; survivors 1 and 20 without an answer in 2,400 s.
 
 Build times
 -----------
@@ -61,7 +61,7 @@ Build times
    * - Hand-off and its constraint check
      - 5 min
    * - Survivor proofs
-     - @SURV_TIME@
+     - 46 min
    * - ``signoff run --release``, ``trk_part`` / ``trk_top``
      - 19 min / 18 min, beside the own checks
 
@@ -69,7 +69,7 @@ Failed, not run, or left out
 ----------------------------
 
 - The top's release fails on mutants, as above. The item stays open in ``signoff/pending``.
-- Survivor proofs: @SURV_MISS@
+- Survivor proofs: ``make survivors`` fails on its two listed misses, survivors 1 and 20, which had no answer within 2,400 s (three different attempts in all, ``survivor_proofs.rst``), so ``make signoff`` exited with status 1.
 - The hand-off manifest marks the commit ``dirty``: the recording run had already rewritten ``runs/signoff.csv`` and the worst-path record in the clone, as it is meant to, before the hand-off ran. No source or script differed from the commit.
 - The lock check found nothing to compare in the clone and reads N/A in all four runs; it passes in the working checkout.
 - Sign-off's DRC left the kit's extra rules out (a release of over 10,000 cells) and did not check density; the SRAMs and, at the top, the partitions are black boxes in its DRC and LVS.

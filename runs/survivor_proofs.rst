@@ -42,3 +42,8 @@ Open
 
 - Survivors 1 and 20 are not proved: the checker found no relation between the registers within 2,400 s (it stopped at 2,146 s and 1,662 s of its budget). With the prover's hour each and the earlier 8,400 s attempt at survivor 1, these are three different attempts that missed. Their cases fail in ``make survivors`` as listed misses, and the test plan (Out of the runs' reach) gives the reasoning that they change no output.
 - The sign-off item ``trk_top:mutants`` stays open.
+
+Closing run
+-----------
+
+In ``make signoff`` on a clean checkout of commit feff563 (release 1.0) the same eight cases gave the same outcome, 6 of 8 as expected, in 46 minutes: survivors 9 and 14 equivalent (15 s and 242 s), the four failing cases different (1 to 660 s), survivors 1 and 20 without an answer (exit 2 at 2,243 s and 1,777 s). The sign-off run of the top in the same checkout drew the same five survivors with its 20 s proof limit.
