@@ -2,6 +2,7 @@
 .PHONY: help
 
 include tools/flow.mk
+include tools/eco.mk
 include tools/sim.mk
 include tools/handoff.mk
 
@@ -23,12 +24,18 @@ help:
 	@echo "layout-part     gds-part and views-part"
 	@echo "cts-top, global-route-top, route-top, final-top, gds-top, layout-top"
 	@echo "                the same for the top, on the routed partition's views"
-	@echo "scan-shift      every scan chain of the placed partition and top, shifted in simulation"
-	@echo "four-state      resets from an unknown start: top RTL, placed partition, placed top"
-	@echo "reports         Gray buses, flat timing, clock trees, floorplan and static drop of the routed levels"
+	@echo "eco1            ECO 1 on the routed top: delay cells for hold against the clock pin window, into build/trk_top_eco1"
+	@echo "final-eco1, gds-eco1, layout-eco1"
+	@echo "                final checks and extraction, GDS, and clock arrivals of the top after the ECO"
+	@echo "scan-shift      every scan chain of the routed partition and of the top after the ECO, shifted in simulation"
+	@echo "four-state      resets from an unknown start: top RTL, routed partition, top after the ECO"
+	@echo "reports         Gray buses, flat timing with the clock pin window, clock trees, floorplan and static drop"
+	@echo "                of the routed partition and the top after the ECO (TOP_FINAL=build/trk_top: release 1.0's top)"
 	@echo "reports-self-test  each of those scripts on its bad inputs"
-	@echo "lane-latency    lane pin to sample-buffer write on the routed netlists"
-	@echo "reports-paths   five worst setup and hold paths of each level, mode and corner, into runs/worst_paths.rst"
+	@echo "lane-latency    each lane's pin to the sample-buffer write on the routed netlists"
+	@echo "lane-latency-self-test  the same at a limit of 13 cycles, which must fail on a lane's own pin"
+	@echo "reports-paths   five worst setup and hold paths of each level, mode and corner, into build/reports"
+	@echo "                (RECORD=--record: into runs/worst_paths.rst)"
 	@echo "deskew-netlist  the deskew runs of the top bench on the routed netlists"
 	@echo "handoff         views of both routed levels for chip integration into build/handoff, with its manifest"
 	@echo "survivors       proofs that mutant-check survivors change no output of their unit, with failing cases"
@@ -57,8 +64,11 @@ ci:
 REPORTS ?= $(BUILD)/reports
 STA := sta -no_init -no_splash -threads 4 -exit
 ALL_MACROS := $(TOP_MACROS) $(filter-out $(TOP_MACROS),$(PART_MACROS))
-ROUTED := $(PART)/final.odb $(TOP)/final.odb
-FLAT_ENV = TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef PART_NETLIST=$(PART)/final.v PART_SPEF=$(PART)/final.spef MACROS="$(ALL_MACROS)"
+ROUTED := $(PART)/final.odb $(TOP_FINAL)/final.odb
+# The flat timing reads the window after the top's constraints, and holds the
+# top's own hold paths to OWN_HOLD_MIN at every corner.
+OWN_HOLD_MIN ?= 0.1
+FLAT_ENV = TOP_NETLIST=$(TOP_FINAL)/final.v TOP_SPEF=$(TOP_FINAL)/final.spef PART_NETLIST=$(PART)/final.v PART_SPEF=$(PART)/final.spef MACROS="$(ALL_MACROS)" WINDOW_SDC="$(TOP_WINDOW)" OWN_HOLD_MIN=$(OWN_HOLD_MIN)
 mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 # The functional sessions also measure the Gray buses of every partition.
@@ -82,30 +92,33 @@ $(REPORTS)/flat_%.txt: $(ROUTED) FORCE
 	$(call run_logged,env MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) $(FLAT_ENV) TOP_SDC=constraints/trk_top.$(call mode_of,$*).sdc PART_SDC=constraints/trk_part.$(call mode_of,$*).sdc REPORT=$@ $(if $(gray_top),GRAY_REPORT=$(gray_top)) $(STA) scripts/flat_timing.tcl,$(REPORTS)/logs/flat_$*.log)
 	@cat $@ $(gray_top)
 
-reports-clock-tree: $(TOP)/flat.report.txt
+reports-clock-tree: $(TOP_FINAL)/flat.report.txt
 	$(call run_logged,python3 scripts/clock_tree_report.py $<,$(REPORTS)/clock_trees.txt)
 	@cat $(REPORTS)/clock_trees.txt
 
 reports-floorplan: $(ROUTED)
-	$(call run_logged,python3 scripts/targets.py floorplan --part-def $(PART)/final.def --part-start $(PART)/2_floorplan.def --top-def $(TOP)/final.def --lef $(FINAL_VIEWS)/trk_part.lef,$(REPORTS)/floorplan.txt)
+	$(call run_logged,python3 scripts/targets.py floorplan --part-def $(PART)/final.def --part-start $(PART)/2_floorplan.def --top-def $(TOP_FINAL)/final.def --lef $(FINAL_VIEWS)/trk_part.lef,$(REPORTS)/floorplan.txt)
 	@cat $(REPORTS)/floorplan.txt
 
 # Sign-off's figures where its runs hold them, else sessions of its own.
 reports-ir: $(ROUTED) $(FINAL_VIEWS)/trk_part_typ.lib
-	$(call run_logged,python3 scripts/ir_share.py --build $(BUILD) --signoff $(BUILD)/signoff --out $(REPORTS)/ir,$(REPORTS)/ir.txt)
+	$(call run_logged,python3 scripts/ir_share.py --build $(BUILD) --top $(notdir $(TOP_FINAL)) --signoff $(BUILD)/signoff --out $(REPORTS)/ir,$(REPORTS)/ir.txt)
 	@cat $(REPORTS)/ir.txt
 
 # WORST PATHS
 # Five worst setup and hold paths of each level, mode and corner, one session
-# at a time; the record's tables are generated from the reports.
+# at a time; the record's tables are generated from the reports into the build
+# folder, with the committed record's notes. RECORD=--record renews the
+# committed record instead.
 PATHS_REPORTS ?= $(BUILD)/reports/paths
-PATHS_RECORD ?= runs/worst_paths.rst
+PATHS_NOTES := runs/worst_paths.rst
+PATHS_RECORD ?= $(if $(RECORD),$(PATHS_NOTES),$(BUILD)/reports/worst_paths.rst)
 PATH_REPORTS := $(foreach level,trk_part trk_top,$(foreach mode,func shift,$(foreach corner,slow fast,$(PATHS_REPORTS)/$(level)_$(mode)_$(corner).txt)))
 .PHONY: reports-paths
 .NOTPARALLEL: reports-paths
 
 reports-paths: $(PATH_REPORTS)
-	python3 scripts/worst_paths.py --reports $(PATHS_REPORTS) --out $(PATHS_RECORD)
+	python3 scripts/worst_paths.py --reports $(PATHS_REPORTS) --notes $(PATHS_NOTES) --out $(PATHS_RECORD)
 
 $(PATHS_REPORTS)/trk_part_%.txt: $(PART)/final.odb FORCE
 	$(call run_logged,env LEVEL=trk_part MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) MACROS="$(PART_MACROS)" PART_NETLIST=$(PART)/final.v PART_SPEF=$(PART)/final.spef PART_SDC=constraints/trk_part.$(call mode_of,$*).sdc REPORT=$@ $(STA) scripts/worst_paths.tcl,$(PATHS_REPORTS)/logs/trk_part_$*.log)
@@ -118,22 +131,53 @@ reports-self-test:
 	@cat $(REPORTS)/self_test.txt
 
 # SIGN-OFF
-# Every level from its sources to GDS, then the sign-off command on each level and the project's own checks.
-# Each step runs even when an earlier one fails, and the target fails if any did.
-# RECORD=--record renews runs/signoff.csv from these runs.
-.PHONY: signoff lane-latency
-signoff: layout-part layout-top
-	@failed=0; \
+# Every level from its sources to GDS, release 1.0's top and then ECO 1 on it;
+# the sign-off command on the partition, on 1.0's top and on the top after the
+# ECO, one after the other; beside them the project's own checks on the top
+# after the ECO, the hand-off from it, and the survivor proofs. The static
+# drop comes last, since it reads the sign-off runs. Each step runs even when
+# an earlier one fails, and the target fails if any did.
+# RECORD=--record renews runs/signoff.csv and runs/worst_paths.rst from these runs.
+OWN_CHECKS := reports-gray reports-flat reports-clock-tree reports-floorplan reports-paths scan-shift four-state \
+  lane-latency lane-latency-self-test deskew-netlist handoff handoff-sdc-check
+SIGNOFF_LOGS := $(BUILD)/logs/signoff
+
+.PHONY: signoff lane-latency lane-latency-self-test
+signoff: layout-part layout-top layout-eco1
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.rc; failed=0; \
+	echo "[own checks and hand-off] $(SIGNOFF_LOGS)/own_checks.log"; \
+	( $(MAKE) -k $(OWN_CHECKS) > $(SIGNOFF_LOGS)/own_checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own_checks.rc ) & \
+	echo "[survivor proofs] $(SIGNOFF_LOGS)/survivors.log"; \
+	( $(MAKE) survivors SURVIVOR_THREADS=2 > $(SIGNOFF_LOGS)/survivors.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/survivors.rc ) & \
 	signoff run signoff/trk_part.toml -j $(THREADS) $(RECORD) || failed=1; \
 	signoff run signoff/trk_top.toml -j $(THREADS) $(RECORD) || failed=1; \
-	$(MAKE) -k reports reports-paths scan-shift four-state lane-latency deskew-netlist handoff handoff-sdc-check survivors || failed=1; \
+	signoff run signoff/trk_top_eco1.toml -j $(THREADS) $(RECORD) || failed=1; \
+	wait; \
+	$(MAKE) reports-ir || failed=1; \
+	for part in own_checks survivors; do \
+	  echo "[$$part] end of $(SIGNOFF_LOGS)/$$part.log"; tail -n 40 $(SIGNOFF_LOGS)/$$part.log; \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$part.rc 2>/dev/null)" = 0 || { echo "failed: $$part"; failed=1; }; \
+	done; \
 	exit $$failed
 
-lane-latency: $(PART)/final.v $(TOP)/final.v
-	python3 tests/lane_latency/run.py --netlist $(TOP)/final.v --netlist $(PART)/final.v --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(BUILD)/lane_latency --report $(BUILD)/lane_latency/report.txt
+# The latency from each lane's own pin is judged, not only from the last lane
+# of a word. With the limit at 13 cycles, which every last lane meets, the
+# runs must fail on a lane's own pin.
+lane-latency: $(PART)/final.odb $(TOP_FINAL)/final.odb
+	python3 tests/lane_latency/run.py --netlist $(TOP_FINAL)/final.v --netlist $(PART)/final.v --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(BUILD)/lane_latency --report $(BUILD)/lane_latency/report.txt
+
+lane-latency-self-test: $(PART)/final.odb $(TOP_FINAL)/final.odb
+	@if python3 tests/lane_latency/run.py --netlist $(TOP_FINAL)/final.v --netlist $(PART)/final.v --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(BUILD)/lane_latency_self_test --limit 13 --report $(BUILD)/lane_latency_self_test/report.txt > /dev/null; then \
+	  echo "failed: the lane latency passed at a limit of 13 cycles"; exit 1; fi
+	@grep -q "ERROR: .* latency from lane [0-3]'s pin .* over the limit of 13" $(BUILD)/lane_latency_self_test/report.txt || \
+	  { echo "failed: the lane latency failed at 13 cycles, but not on a lane's own pin"; exit 1; }
+	@! grep -q "lane latency .* over the limit" $(BUILD)/lane_latency_self_test/report.txt || \
+	  { echo "failed: at 13 cycles the last lane failed too, so the case shows nothing"; exit 1; }
+	@echo "lane latency self-test: failed at 13 cycles on a lane's own pin, as it must"
 
 # SURVIVOR PROOFS
-# Two cases side by side, each on four threads.
+# Two cases side by side, each on SURVIVOR_THREADS threads.
 .PHONY: survivors
+SURVIVOR_THREADS ?= 4
 survivors:
-	python3 tools/survivors.py --cases tests/survivors/cases.toml --build $(BUILD)/survivors --report $(BUILD)/survivors/report.txt --jobs 2 --threads 4
+	python3 tools/survivors.py --cases tests/survivors/cases.toml --build $(BUILD)/survivors --report $(BUILD)/survivors/report.txt --jobs 2 --threads $(SURVIVOR_THREADS)

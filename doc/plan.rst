@@ -351,6 +351,17 @@ Clocks, modes and exceptions
 
 ``axi_clk`` is declared on its own port with its edges stated, and is timed both ways against ``core_clk``. The lane clocks are asynchronous to ``core_clk`` and to each other. Every path between a lane clock and ``core_clk``, in both directions, is a listed crossing bounded by ``set_max_delay 8.5 -ignore_clock_latency`` with ``set_false_path -hold``: the write pointer, the sample counter and the buffer entries into the core, the read pointer and the buffer reset into the lane, and the lane-running flag. No clock groups are declared, so every crossing keeps its bound. The buffer entries are held for at least two core cycles before the write pointer that covers them is seen, so the bound and the pointer's synchronizer order them. In ``shift`` all six clocks run at 25 MHz from the tester, ``scan_en`` and ``test_mode`` are held at 1 by case analysis, and every chain stays inside one clock domain, so no lockup latches are needed.
 
+Window between the two clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip makes ``axi_clk`` from ``core_clk`` by a divide-by-two register, and the two trees that reach our pins are the chip's. From release 1.1 on, the chip may deliver ``axi_clk`` to its pin anywhere from 0.25 ns before to 0.25 ns after ``core_clk`` reaches its own, at both corners. The figure comes from the divider and from what a chip tree can match:
+
+- The divider's clock-to-output, that of ``sg13g2_dfrbp_1`` in the kit's Liberty at 0.097 ns of clock slew and 0.039 pF (a clock buffer and its wire), rising: 0.222 ns at the fast corner, 0.330 ns at the typical and 0.497 ns at the slow one. It moves by 0.275 ns between the corners.
+- A chip tree can match that delay at one corner, the typical, with a delay in the ``core_clk`` branch. Where that delay is wire or a cell that does not scale as the register does, ``axi_clk`` then arrives up to 0.167 ns late at the slow corner and 0.108 ns early at the fast one.
+- The two branches of a chip tree keep some skew of their own besides: 0.08 ns is allowed for it.
+
+0.167 + 0.08 ns rounds to the 0.25 ns window, taken in both directions. ``constraints/trk_top.window.sdc`` writes it as inter-clock uncertainty between the two clocks, in both directions, for setup and for hold, 0.25 ns above the figure that the capturing clock gives a path of its own (setup 0.75 ns into ``axi_clk`` and 0.5 ns into ``core_clk``, hold 0.30 ns into either). Both modes read it after the top's own constraints; so do the ECO stage, the top's sign-off configuration after the ECO, the flat timing, the worst-path record and the hand-off. Release 1.0's top was built without it: its direct path from ``u_top_regs.running`` to ``u_axi_regs.core_up`` held by +0.069 ns at the fast corner, so that top allowed ``axi_clk`` at most 0.06 ns late.
+
 Gray buses
 ~~~~~~~~~~
 

@@ -36,6 +36,12 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# Constraints read after the top's own, such as the clock pin window.
+if {[info exists ::env(WINDOW_SDC)]} {
+  foreach sdc $::env(WINDOW_SDC) {
+    read_sdc $sdc
+  }
+}
 set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_DIR)/trk_top_$corner.spef

@@ -62,8 +62,20 @@ if {$bare ne {}} {
 }
 
 # CONSTRAINTS
+# WINDOW_SDC, where set, lists constraints read after the top's own, such as
+# the window between the two synchronous clock pins.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+set window_sdcs {}
+if {[info exists ::env(WINDOW_SDC)]} {
+  set window_sdcs $::env(WINDOW_SDC)
+}
+foreach sdc $window_sdcs {
+  if {![file isfile $sdc]} {
+    error "flat timing: missing input $sdc"
+  }
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # PARTITION CROSSINGS
@@ -131,6 +143,67 @@ foreach clock [all_clocks] {
     }
   }
   puts $report [format "%-12s %10s %10s %8s %10s %10s %8s" {*}$row]
+}
+
+# HOLD IN THE TOP'S OWN LOGIC
+# Where OWN_HOLD_MIN is set, every hold path that starts and ends at a
+# register or SRAM of the top itself, outside the partitions, must keep at
+# least that slack. Ports and the partitions' pins are left to their budgets.
+if {[info exists ::env(OWN_HOLD_MIN)]} {
+  set own_limit $::env(OWN_HOLD_MIN)
+  proc own_pin {pin} {
+    set name [get_full_name $pin]
+    if {[get_ports -quiet $name] ne ""} {
+      return 0
+    }
+    return [expr {![string match {u_part[0-3]/*} $name]}]
+  }
+  set own_worst {}
+  set own_paths {}
+  set own_count 0
+  # The worst path to an endpoint may come from a partition or a port, so
+  # several paths are taken to each.
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 20 -unique_paths_to_endpoint -slack_max $own_limit] {
+    set start [get_property [lindex [get_property $path_end points] 0] pin]
+    set end [get_property $path_end endpoint]
+    if {![own_pin $start] || ![own_pin $end]} {
+      continue
+    }
+    set key "[get_full_name $start] [get_full_name $end]"
+    if {[dict exists $own_paths $key]} {
+      continue
+    }
+    set slack [get_property $path_end slack]
+    dict set own_paths $key $slack
+    incr own_count
+    if {$own_worst eq {} || $slack < $own_worst} {
+      set own_worst $slack
+    }
+  }
+  # The worst of all such paths, for the record, whatever its slack.
+  set own_all {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 20 -unique_paths_to_endpoint -slack_max [expr {$own_limit + 0.3}]] {
+    set start [get_property [lindex [get_property $path_end points] 0] pin]
+    set end [get_property $path_end endpoint]
+    if {![own_pin $start] || ![own_pin $end]} {
+      continue
+    }
+    set slack [get_property $path_end slack]
+    if {$own_all eq {} || $slack < [lindex $own_all 0]} {
+      set own_all [list $slack [get_full_name $start] [get_full_name $end]]
+    }
+  }
+  if {$own_all eq {}} {
+    puts $report [format "top's own hold: no path within %.3f ns of the limit of %.3f ns" 0.3 $own_limit]
+  } else {
+    puts $report [format "top's own hold: worst %+.3f ns from %s to %s; limit %.3f ns, %d paths below it" {*}$own_all $own_limit $own_count]
+  }
+  foreach key [lsort [dict keys $own_paths]] {
+    puts $report [format "  below the limit: %+.3f ns %s" [dict get $own_paths $key] $key]
+  }
+  if {$own_count > 0} {
+    lappend failures [format "top's own hold: %d paths below %.3f ns, worst %+.3f ns" $own_count $own_limit $own_worst]
+  }
 }
 close $report
 

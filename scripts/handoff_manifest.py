@@ -24,10 +24,16 @@ def main():
 
     try:
         commit = git("rev-parse", "HEAD")
-        changes = git("status", "--porcelain")
+        changes = subprocess.run(["git", "status", "--porcelain"], check=True, capture_output=True, text=True).stdout
     except (OSError, subprocess.CalledProcessError) as error:
         sys.exit(f"manifest: git failed: {error}")
-    state = "dirty" if changes else "clean"
+    # Records that a recording run renews under runs/ are not sources of the
+    # views; they are named beside a clean state instead of making it dirty.
+    changed = [line[3:] for line in changes.splitlines() if line.strip()]
+    records = [name for name in changed if name.startswith("runs/")]
+    state = "dirty" if len(records) < len(changed) else "clean"
+    if records and state == "clean":
+        state += ", records renewed: " + ", ".join(sorted(records))
 
     expected = {Path(name).resolve() for name in args.expect}
     others = [str(path) for path in folder.rglob("*") if path.is_file() and path.resolve() not in expected | {out.resolve()}]

@@ -221,7 +221,7 @@ def table(paths, title):
     return rows + [""]
 
 
-def render(reports, found, out, command):
+def render(reports, found, notes_from, command):
     lines = ["Worst paths of both levels", "==========================", ""]
     inputs = {}
     for level in LEVELS:
@@ -277,8 +277,8 @@ def render(reports, found, out, command):
                 lines.append(f"     - {cell}")
     lines += ["", MARKER]
     notes = ""
-    if out.is_file():
-        text = out.read_text()
+    if notes_from.is_file():
+        text = notes_from.read_text()
         if MARKER in text:
             notes = text.split(MARKER, 1)[1]
     return "\n".join(lines) + (notes if notes else "\n")
@@ -288,6 +288,7 @@ def main():
     parser = argparse.ArgumentParser(description="Worst-path reports into runs/worst_paths.rst.")
     parser.add_argument("--reports", required=True, help="folder of LEVEL_MODE_CORNER.txt from scripts/worst_paths.tcl")
     parser.add_argument("--out", default=str(ROOT / "runs" / "worst_paths.rst"))
+    parser.add_argument("--notes", help="record whose notes below the marker are kept; default the output itself")
     arguments = parser.parse_args()
     reports = Path(arguments.reports)
     out = Path(arguments.out)
@@ -298,7 +299,7 @@ def main():
             for mode in MODES:
                 for corner in CORNERS:
                     found[(level, mode, corner)] = parse(reports / f"{level}_{mode}_{corner}.txt", level, mode, corner)
-        text = render(arguments.reports, found, out, command)
+        text = render(arguments.reports, found, Path(arguments.notes) if arguments.notes else out, command)
     except Failure as failure:
         print(f"FAIL {failure}")
         return 1

@@ -87,6 +87,12 @@ if {$level eq "trk_part"} {
   read_sdc $::env(PART_SDC)
 } else {
   read_sdc $::env(TOP_SDC)
+  # Constraints read after the top's own, such as the clock pin window.
+  if {[info exists ::env(WINDOW_SDC)]} {
+    foreach sdc $::env(WINDOW_SDC) {
+      read_sdc $sdc
+    }
+  }
 }
 set_propagated_clock [all_clocks]
 

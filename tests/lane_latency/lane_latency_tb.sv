@@ -329,6 +329,15 @@ module lane_latency_tb;
     if (worst > limit_cycles) begin
       fail($sformatf("lane latency %0.2f core cycles over the limit of %0.0f", worst, limit_cycles));
     end
+    // The limit holds from each lane's own pin, not only from the last lane of a word.
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_worst[lane] <= 0.0) begin
+        fail($sformatf("no latency measured from lane %0d", lane));
+      end else if (lane_worst[lane] > limit_cycles) begin
+        fail($sformatf("latency from lane %0d's pin %0.2f core cycles over the limit of %0.0f", lane,
+                       lane_worst[lane], limit_cycles));
+      end
+    end
   endtask
 
   // RUN

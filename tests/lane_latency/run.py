@@ -136,6 +136,8 @@ def main():
 
     report = []
     worst = 0.0
+    lane_worst = [0.0] * 4
+    lane_lines = 0
     failures = 0
     for plusargs in RUNS:
         passed, lines = run(binary, plusargs, arguments.period, arguments.limit, arguments.blocks, arguments.timeout)
@@ -145,8 +147,17 @@ def main():
             match = re.search(r"last lane to the write [0-9.]+ to ([0-9.]+) core cycles", line)
             if match:
                 worst = max(worst, float(match.group(1)))
+            match = re.search(r"per lane, largest: ([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+) core cycles", line)
+            if match:
+                lane_worst = [max(old, float(new)) for old, new in zip(lane_worst, match.groups())]
+                lane_lines += 1
         failures += 0 if passed else 1
-    report.append(f"largest lane latency {worst:.2f} core cycles, limit {arguments.limit}")
+    if lane_lines != len(RUNS):
+        report.append(f"per-lane figures read from {lane_lines} of {len(RUNS)} runs")
+        failures += 1
+    lane = max(range(4), key=lambda index: lane_worst[index])
+    report.append(f"largest latency from the last lane of a word {worst:.2f} core cycles, limit {arguments.limit}")
+    report.append(f"largest latency from a lane's own pin {lane_worst[lane]:.2f} core cycles (lane {lane}), limit {arguments.limit}")
     report.append("LANE LATENCY PASS" if failures == 0 else f"LANE LATENCY FAIL: {failures} runs failed")
     text = "\n".join(report)
     print(text)
