@@ -39,7 +39,7 @@ $(HANDOFF_PART)/trk_part.gds: $(PART)/final.gds scripts/handoff_gds.py
 	@mkdir -p $(dir $@)
 	python3 scripts/handoff_gds.py --gds $< --top trk_part --out $@
 
-$(HANDOFF_TOP)/trk_top.gds: $(TOP)/final.gds scripts/handoff_gds.py
+$(HANDOFF_TOP)/trk_top.gds: $(TOP_FINAL)/final.gds scripts/handoff_gds.py
 	@mkdir -p $(dir $@)
 	python3 scripts/handoff_gds.py --gds $< --top trk_top --partition trk_part --instances 4 --out $@
 
@@ -47,16 +47,16 @@ $(HANDOFF_PART)/trk_part.v: $(PART)/final.odb
 	@mkdir -p $(dir $@)
 	cp $(PART)/final.v $@
 
-$(HANDOFF_TOP)/trk_top.v: $(TOP)/final.odb $(PART)/final.odb scripts/handoff_netlist.py
+$(HANDOFF_TOP)/trk_top.v: $(TOP_FINAL)/final.odb $(PART)/final.odb scripts/handoff_netlist.py
 	@mkdir -p $(dir $@)
-	python3 scripts/handoff_netlist.py --top $(TOP)/final.v --partition $(PART)/final.v --instances 4 --out $@
+	python3 scripts/handoff_netlist.py --top $(TOP_FINAL)/final.v --partition $(PART)/final.v --instances 4 --out $@
 
 # PARASITICS
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART)/trk_part_$(corner).spef) &: $(PART)/final.odb scripts/handoff_spef.py
 	python3 scripts/handoff_spef.py --spef $(PART)/final.spef --level trk_part --out $(HANDOFF_PART)
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/trk_top_$(corner).spef) &: $(TOP)/final.odb scripts/handoff_spef.py
-	python3 scripts/handoff_spef.py --spef $(TOP)/final.spef --level trk_top --out $(HANDOFF_TOP)
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/trk_top_$(corner).spef) &: $(TOP_FINAL)/final.odb scripts/handoff_spef.py
+	python3 scripts/handoff_spef.py --spef $(TOP_FINAL)/final.spef --level trk_top --out $(HANDOFF_TOP)
 
 # LEF AND LIBERTY
 # One corner a session, each on its own corner's parasitics; the LEF comes
@@ -66,9 +66,9 @@ $(HANDOFF_PART)/trk_part_%.lib: $(HANDOFF_PART)/trk_part_%.spef $(PART)/final.od
 
 $(HANDOFF_PART)/trk_part.lef: $(HANDOFF_PART)/trk_part_slow.lib
 
-HANDOFF_TOP_ENV = LEVEL=trk_top STAGE_DIR=$(TOP) MACROS="$(TOP_MACROS)" BLOCKS=trk_part BLOCK_DIR=$(HANDOFF_PART)
+HANDOFF_TOP_ENV = LEVEL=trk_top STAGE_DIR=$(TOP_FINAL) MACROS="$(TOP_MACROS)" BLOCKS=trk_part BLOCK_DIR=$(HANDOFF_PART)
 
-$(HANDOFF_TOP)/trk_top_%.lib: $(HANDOFF_TOP)/trk_top_%.spef $(HANDOFF_PART)/trk_part_%.lib $(HANDOFF_PART)/trk_part.lef $(TOP)/final.odb $(TOP_SDC) $(FLOW_SCRIPTS) flow/handoff_views.tcl
+$(HANDOFF_TOP)/trk_top_%.lib: $(HANDOFF_TOP)/trk_top_%.spef $(HANDOFF_PART)/trk_part_%.lib $(HANDOFF_PART)/trk_part.lef $(TOP_FINAL)/final.odb $(TOP_SDC) $(FLOW_SCRIPTS) flow/handoff_views.tcl
 	$(call run_logged,env $(HANDOFF_TOP_ENV) SDC=$(TOP_SDC) CORNER=$* SPEF=$< OUT_DIR=$(HANDOFF_TOP) WORK_DIR=$(HANDOFF_WORK)/views $(HANDOFF_LAYPNR) flow/handoff_views.tcl,$(HANDOFF_WORK)/logs/views_trk_top_$*.log)
 
 $(HANDOFF_TOP)/trk_top.lef: $(HANDOFF_TOP)/trk_top_slow.lib
@@ -77,11 +77,11 @@ $(HANDOFF_TOP)/trk_top.lef: $(HANDOFF_TOP)/trk_top_slow.lib
 # Written from a timing session of the routed top on the extracted slow and
 # fast corners, after the tree, with every port budget's reference register
 # resolved, so that they need no helper.
-HANDOFF_TIMING_ENV = CORNERS="slow fast" MACROS="$(TOP_MACROS)" NETLIST=$(TOP)/final.v PART_LIB_DIR=$(HANDOFF_PART) SPEF_DIR=$(HANDOFF_TOP)
+HANDOFF_TIMING_ENV = CORNERS="slow fast" MACROS="$(TOP_MACROS)" NETLIST=$(TOP_FINAL)/final.v PART_LIB_DIR=$(HANDOFF_PART) SPEF_DIR=$(HANDOFF_TOP)
 
-$(HANDOFF_TOP)/trk_top.%.sdc: constraints/trk_top.%.sdc $(HANDOFF_TOP)/trk_top_slow.spef $(HANDOFF_TOP)/trk_top_fast.spef \
-  $(HANDOFF_PART)/trk_part_slow.lib $(HANDOFF_PART)/trk_part_fast.lib $(TOP)/final.odb flow/handoff_design.tcl flow/handoff_sdc.tcl
-	$(call run_logged,env $(HANDOFF_TIMING_ENV) SDC=$< OUT=$@ $(HANDOFF_STA) flow/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$*.log)
+$(HANDOFF_TOP)/trk_top.%.sdc: constraints/trk_top.%.sdc $(TOP_WINDOW) $(HANDOFF_TOP)/trk_top_slow.spef $(HANDOFF_TOP)/trk_top_fast.spef \
+  $(HANDOFF_PART)/trk_part_slow.lib $(HANDOFF_PART)/trk_part_fast.lib $(TOP_FINAL)/final.odb flow/handoff_design.tcl flow/handoff_sdc.tcl
+	$(call run_logged,env $(HANDOFF_TIMING_ENV) SDC=$< WINDOW_SDC="$(TOP_WINDOW)" OUT=$@ $(HANDOFF_STA) flow/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$*.log)
 	@if grep -n -E '^[[:space:]]*source[[:space:]]|/opt/signoff|at_mean_arrival' $@; then echo "failed: $@ does not stand alone"; exit 1; fi
 
 # REPORTS
@@ -90,7 +90,7 @@ $(HANDOFF_TOP)/trk_top.%.sdc: constraints/trk_top.%.sdc $(HANDOFF_TOP)/trk_top_s
 HANDOFF_REPORT_RUNS := $(HANDOFF_WORK)/reports/gray_part_slow.txt $(HANDOFF_WORK)/reports/gray_part_fast.txt \
   $(HANDOFF_WORK)/reports/flat_func_slow.txt $(HANDOFF_WORK)/reports/flat_func_fast.txt
 
-$(foreach report,$(HANDOFF_REPORTS),$(HANDOFF)/reports/$(report).txt) &: $(PART)/final.odb $(TOP)/final.odb
+$(foreach report,$(HANDOFF_REPORTS),$(HANDOFF)/reports/$(report).txt) &: $(PART)/final.odb $(TOP_FINAL)/final.odb
 	$(MAKE) --no-print-directory REPORTS=$(HANDOFF_WORK)/reports $(HANDOFF_REPORT_RUNS)
 	$(MAKE) --no-print-directory lane-latency
 	@mkdir -p $(HANDOFF)/reports
@@ -99,10 +99,10 @@ $(foreach report,$(HANDOFF_REPORTS),$(HANDOFF)/reports/$(report).txt) &: $(PART)
 
 # WEST-EDGE PINS
 # The committed table must be the one that the routed top gives.
-WEST_PINS_DEF ?= $(TOP)/final.def
+WEST_PINS_DEF ?= $(TOP_FINAL)/final.def
 WEST_PINS_OUT ?= $(HANDOFF)/west_pins.rst
 
-handoff-pins-compare: $(TOP)/final.odb
+handoff-pins-compare: $(TOP_FINAL)/final.odb
 	@mkdir -p $(dir $(WEST_PINS_OUT))
 	python3 scripts/west_pins.py --def $(WEST_PINS_DEF) --lef $(CELL_LEFS) --sdc constraints/trk_top.func.sdc --out $(WEST_PINS_OUT)
 	@diff -u doc/west_pins.rst $(WEST_PINS_OUT) || { echo "failed: doc/west_pins.rst differs from the routed top's pins"; exit 1; }
@@ -112,7 +112,8 @@ $(HANDOFF)/west_pins.rst: handoff-pins-compare
 # CONSTRAINTS CHECK
 # The hand-off constraints and the project's, each in a timing session of the
 # routed top at the slow and fast corners. Every worst slack, by path group and
-# by port too, must agree within 1 ps.
+# by port too, must agree within 1 ps, and the top's own hold paths keep
+# OWN_HOLD_MIN.
 HANDOFF_SDC_DIR ?= $(HANDOFF_TOP)
 HANDOFF_MODES := func shift
 
@@ -122,13 +123,13 @@ handoff-sdc-compare: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/trk_top.
 	@for mode in $(HANDOFF_MODES); do \
 	  pids=; \
 	  for source in project handoff; do \
-	    if [ $$source = project ]; then sdc=constraints/trk_top.$$mode.sdc; else sdc=$(HANDOFF_SDC_DIR)/trk_top.$$mode.sdc; fi; \
+	    if [ $$source = project ]; then sdc=constraints/trk_top.$$mode.sdc; window="$(TOP_WINDOW)"; else sdc=$(HANDOFF_SDC_DIR)/trk_top.$$mode.sdc; window=; fi; \
 	    rm -f $(HANDOFF_WORK)/slack/$${source}_$$mode.txt; \
 	    echo "[slack $${source}_$$mode] $$sdc"; \
-	    env $(HANDOFF_TIMING_ENV) SDC=$$sdc RESULT=$(HANDOFF_WORK)/slack/$${source}_$$mode.txt \
+	    env $(HANDOFF_TIMING_ENV) SDC=$$sdc WINDOW_SDC="$$window" RESULT=$(HANDOFF_WORK)/slack/$${source}_$$mode.txt \
 	      $(HANDOFF_STA) flow/handoff_slack.tcl > $(HANDOFF_WORK)/slack/$${source}_$$mode.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	  done; \
 	  for pid in $$pids; do wait $$pid || { echo "failed: a timing session of $$mode, see $(HANDOFF_WORK)/slack"; exit 1; }; done; \
 	done
-	python3 scripts/handoff_sdc_check.py --dir $(HANDOFF_WORK)/slack --modes $(HANDOFF_MODES) --out $(HANDOFF_WORK)/sdc_check.txt
+	python3 scripts/handoff_sdc_check.py --dir $(HANDOFF_WORK)/slack --modes $(HANDOFF_MODES) --own-hold-min $(OWN_HOLD_MIN) --out $(HANDOFF_WORK)/sdc_check.txt
