@@ -32,6 +32,7 @@ help:
 	@echo "reports         Gray buses, flat timing with the clock pin window, clock trees, floorplan and static drop"
 	@echo "                of the routed partition and the top after the ECO (TOP_FINAL=build/trk_top: release 1.0's top)"
 	@echo "reports-self-test  each of those scripts on its bad inputs"
+	@echo "window-self-test   release 1.0's top timed flat with the clock pin window, which must fail"
 	@echo "lane-latency    each lane's pin to the sample-buffer write on the routed netlists"
 	@echo "lane-latency-self-test  the same at a limit of 13 cycles, which must fail on a lane's own pin"
 	@echo "reports-paths   five worst setup and hold paths of each level, mode and corner, into build/reports"
@@ -139,10 +140,10 @@ reports-self-test:
 # an earlier one fails, and the target fails if any did.
 # RECORD=--record renews runs/signoff.csv and runs/worst_paths.rst from these runs.
 OWN_CHECKS := reports-gray reports-flat reports-clock-tree reports-floorplan reports-paths scan-shift four-state \
-  lane-latency lane-latency-self-test deskew-netlist handoff handoff-sdc-check
+  lane-latency lane-latency-self-test window-self-test deskew-netlist handoff handoff-sdc-check
 SIGNOFF_LOGS := $(BUILD)/logs/signoff
 
-.PHONY: signoff lane-latency lane-latency-self-test
+.PHONY: signoff lane-latency lane-latency-self-test window-self-test
 signoff: layout-part layout-top layout-eco1
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.rc; failed=0; \
 	echo "[own checks and hand-off] $(SIGNOFF_LOGS)/own_checks.log"; \
@@ -159,6 +160,19 @@ signoff: layout-part layout-top layout-eco1
 	  test "$$(cat $(SIGNOFF_LOGS)/$$part.rc 2>/dev/null)" = 0 || { echo "failed: $$part"; failed=1; }; \
 	done; \
 	exit $$failed
+
+# The window's failing case: release 1.0's top, timed flat with the window,
+# must miss hold on the direct path into u_axi_regs.core_up at the fast corner.
+WINDOW_TEST := $(BUILD)/window_self_test
+window-self-test: $(PART)/final.odb $(TOP)/final.odb
+	@rm -rf $(WINDOW_TEST)
+	@if $(MAKE) --no-print-directory TOP_VIEWS=$(FINAL_VIEWS) TOP_FINAL=$(TOP) REPORTS=$(WINDOW_TEST) $(WINDOW_TEST)/flat_func_fast.txt > $(WINDOW_TEST).log 2>&1; then \
+	  echo "failed: release 1.0's top met the window"; exit 1; fi
+	@grep -q "^FAIL axi_clk hold WNS -" $(WINDOW_TEST)/logs/flat_func_fast.log || { echo "failed: no hold miss into axi_clk, see $(WINDOW_TEST)/logs"; exit 1; }
+	@grep -q "below the limit: -[0-9.]* ns u_top_regs.running.* u_axi_regs.core_up" $(WINDOW_TEST)/logs/flat_func_fast.log || \
+	  { echo "failed: the path into u_axi_regs.core_up did not miss, see $(WINDOW_TEST)/logs"; exit 1; }
+	@grep "^FAIL" $(WINDOW_TEST)/logs/flat_func_fast.log
+	@echo "window self-test: release 1.0's top fails the flat timing with the window, as it must"
 
 # The latency from each lane's own pin is judged, not only from the last lane
 # of a word. With the limit at 13 cycles, which every last lane meets, the
