@@ -33,6 +33,8 @@ help:
 	@echo "                of the routed partition and the top after the ECO (TOP_FINAL=build/trk_top: release 1.0's top)"
 	@echo "reports-self-test  each of those scripts on its bad inputs"
 	@echo "window-self-test   release 1.0's top timed flat with the clock pin window, which must fail"
+	@echo "reports-eco1    the endpoints that ECO 1 repaired, before and after, into build/reports"
+	@echo "                (RECORD=--record: into runs/eco1_paths.rst)"
 	@echo "lane-latency    each lane's pin to the sample-buffer write on the routed netlists"
 	@echo "lane-latency-self-test  the same at a limit of 13 cycles, which must fail on a lane's own pin"
 	@echo "reports-paths   five worst setup and hold paths of each level, mode and corner, into build/reports"
@@ -127,6 +129,22 @@ $(PATHS_REPORTS)/trk_part_%.txt: $(PART)/final.odb FORCE
 $(PATHS_REPORTS)/trk_top_%.txt: $(ROUTED) FORCE
 	$(call run_logged,env LEVEL=trk_top MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) $(FLAT_ENV) TOP_SDC=constraints/trk_top.$(call mode_of,$*).sdc PART_SDC=constraints/trk_part.$(call mode_of,$*).sdc REPORT=$@ $(STA) scripts/worst_paths.tcl,$(PATHS_REPORTS)/logs/trk_top_$*.log)
 
+# ECO 1 PATHS
+# Every endpoint that ECO 1 repaired, timed flat with the window in release
+# 1.0's top and in the top after the ECO, at both corners; the table goes into
+# the build folder, or with RECORD=--record into runs/eco1_paths.rst.
+ECO1_PATHS := $(foreach top,trk_top trk_top_eco1,$(foreach corner,slow fast,$(REPORTS)/eco1_paths/$(top)_$(corner).txt))
+eco1_corner = $(lastword $(subst _, ,$(1)))
+eco1_top = $(patsubst %_$(call eco1_corner,$(1)),%,$(1))
+.PHONY: reports-eco1
+.NOTPARALLEL: reports-eco1
+
+reports-eco1: $(ECO1_PATHS)
+	python3 scripts/eco1_paths.py --reports $(REPORTS)/eco1_paths --out $(if $(RECORD),runs/eco1_paths.rst,$(REPORTS)/eco1_paths.rst)
+
+$(REPORTS)/eco1_paths/%.txt: $(PART)/final.odb $(TOP)/final.odb $(ECO)/final.odb FORCE
+	$(call run_logged,env MODE=func CORNER=$(call eco1_corner,$*) TOP_NETLIST=$(BUILD)/$(call eco1_top,$*)/final.v TOP_SPEF=$(BUILD)/$(call eco1_top,$*)/final.spef PART_NETLIST=$(PART)/final.v PART_SPEF=$(PART)/final.spef MACROS="$(ALL_MACROS)" TOP_SDC=constraints/trk_top.func.sdc WINDOW_SDC="$(ECO_WINDOW)" PART_SDC=constraints/trk_part.func.sdc ENDPOINTS=$(ECO)/eco1.report.txt RESULT=$@ $(STA) scripts/eco1_paths.tcl,$(REPORTS)/logs/eco1_paths_$*.log)
+
 reports-self-test:
 	$(call run_logged,python3 scripts/targets.py self-test --out $(REPORTS)/self_test,$(REPORTS)/self_test.txt)
 	@cat $(REPORTS)/self_test.txt
@@ -138,8 +156,8 @@ reports-self-test:
 # after the ECO, the hand-off from it, and the survivor proofs. The static
 # drop comes last, since it reads the sign-off runs. Each step runs even when
 # an earlier one fails, and the target fails if any did.
-# RECORD=--record renews runs/signoff.csv and runs/worst_paths.rst from these runs.
-OWN_CHECKS := reports-gray reports-flat reports-clock-tree reports-floorplan reports-paths scan-shift four-state \
+# RECORD=--record renews runs/signoff.csv, runs/worst_paths.rst and runs/eco1_paths.rst from these runs.
+OWN_CHECKS := reports-gray reports-flat reports-clock-tree reports-floorplan reports-paths reports-eco1 scan-shift four-state \
   lane-latency lane-latency-self-test window-self-test deskew-netlist handoff handoff-sdc-check
 SIGNOFF_LOGS := $(BUILD)/logs/signoff
 
