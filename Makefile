@@ -143,6 +143,7 @@ reports-eco1: $(ECO1_PATHS)
 	python3 scripts/eco1_paths.py --reports $(REPORTS)/eco1_paths --out $(if $(RECORD),runs/eco1_paths.rst,$(REPORTS)/eco1_paths.rst)
 
 $(REPORTS)/eco1_paths/%.txt: $(PART)/final.odb $(TOP)/final.odb $(ECO)/final.odb FORCE
+	@mkdir -p $(dir $@)
 	$(call run_logged,env MODE=func CORNER=$(call eco1_corner,$*) TOP_NETLIST=$(BUILD)/$(call eco1_top,$*)/final.v TOP_SPEF=$(BUILD)/$(call eco1_top,$*)/final.spef PART_NETLIST=$(PART)/final.v PART_SPEF=$(PART)/final.spef MACROS="$(ALL_MACROS)" TOP_SDC=constraints/trk_top.func.sdc WINDOW_SDC="$(ECO_WINDOW)" PART_SDC=constraints/trk_part.func.sdc ENDPOINTS=$(ECO)/eco1.report.txt RESULT=$@ $(STA) scripts/eco1_paths.tcl,$(REPORTS)/logs/eco1_paths_$*.log)
 
 reports-self-test:
