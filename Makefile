@@ -168,7 +168,7 @@ signoff: layout-part layout-top layout-eco1
 	echo "[own checks and hand-off] $(SIGNOFF_LOGS)/own_checks.log"; \
 	( $(MAKE) -k $(OWN_CHECKS) > $(SIGNOFF_LOGS)/own_checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own_checks.rc ) & \
 	echo "[survivor proofs] $(SIGNOFF_LOGS)/survivors.log"; \
-	( $(MAKE) survivors SURVIVOR_THREADS=2 > $(SIGNOFF_LOGS)/survivors.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/survivors.rc ) & \
+	( $(MAKE) survivors > $(SIGNOFF_LOGS)/survivors.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/survivors.rc ) & \
 	signoff run signoff/trk_part.toml -j $(THREADS) $(RECORD) || failed=1; \
 	signoff run signoff/trk_top.toml -j $(THREADS) $(RECORD) || failed=1; \
 	signoff run signoff/trk_top_eco1.toml -j $(THREADS) $(RECORD) || failed=1; \

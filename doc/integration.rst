@@ -3,7 +3,7 @@ Butternut-TRK integration notes
 
 ``trk_top`` is delivered as a hard block with its four partitions inside. These notes give the chip team what it needs to place, supply, clock and test the block. Port functions and registers are in the interface note, and the function and floorplan in the plan.
 
-Unless another source is named, the figures are measured on the routed levels of commit ea310c2, the layouts that the hand-off views are built from. The outline, pins, supply straps and scan chains are read from ``build/trk_top/final.def`` and ``build/trk_part/final.def``, and the clock trees from ``build/reports/clock_trees.txt``. The slacks come from the worst-path record (Worst paths of both levels, section Top port groups and clock pairs) of the same layouts.
+Unless another source is named, the figures are measured on the routed levels of release 1.1 (commit 9f9ddc4): the partition as released in 1.0, and the top after ECO 1, which added 116 hold delay cells to 1.0's routed top and changed nothing else (``runs/eco1.rst``). These are the layouts that the hand-off views are built from. The outline, pins, supply straps and scan chains are read from ``build/trk_top_eco1/final.def`` and ``build/trk_part/final.def``, and the clock trees from ``build/reports/clock_trees.txt``. The slacks come from the worst-path record (Worst paths of both levels, section Top port groups and clock pairs) of the same layouts.
 
 Outline and pins
 ----------------
@@ -81,7 +81,7 @@ Inside, the TopMetal2 straps land on TopMetal1 straps of the same pitch, which r
 
 The chip's grid should join the block by laying its own TopMetal2 straps over the block's, at the same pitch and offset, and feeding them along their length. Our drop figures assume supply over the whole TopMetal2 layer. Straps joined only at their west and east ends would add the drop along 2.1 mm of 2.2 um TopMetal2, which we have not analysed.
 
-We take 1.5% of the 3% static drop allowed on each rail, counted from the block's TopMetal2 pins, so the chip's grid may drop the other 1.5% (18 mV) up to those pins. The drop inside the block, both levels added, was 0.500% at the typical corner (worst rail 0.189% in the partition and 0.310% in the top), and the block drew 377.5 mW (45.5 mW in the top's own logic and 83.0 mW in each partition, with the timer's default activity). Both figures come from our own static-drop run on these layouts (``build/reports/ir.txt``), not from sign-off.
+We take 1.5% of the 3% static drop allowed on each rail, counted from the block's TopMetal2 pins, so the chip's grid may drop the other 1.5% (18 mV) up to those pins. The drop inside the block, both levels added, is 0.224% at the typical corner with the workload's activity (worst rail 0.050% in the partition and 0.174% in the top after ECO 1), from sign-off's ``ir`` check of each level in release 1.1's ``make signoff``, as ``build/reports/ir.txt`` sums it. Sign-off feeds each level over all its TopMetal2 pin shapes. An earlier own static-drop run on release 1.0's layouts, with the timer's default activity, gave 0.500% (0.189% and 0.310%) and 377.5 mW for the block; it was not repeated on 1.1.
 
 Clocks
 ------
@@ -114,8 +114,8 @@ The block's own trees run from its pins to every register of both levels. Arriva
 
 What the chip's trees must match:
 
-- ``core_clk`` and ``axi_clk`` are timed as if their edges met at the two pins at the same time, and paths between them run both ways. ``axi_clk`` may reach its pin at most 0.06 ns after ``core_clk`` reaches its own, which is the hold slack from ``core_clk`` to ``axi_clk`` at the fast corner (+0.069 ns), and at most 0.52 ns before it (``axi_clk`` to ``core_clk``, +0.521 ns). Both should be taken from one divider with matched delay to the pins.
-- The east and AXI budgets count from the clock edge at the block's port registers, which lies one insertion from the table after the edge at the pin. The chip's registers on these interfaces should see their edge at that time. An earlier edge comes off the hold slack of the inputs (+0.209 ns east, +0.105 ns AXI, fast corner) and a later one off their setup slack. For the outputs it is the other way round.
+- ``core_clk`` and ``axi_clk`` are timed with a window between their pins, and paths between them run both ways. ``axi_clk`` may reach its pin anywhere from 0.25 ns before to 0.25 ns after ``core_clk`` reaches its own, at every corner. The block's constraints hold the window as inter-clock uncertainty, 0.25 ns above each capturing clock's own figure, for setup and for hold and in both directions; the hand-off SDC carries it. With it the worst path between the two clocks keeps +0.138 ns of hold (``u_top_regs.running`` to ``u_axi_regs.core_up``, fast corner) and +3.488 ns of setup (slow corner). The plan (Window between the two clock pins) derives the 0.25 ns from the divider's delay across the corners and what a chip tree can match. Release 1.0's top allowed only 0.06 ns late and 0.52 ns early, and must not be used with this window.
+- The east and AXI budgets count from the clock edge at the block's port registers, which lies one insertion from the table after the edge at the pin. The chip's registers on these interfaces should see their edge at that time. An earlier edge comes off the hold slack of the inputs (+0.220 ns east, +0.105 ns AXI, fast corner) and a later one off their setup slack. For the outputs it is the other way round.
 - The lane budgets count from the lane clock at the pin, because the front end launches on its own clock. The chip's wiring may delay a lane clock by up to 2.99 ns more than that lane's data (the lane inputs' hold slack, fast corner, +2.995 ns), and the data by up to 13.26 ns more than the clock (setup slack, slow corner, +13.268 ns).
 
 Port timing assumptions
@@ -140,7 +140,7 @@ We assume that every input is driven by an ``sg13g2_buf_4`` and that every outpu
      - ``core_clk``
      - 0 ns min, 4.3 ns max
      - 0 ns min, 3.8 ns max
-     - inputs +0.857 / +0.209, outputs +1.667 / +0.271
+     - inputs +0.833 / +0.220, outputs +1.691 / +0.260
    * - ``s_axi_*``
      - ``axi_clk``
      - 0 ns min, 6.8 ns max
@@ -150,7 +150,7 @@ We assume that every input is driven by an ``sg13g2_buf_4`` and that every outpu
      - chain's clock
      - 0 ns min, 6.0 ns max
      - 0 ns min, 6.0 ns max
-     - inputs +28.203 / +0.092, outputs +28.228 / +0.300
+     - inputs +28.203 / +0.103, outputs +28.228 / +0.289
 
 The lane budgets count from the lane clock at the pin in both modes, and so do those of the lane chains' ports (``scan_in`` and ``scan_out`` 4, 9, 14 and 19), because the top has no lane register. The lane clock tree is kept under 2.7 ns of insertion to hold the 3.0 ns minimum. The east and AXI budgets and those of the other 19 chains count from the mean clock arrival at the port registers. The stand-alone SDC of the hand-off names one register's clock pin as the reference for each of these.
 
@@ -234,5 +234,9 @@ Hand-off views
      - Routing from the front ends to the lane pins.
    * - Manifest
      - The list of the delivered files, to check a copy against.
+
+The top's views, netlist, SPEF and GDS come from the top after ECO 1; the partition's are those of release 1.0, unchanged. The stand-alone SDC of each mode carries the clock pin window. ``make handoff-sdc-check`` times the hand-off SDC against the project's constraints with the window on the hand-off's views and parasitics: all 667 compared slacks of each mode and corner agree within 1 ps, and the worst hold of the top's own logic is +0.1095 ns at the fast corner, against +0.1 ns required.
+
+The lane-latency report gives, for each run, the latency from the last lane of each word to its write into the sample buffer (11.87 core cycles at most) and from each lane's own pin (13.48 core cycles at most, lane 2), both against the 18-cycle limit, and checks that every lane writes a word in the same cycle.
 
 When the block is timed flat, the partitions' own crossing exceptions must be applied under each partition instance with that partition's lane clock, as our flat timing sessions do. Without them the Gray buses are timed as synchronous paths and fail by about 3 ns.

@@ -102,7 +102,7 @@ The residual of lane ``M`` is ``B_M`` minus the lane's sample whose true time is
 The lanes share one TCXO, so their relative phases do not drift and offsets are never re-measured for aligned lanes.
 
 Common release
-~~~~~~~~~~~~~
+~~~~~~~~~~~~~~
 
 The core side discards samples until its read count equals ``dsk_base``, then packs 8 samples a word (sample ``j`` in bits ``[4j+3:4j]``, earliest in ``j = 0``) into a 4-word pending queue and pulses ``word_ready`` for each. ``word_release_ctrl`` in the top keeps a ready count for each lane. Once every participating lane has a word ready it pulses ``word_release`` to each participating lane and lowers every count. A lane participates from the first word of its first block until it goes down. On ``word_release`` the partition writes its oldest pending word into the sample buffer. Word ``n`` is so written in the same cycle in every lane, and a returning lane never stalls the running ones.
 

@@ -54,7 +54,12 @@ Runs
 
 The four deskew runs (``+test=deskew`` at 0 and +100 ppm, ``+test=deskew_return`` and ``+test=lane_reset``) also run on the final netlist with ``make deskew-netlist`` (``tests/final_netlist``): the routed top with the routed partition in all four places, cells from the typical Liberty without delays, the kit's SRAM models, and ``scan_en`` and ``test_mode`` at 0, with the sign-off plusargs and core period. Every run must end with ``BENCH PASS`` within its time limit. Its self-test swaps two bits of one partition's ``lane_phase`` and ties one partition's ``dsk_load`` low, each in a copy of the top netlist, and each faulty run must fail. The ``+test=deskew`` runs alone do not see a tied ``dsk_load``, because the lane base and fraction are registers of the top; ``deskew_return`` and ``lane_reset`` do.
 
-The lane latency and the same-cycle write need internal visibility, so they are measured by ``tests/lane_latency``, a test of its own that reaches into the partitions. Its output is the lane-latency report.
+The lane latency and the same-cycle write need internal visibility, so they are measured by ``tests/lane_latency``, a test of its own that reaches into the partitions. Its output is the lane-latency report. The 18-cycle limit holds from each lane's own pin: the test judges the largest latency of every lane, as well as that from the last lane of each word, and fails if a lane has no figure. ``make lane-latency-self-test`` runs it at a limit of 13 cycles, which every last lane meets (11.87), and sees it fail on a lane's own pin (13.48 in lane 2).
+
+Clock pin window and ECO 1
+--------------------------
+
+The window between the two synchronous clock pins is a timing constraint, so timing checks it, not the bench. The flat timing of the top (``scripts/flat_timing.tcl``) reads ``constraints/trk_top.window.sdc`` after the top's constraints and fails on any negative slack, and on any hold path of the top's own logic (register or SRAM to register or SRAM, neither a port nor a partition pin) under 0.1 ns at either corner. ``make window-self-test`` runs it on release 1.0's top, which must fail on the direct path into ``u_axi_regs.core_up`` (-0.181 ns at the fast corner). The hand-off check holds the same 0.1 ns on the top's own hold in both of its sessions, and fails otherwise (``scripts/handoff_sdc_check.py``; seen to fail with the limit raised to 0.12 ns, against +0.1095 ns). ``make reports-eco1`` times every endpoint that ECO 1 repaired before and after, and fails if one lies under 0.1 ns at the fast corner after it; it was seen to fail with 1.0's reports in the place of the ECO's and on a report with a row missing. The delay cells change no function: the ECO's sign-off configuration compares the netlist with the RTL and with synthesis (``equiv``, ``rtl``) and checks that only buffers were added (``frozen``, logic), and the scan-shift, four-state and deskew simulations run on the netlist after the ECO.
 
 Partition testbench
 -------------------

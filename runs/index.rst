@@ -166,7 +166,61 @@ Runs
      - 0 router violations
      - 0 (kit deck)
      - 302,339
+   * - ECO 1 on 1.0's routed top, final stage without the window (``eco1.rst``)
+     - ``trk_top_eco1``
+     - GDS
+     - +0.646
+     - 0
+     - +0.105
+     - incremental route of 231 nets
+     - 0
+     - 304,041
+   * - ``make signoff`` from a clean checkout of 9f9ddc4, release 1.1 (``release_1.1.rst``)
+     - ``trk_part``
+     - sign-off, all checks: PASS
+     - +1.107
+     - 0
+     - +0.074
+     - 0 router violations
+     - 0 (kit deck)
+     - 578,465
+   * - ``make signoff`` from a clean checkout of 9f9ddc4, release 1.1 (``release_1.1.rst``)
+     - ``trk_top``
+     - sign-off, all checks: OPEN (mutants)
+     - +0.829
+     - 0
+     - +0.092
+     - 0 router violations
+     - 0 (kit deck)
+     - 302,339
+   * - ``make signoff`` from a clean checkout of 9f9ddc4, release 1.1, with the window (``release_1.1.rst``)
+     - ``trk_top_eco1``
+     - sign-off, all checks: OPEN (mutants)
+     - +0.673
+     - 0
+     - +0.113
+     - 0 router violations
+     - 0 (kit deck)
+     - 304,041
+   * - ``signoff run --release`` of release 1.1, 9f9ddc4 (``release_1.1.rst``)
+     - ``trk_part``
+     - release: PASS
+     - +1.107
+     - 0
+     - +0.074
+     - 0 router violations
+     - 0 (kit deck)
+     - 578,465
+   * - ``signoff run --release`` of release 1.1, 9f9ddc4 (``release_1.1.rst``)
+     - ``trk_top`` / ``trk_top_eco1``
+     - release: FAIL (mutants by its own bench, 24 of 30), both
+     - +0.829 / +0.673
+     - 0
+     - +0.092 / +0.113
+     - 0 router violations
+     - 0 (kit deck)
+     - 302,339 / 304,041
 
-WNS and TNS are setup at the slow corner; hold is the fast corner's. The placed rows are core_clk with ideal clocks, the routed rows every path group with extracted parasitics; DRC is the router's checker. Records: ``sizing.rst`` (correlator width), ``early_signoff.rst`` (constraints), ``flow/`` (placed pictures and summaries), ``layout.rst`` and ``layout/`` (clock trees, routing, sign-off and routed pictures), ``reports.rst`` (the project's own checks), ``scan_shift_four_state.rst``, ``signoff_trk_part.rst`` and ``signoff_trk_top.rst`` (the first whole sign-off runs), ``make_signoff.rst`` (every level and check from a clean checkout, with ``signoff.csv``, the sign-off record that it wrote), ``survivor_proofs.rst`` (the top's mutant survivors and the own proofs that stand in for the check's), ``worst_paths.rst`` (five worst setup and hold paths of each level, mode and corner), ``final_netlist_deskew.rst`` (the deskew runs on the routed netlist), ``handoff.rst`` (the hand-off views and their constraint check), ``release_1.0.rst`` (release 1.0).
+WNS and TNS are setup at the slow corner; hold is the fast corner's. The placed rows are core_clk with ideal clocks, the routed rows every path group with extracted parasitics; DRC is the router's checker. Records: ``sizing.rst`` (correlator width), ``early_signoff.rst`` (constraints), ``flow/`` (placed pictures and summaries), ``layout.rst`` and ``layout/`` (clock trees, routing, sign-off and routed pictures), ``reports.rst`` (the project's own checks), ``scan_shift_four_state.rst``, ``signoff_trk_part.rst`` and ``signoff_trk_top.rst`` (the first whole sign-off runs), ``make_signoff.rst`` (every level and check from a clean checkout, with ``signoff.csv``, the sign-off record that it wrote), ``survivor_proofs.rst`` (the top's mutant survivors and the own proofs that stand in for the check's), ``worst_paths.rst`` (five worst setup and hold paths of each level, mode and corner), ``final_netlist_deskew.rst`` (the deskew runs on the routed netlist), ``handoff.rst`` (the hand-off views and their constraint check), ``release_1.0.rst`` (release 1.0), ``eco1.rst`` and ``eco1_paths.rst`` (ECO 1: the clock pin window and hold repair on the routed top, and every endpoint it repaired), ``release_1.1.rst`` (release 1.1).
 
 The RTL was frozen at commit 3d97fe7, after the first whole sign-off runs of both levels; every run from the routed rows on is built on it.

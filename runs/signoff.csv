@@ -27,3 +27,17 @@ trk_top,setup_slack_ns,0.82938
 trk_top,synth_cells,10352
 trk_top,timed_endpoints,15834
 trk_top,wire_length_um,2.33048e+06
+trk_top_eco1,bench_block_cycles,2891
+trk_top_eco1,cell_area_um2,304041
+trk_top_eco1,core_area_um2,8.24871e+06
+trk_top_eco1,die_area_um2,8.31833e+06
+trk_top_eco1,excepted_endpoints,72
+trk_top_eco1,exceptions,11
+trk_top_eco1,hold_slack_ns,0.113017
+trk_top_eco1,max_delays_ns,8.5
+trk_top_eco1,period_ns,8.503
+trk_top_eco1,power_mw,109.584
+trk_top_eco1,setup_slack_ns,0.672519
+trk_top_eco1,synth_cells,10352
+trk_top_eco1,timed_endpoints,15834
+trk_top_eco1,wire_length_um,2.33218e+06
