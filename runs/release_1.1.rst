@@ -90,7 +90,7 @@ All passed but the survivor proofs.
 Build times
 -----------
 
-Wall times on the shared machine, with the sign-off runs, the own checks, the survivor proofs and the release runs side by side (load up to 24 on 15 cores), so each is longer than alone.
+Wall times on one machine, with the sign-off runs, the own checks, the survivor proofs and the release runs side by side (load up to 24 on 15 cores), so each is longer than alone.
 
 .. list-table::
    :header-rows: 1
