@@ -1,5 +1,8 @@
 # CORE CLOCK
-create_clock -name core_clk -period 8.503 -waveform {0.0 4.2515} [get_ports core_clk]
+# The grade sets the period: 117.6 MHz, or 133.3 MHz with GRADE at g133
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set core_period [dict get {"" 8.503 g133 7.5} $grade]
+create_clock -name core_clk -period $core_period -waveform [list 0.0 [expr {$core_period / 2.0}]] [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 

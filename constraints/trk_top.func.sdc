@@ -1,11 +1,14 @@
 # CORE CLOCK
-create_clock -name core_clk -period 8.503 -waveform {0.0 4.2515} [get_ports core_clk]
+# The grade sets the period: 117.6 MHz, or 133.3 MHz with GRADE at g133
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set core_period [dict get {"" 8.503 g133 7.5} $grade]
+create_clock -name core_clk -period $core_period -waveform [list 0.0 [expr {$core_period / 2.0}]] [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # AXI CLOCK
 # core_clk divided by two outside, rising with it, so the paths between the two are timed both ways
-create_clock -name axi_clk -period 17.006 -waveform {0.0 8.503} [get_ports axi_clk]
+create_clock -name axi_clk -period [expr {2.0 * $core_period}] -waveform [list 0.0 $core_period] [get_ports axi_clk]
 set_clock_uncertainty -setup 0.5 [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axi_clk]
 

@@ -22,7 +22,16 @@ package trk_pkg;
   parameter logic [31:0] L5_NOMINAL_CODE_RATE = 32'd1073741824;
   parameter logic [31:0] L1_CODE_CARRIER_RATIO = 32'd2788940;
   parameter logic [31:0] L5_CODE_CARRIER_RATIO = 32'd37347542;
-  parameter logic [31:0] SAMPLES_PER_CORE_CYCLE = 32'd1494473314;
+
+  // CORE CLOCK GRADE
+  // The 133.3 MHz grade's builds define GRADE_133; without it the design is the 117.6 MHz product.
+`ifdef GRADE_133
+  parameter logic [31:0] SAMPLES_PER_CORE_CYCLE = 32'd1318125463;   // round(2^32 * 40.92 / 133.333)
+  parameter logic [31:0] DEFAULT_EPOCH_PERIOD = 32'd133333;          // 1 ms
+`else
+  parameter logic [31:0] SAMPLES_PER_CORE_CYCLE = 32'd1494473314;   // round(2^32 * 40.92 / 117.6)
+  parameter logic [31:0] DEFAULT_EPOCH_PERIOD = 32'd117600;          // 1 ms
+`endif
 
   // REGISTER DEFAULTS
   parameter logic [4:0] DEFAULT_DUMP_LEN = 5'd1;
@@ -33,7 +42,6 @@ package trk_pkg;
   parameter logic [15:0] DEFAULT_HIST_SPACING = 16'd1000;
   parameter logic [15:0] DEFAULT_MEAS_INTERVAL = 16'd100;
   parameter logic [31:0] DEFAULT_SLOPE_THRESHOLD = 32'h0100_0000;
-  parameter logic [31:0] DEFAULT_EPOCH_PERIOD = 32'd117600;
   parameter logic [31:0] BLOCK_ID = 32'h54524B01;
 
   // PARTITION SETTINGS

@@ -1,4 +1,5 @@
 include = ["signoff/trk_top.limits.toml", "signoff/trk_top.common.toml"]
+design = "design.json"
 
 # Release 1.0's routed top
 [files]
