@@ -43,6 +43,10 @@ help:
 	@echo "handoff         views of both routed levels for chip integration into build/handoff, with its manifest"
 	@echo "survivors       proofs that mutant-check survivors change no output of their unit, with failing cases"
 	@echo "signoff         every level to GDS, the sign-off command on each, and the own checks"
+	@echo "paths-part, paths-top"
+	@echo "                named path groups of a level at REPORT_STAGE (3_place or 4_cts), slow corner"
+	@echo "trial-g133      the 133.3 MHz grade (GRADE=g133) synthesized and placed at both levels, the partition's"
+	@echo "                clock tree, path groups and pictures into build/trk_part_g133 and build/trk_top_g133"
 	@echo "ci              what continuous integration runs"
 
 # CONTINUOUS INTEGRATION
@@ -50,6 +54,8 @@ help:
 ci:
 	signoff run signoff/trk_top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_bench
 	signoff run signoff/trk_part.toml --only design,bench,coverage,mutants -j 12 --out build/signoff/ci_bench_part
+	signoff run signoff/trk_top_g133.toml --only lock,design,bench -j 12 --out build/signoff/ci_bench_top_g133
+	signoff run signoff/trk_part_g133.toml --only lock,design,bench -j 12 --out build/signoff/ci_bench_part_g133
 	python3 -m unittest discover -s tests/model
 	python3 tests/cases/generate.py --check
 	python3 -m unittest tests/floorplan/test_check_floorplan.py
@@ -214,3 +220,14 @@ lane-latency-self-test: $(PART)/final.odb $(TOP_FINAL)/final.odb
 SURVIVOR_THREADS ?= 4
 survivors:
 	python3 tools/survivors.py --cases tests/survivors/cases.toml --build $(BUILD)/survivors --report $(BUILD)/survivors/report.txt --jobs 2 --threads $(SURVIVOR_THREADS)
+
+# SPEED GRADE 133 TRIAL
+# Both levels of the 133.3 MHz grade through placement on release 1.1's
+# floorplan, the partition through its clock tree, and the path groups and
+# pictures of each.
+.PHONY: trial-g133
+trial-g133:
+	$(MAKE) --no-print-directory GRADE=g133 place-part cts-part place-top
+	$(MAKE) --no-print-directory GRADE=g133 paths-part paths-top
+	$(MAKE) --no-print-directory GRADE=g133 REPORT_STAGE=4_cts paths-part
+	$(MAKE) --no-print-directory GRADE=g133 RUNS=$(BUILD)/trial_g133 runs-flow

@@ -1,6 +1,9 @@
 source flow/setup.tcl
 read_db $stage_dir/3_place.odb
 read_sdc $::env(SDC)
+foreach sdc [expr {[info exists ::env(WINDOW_SDC)] ? $::env(WINDOW_SDC) : ""}] {
+  read_sdc $sdc
+}
 source flow/layout.tcl
 set failures {}
 

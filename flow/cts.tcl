@@ -1,6 +1,9 @@
 source flow/setup.tcl
 read_db $stage_dir/3_place.odb
 read_sdc $::env(SDC)
+foreach sdc [expr {[info exists ::env(WINDOW_SDC)] ? $::env(WINDOW_SDC) : ""}] {
+  read_sdc $sdc
+}
 source flow/layout.tcl
 source flow/$level.tcl
 apply_routing_layers
@@ -50,6 +53,9 @@ if {[llength $balanced_clocks] > 1} {
 # constraints find only once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+foreach sdc [expr {[info exists ::env(WINDOW_SDC)] ? $::env(WINDOW_SDC) : ""}] {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # REPAIR

@@ -2,6 +2,9 @@ source flow/setup.tcl
 read_db $stage_dir/5_grt.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+foreach sdc [expr {[info exists ::env(WINDOW_SDC)] ? $::env(WINDOW_SDC) : ""}] {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 source flow/layout.tcl
 source flow/$level.tcl

@@ -5,6 +5,9 @@ link_design -hier $level
 source flow/$level.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+foreach sdc [expr {[info exists ::env(WINDOW_SDC)] ? $::env(WINDOW_SDC) : ""}] {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # PARASITICS

@@ -1,6 +1,9 @@
 source flow/setup.tcl
 read_db $stage_dir/2_floorplan.odb
 read_sdc $::env(SDC)
+foreach sdc [expr {[info exists ::env(WINDOW_SDC)] ? $::env(WINDOW_SDC) : ""}] {
+  read_sdc $sdc
+}
 source flow/layout.tcl
 source flow/$level.tcl
 apply_routing_layers

@@ -43,6 +43,9 @@ module top_regs
   typedef enum logic [1:0] {
     IDLE,
     WAIT,
+`ifdef GRADE_133
+    READ,
+`endif
     DONE
   } state_t;
 
@@ -53,11 +56,23 @@ module top_regs
 
   // TOP REGISTERS
   assign top_access = request_address[15:12] == 4'd0;
+`ifdef GRADE_133
+  // The 133.3 MHz grade decodes a top register read from the address held a cycle in this domain, because the
+  // AXI side's address crosses the die to the read multiplexer
+  logic [11:2] read_address;
+
+  assign lane = read_address[3:2];
+`else
   assign lane = request_address[3:2];
+`endif
 
   always_comb begin
     top_read_data = 32'd0;
+`ifdef GRADE_133
+    case (read_address[11:4])
+`else
     case (request_address[11:4])
+`endif
       8'h00: begin
         case (lane)
           2'd0: top_read_data = BLOCK_ID;
@@ -105,6 +120,9 @@ module top_regs
     if (!core_rst_n) begin
       state <= IDLE;
       read_data <= '0;
+`ifdef GRADE_133
+      read_address <= '0;
+`endif
       cfg_valid <= 1'b0;
       cfg_write <= 1'b0;
       cfg_partition <= '0;
@@ -114,10 +132,20 @@ module top_regs
       cfg_valid <= 1'b0;
       case (state)
         IDLE: begin
+`ifdef GRADE_133
+          if (request && top_access && request_write) begin
+            read_data <= 32'd0;
+            state <= DONE;
+          end else if (request && top_access) begin
+            read_address <= request_address[11:2];
+            state <= READ;
+          end else if (request) begin
+`else
           if (request && top_access) begin
             read_data <= request_write ? 32'd0 : top_read_data;
             state <= DONE;
           end else if (request) begin
+`endif
             cfg_valid <= 1'b1;
             cfg_write <= request_write;
             cfg_partition <= 2'(request_address[14:12] - 3'd1);
@@ -134,6 +162,13 @@ module top_regs
           end
         end
 
+`ifdef GRADE_133
+        READ: begin
+          read_data <= top_read_data;
+          state <= DONE;
+        end
+
+`endif
         DONE: begin
           if (!request) begin
             state <= IDLE;
