@@ -3,24 +3,34 @@ THREADS ?= 8
 BUILD ?= build
 RUNS ?= runs/flow
 RUNS_LAYOUT ?= runs/layout
-PART_JSON ?= designs/trk_part.json
-TOP_JSON ?= design.json
 PART_SDC ?= constraints/trk_part.func.sdc
 TOP_SDC ?= constraints/trk_top.func.sdc
+
+# SPEED GRADE
+# GRADE=g133 builds the 133.3 MHz grade from its own design descriptions into
+# folders of its own. Every tool gets GRADE, from which the constraints take
+# the core period, and the grade's top reads the clock pin window from its
+# first stage on.
+GRADE ?=
+grade_suffix := $(if $(GRADE),_$(GRADE))
+PART_JSON ?= designs/trk_part$(grade_suffix).json
+TOP_JSON ?= $(if $(GRADE),designs/trk_top$(grade_suffix).json,design.json)
+FLOW_WINDOW := $(if $(GRADE),constraints/trk_top.window.sdc)
 
 PART_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 TOP_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
-PART := $(BUILD)/trk_part
-TOP := $(BUILD)/trk_top
+PART := $(BUILD)/trk_part$(grade_suffix)
+TOP := $(BUILD)/trk_top$(grade_suffix)
 VIEWS := $(PART)/abstract
 
-GATESYN := gatesyn
-LAYPNR := laypnr -exit -no_splash -threads $(THREADS)
+GATESYN := env GRADE=$(GRADE) gatesyn
+LAYPNR := env GRADE=$(GRADE) laypnr -exit -no_splash -threads $(THREADS)
 EQCHECK := eqcheck
 OPENROAD := openroad -no_init -exit
 
 sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+defines = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(1))
 
 FLOW_SCRIPTS := flow/setup.tcl flow/layout.tcl flow/tracks.tcl flow/pins.tcl flow/macros.tcl
 FLOORPLAN_SCRIPTS = $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/clocks.tcl flow/$(1).tcl flow/$(1).floorplan.tcl flow/$(1).regions.tcl flow/$(1).pdn.tcl
@@ -55,7 +65,7 @@ $(PART)/synth.digest: FORCE
 
 $(PART)/synth.v: $(PART)/synth.digest
 	@printf '%s\n' $(call sources,$(PART_JSON)) > $(PART)/synth.files
-	$(call run_logged,env TOP=trk_part SOURCES=$(PART)/synth.files BLACKBOXES= SDC=$(PART_SDC) MACROS="$(PART_MACROS)" OUT_DIR=$(PART) THREADS=$(THREADS) $(GATESYN) tools/synth.tcl,$(PART)/logs/1_synth.log)
+	$(call run_logged,env TOP=trk_part SOURCES=$(PART)/synth.files DEFINES="$(call defines,$(PART_JSON))" BLACKBOXES= SDC=$(PART_SDC) MACROS="$(PART_MACROS)" OUT_DIR=$(PART) THREADS=$(THREADS) $(GATESYN) tools/synth.tcl,$(PART)/logs/1_synth.log)
 
 floorplan-part: $(PART)/2_floorplan.odb
 
@@ -93,11 +103,11 @@ synth-top: $(TOP)/synth.v
 	@cat $(TOP)/synth.counts
 
 $(TOP)/synth.digest: FORCE
-	$(call digest,$(TOP_JSON) $(call sources,$(TOP_JSON)) $(TOP_SDC) tools/synth.tcl,$(TOP_MACROS) trk_part)
+	$(call digest,$(TOP_JSON) $(call sources,$(TOP_JSON)) $(TOP_SDC) $(FLOW_WINDOW) tools/synth.tcl,$(TOP_MACROS) trk_part)
 
 $(TOP)/synth.v: $(TOP)/synth.digest
 	@printf '%s\n' $(call sources,$(TOP_JSON)) > $(TOP)/synth.files
-	$(call run_logged,env TOP=trk_top SOURCES=$(TOP)/synth.files BLACKBOXES=trk_part SDC=$(TOP_SDC) MACROS="$(TOP_MACROS)" OUT_DIR=$(TOP) THREADS=$(THREADS) $(GATESYN) tools/synth.tcl,$(TOP)/logs/1_synth.log)
+	$(call run_logged,env TOP=trk_top SOURCES=$(TOP)/synth.files DEFINES="$(call defines,$(TOP_JSON))" BLACKBOXES=trk_part SDC=$(TOP_SDC) WINDOW_SDC="$(FLOW_WINDOW)" MACROS="$(TOP_MACROS)" OUT_DIR=$(TOP) THREADS=$(THREADS) $(GATESYN) tools/synth.tcl,$(TOP)/logs/1_synth.log)
 
 # The top's clock tree and routing run on the routed partition's views. With
 # one of their goals, or a goal that reads the routed top, on the command line
@@ -112,7 +122,7 @@ TOP_VIEWS ?= $(FINAL_VIEWS)
 endif
 TOP_VIEWS ?= $(VIEWS)
 
-TOP_ENV = LEVEL=trk_top STAGE_DIR=$(TOP) SDC=$(TOP_SDC) MACROS="$(TOP_MACROS)" BLOCKS=trk_part BLOCK_DIR=$(TOP_VIEWS)
+TOP_ENV = LEVEL=trk_top STAGE_DIR=$(TOP) SDC=$(TOP_SDC) WINDOW_SDC="$(FLOW_WINDOW)" MACROS="$(TOP_MACROS)" BLOCKS=trk_part BLOCK_DIR=$(TOP_VIEWS)
 
 floorplan-top: $(TOP)/2_floorplan.odb
 
@@ -126,7 +136,7 @@ place-top: $(TOP)/3_place.odb
 	@cat $(TOP)/3_place.report.txt
 
 $(TOP)/3_place.digest: $(TOP)/2_floorplan.odb FORCE
-	$(call digest,$(TOP)/2_floorplan.odb $(TOP)/synchronizers.txt $(TOP_SDC) $(TOP_VIEWS)/trk_part_slow.lib $(call PLACE_SCRIPTS,trk_top),$(TOP_MACROS))
+	$(call digest,$(TOP)/2_floorplan.odb $(TOP)/synchronizers.txt $(TOP_SDC) $(FLOW_WINDOW) $(TOP_VIEWS)/trk_part_slow.lib $(call PLACE_SCRIPTS,trk_top),$(TOP_MACROS))
 
 $(TOP)/3_place.odb: $(TOP)/3_place.digest
 	$(call run_logged,env $(TOP_ENV) $(LAYPNR) flow/place.tcl,$(TOP)/logs/3_place.log)
@@ -217,7 +227,7 @@ cts-top: $(TOP)/4_cts.odb
 	@cat $(TOP)/4_cts.report.txt
 
 $(TOP)/4_cts.digest: $(TOP)/3_place.odb FORCE
-	$(call digest,$(TOP)/3_place.odb $(TOP_SDC) $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/trk_part_$(corner).lib) $(call LAYOUT_SCRIPTS,trk_top) flow/cts.tcl,$(TOP_MACROS) $(CTS_ARGS))
+	$(call digest,$(TOP)/3_place.odb $(TOP_SDC) $(FLOW_WINDOW) $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/trk_part_$(corner).lib) $(call LAYOUT_SCRIPTS,trk_top) flow/cts.tcl,$(TOP_MACROS) $(CTS_ARGS))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.digest
 	$(call run_logged,env $(TOP_ENV) CORNERS="slow fast" CTS_ARGS="$(CTS_ARGS)" $(LAYPNR) flow/cts.tcl,$(TOP)/logs/4_cts.log)
@@ -226,7 +236,7 @@ global-route-top: $(TOP)/5_grt.odb
 	@cat $(TOP)/5_grt.report.txt
 
 $(TOP)/5_grt.digest: $(TOP)/4_cts.odb FORCE
-	$(call digest,$(TOP)/4_cts.odb $(TOP_SDC) $(call LAYOUT_SCRIPTS,trk_top) flow/global_route.tcl flow/edge_diodes.tcl,$(TOP_MACROS))
+	$(call digest,$(TOP)/4_cts.odb $(TOP_SDC) $(FLOW_WINDOW) $(call LAYOUT_SCRIPTS,trk_top) flow/global_route.tcl flow/edge_diodes.tcl,$(TOP_MACROS))
 
 $(TOP)/5_grt.odb: $(TOP)/5_grt.digest
 	$(call run_logged,env $(TOP_ENV) CORNERS="slow fast" $(LAYPNR) flow/global_route.tcl,$(TOP)/logs/5_grt.log)
@@ -235,7 +245,7 @@ route-top: $(TOP)/6_route.odb
 	@cat $(TOP)/6_route.report.txt
 
 $(TOP)/6_route.digest: $(TOP)/5_grt.odb FORCE
-	$(call digest,$(TOP)/5_grt.odb $(TOP_SDC) $(call LAYOUT_SCRIPTS,trk_top) flow/detail_route.tcl,$(TOP_MACROS))
+	$(call digest,$(TOP)/5_grt.odb $(TOP_SDC) $(FLOW_WINDOW) $(call LAYOUT_SCRIPTS,trk_top) flow/detail_route.tcl,$(TOP_MACROS))
 
 $(TOP)/6_route.odb: $(TOP)/6_route.digest
 	$(call run_logged,env $(TOP_ENV) CORNERS="slow fast" $(LAYPNR) flow/detail_route.tcl,$(TOP)/logs/6_route.log)
@@ -244,7 +254,7 @@ final-top: $(TOP)/final.odb
 	@cat $(TOP)/final.report.txt
 
 $(TOP)/final.digest: $(TOP)/6_route.odb FORCE
-	$(call digest,$(TOP)/6_route.odb $(TOP_SDC) $(EXTRACTION_RULES) $(call LAYOUT_SCRIPTS,trk_top) flow/final.tcl,$(TOP_MACROS))
+	$(call digest,$(TOP)/6_route.odb $(TOP_SDC) $(FLOW_WINDOW) $(EXTRACTION_RULES) $(call LAYOUT_SCRIPTS,trk_top) flow/final.tcl,$(TOP_MACROS))
 
 $(TOP)/final.odb: $(TOP)/final.digest
 	$(call run_logged,env $(TOP_ENV) CORNERS="slow fast" $(LAYPNR) flow/final.tcl,$(TOP)/logs/7_final.log)
@@ -269,10 +279,10 @@ flat-top: $(TOP)/flat.report.txt
 	@cat $<
 
 $(TOP)/flat.digest: $(TOP)/final.odb $(PART)/final.odb FORCE
-	$(call digest,$(TOP)/final.v $(TOP)/final.spef $(FINAL_VIEWS)/trk_part.v $(PART)/final.spef $(TOP_SDC) $(FLOW_SCRIPTS) flow/trk_top.tcl flow/arrivals.tcl flow/flat.tcl,$(TOP_MACROS) $(PART_MACROS))
+	$(call digest,$(TOP)/final.v $(TOP)/final.spef $(FINAL_VIEWS)/trk_part.v $(PART)/final.spef $(TOP_SDC) $(FLOW_WINDOW) $(FLOW_SCRIPTS) flow/trk_top.tcl flow/arrivals.tcl flow/flat.tcl,$(TOP_MACROS) $(PART_MACROS))
 
 $(TOP)/flat.report.txt: $(TOP)/flat.digest $(FINAL_VIEWS)/trk_part_slow.lib
-	$(call run_logged,env LEVEL=trk_top STAGE_DIR=$(TOP) SDC=$(TOP_SDC) MACROS="$(TOP_MACROS) $(filter-out $(TOP_MACROS),$(PART_MACROS))" BLOCKS= CORNERS="slow fast" PART_NETLIST=$(FINAL_VIEWS)/trk_part.v PART_SPEF=$(PART)/final.spef $(LAYPNR) flow/flat.tcl,$(TOP)/logs/10_flat.log)
+	$(call run_logged,env LEVEL=trk_top STAGE_DIR=$(TOP) SDC=$(TOP_SDC) WINDOW_SDC="$(FLOW_WINDOW)" MACROS="$(TOP_MACROS) $(filter-out $(TOP_MACROS),$(PART_MACROS))" BLOCKS= CORNERS="slow fast" PART_NETLIST=$(FINAL_VIEWS)/trk_part.v PART_SPEF=$(PART)/final.spef $(LAYPNR) flow/flat.tcl,$(TOP)/logs/10_flat.log)
 
 # RUNS
 runs-flow: $(RUNS)/trk_part.place.png $(RUNS)/trk_top.place.png $(RUNS)/trk_part.txt $(RUNS)/trk_top.txt
@@ -338,3 +348,18 @@ equiv-part: $(PART)/3_place.odb tools/trk_part.eqcheck.yaml tools/remove_ports.p
 	$(call run_logged,$(GATESYN) ref --top trk_part $(foreach lib,$(KIT_LIBS),--lib $(lib)) --remove-port scan_out --findings $(EQ)/in/ref.findings -o $(EQ)/in/ref.v $(call sources,$(PART_JSON)),$(PART)/logs/6_reference.log)
 	$(call run_logged,(cd $(EQ) && $(EQCHECK) --config job.yaml),$(PART)/logs/6_eqcheck.log)
 	@tail -n 3 $(PART)/logs/6_eqcheck.log
+
+# PATH GROUPS
+# Named groups of paths of a level at one stage (REPORT_STAGE: 3_place or
+# 4_cts), slow corner: worst paths, east ports, the history SRAM's read, the
+# deskew arithmetic and the paths between core_clk and axi_clk.
+REPORT_STAGE ?= 3_place
+.PHONY: paths-part paths-top
+
+paths-part: $(PART)/$(REPORT_STAGE).odb
+	$(call run_logged,env $(PART_ENV) REPORT_STAGE=$(REPORT_STAGE) REPORT=$(PART)/$(REPORT_STAGE).paths.txt $(LAYPNR) flow/path_groups.tcl,$(PART)/logs/paths_$(REPORT_STAGE).log)
+	@cat $(PART)/$(REPORT_STAGE).paths.txt
+
+paths-top: $(TOP)/$(REPORT_STAGE).odb
+	$(call run_logged,env $(TOP_ENV) REPORT_STAGE=$(REPORT_STAGE) REPORT=$(TOP)/$(REPORT_STAGE).paths.txt $(LAYPNR) flow/path_groups.tcl,$(TOP)/logs/paths_$(REPORT_STAGE).log)
+	@cat $(TOP)/$(REPORT_STAGE).paths.txt

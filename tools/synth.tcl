@@ -41,6 +41,9 @@ foreach line [split [read $file_list] "\n"] {
 close $file_list
 
 set options [list -top $::env(TOP)]
+foreach define $::env(DEFINES) {
+  lappend options -define $define
+}
 foreach module $::env(BLACKBOXES) {
   lappend options -blackbox $module
 }
@@ -56,6 +59,9 @@ foreach cell [get_cells -hierarchical -filter "is_hierarchical"] {
 close $synchronizers
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
+foreach sdc [expr {[info exists ::env(WINDOW_SDC)] ? $::env(WINDOW_SDC) : ""}] {
+  read_sdc -read_dir /opt/signoff $sdc
+}
 
 # BUILD
 synthesize -stages $out/stages
