@@ -287,9 +287,13 @@ $(TOP)/flat.report.txt: $(TOP)/flat.digest $(FINAL_VIEWS)/trk_part_slow.lib
 # RUNS
 runs-flow: $(RUNS)/trk_part.place.png $(RUNS)/trk_top.place.png $(RUNS)/trk_part.txt $(RUNS)/trk_top.txt
 
-$(RUNS)/%.txt: $(BUILD)/%/3_place.odb
+$(RUNS)/trk_part.txt: $(PART)/3_place.odb
 	@mkdir -p $(RUNS)
-	@cat $(BUILD)/$*/synth.counts $(BUILD)/$*/3_place.report.txt > $@
+	@cat $(PART)/synth.counts $(PART)/3_place.report.txt > $@
+
+$(RUNS)/trk_top.txt: $(TOP)/3_place.odb
+	@mkdir -p $(RUNS)
+	@cat $(TOP)/synth.counts $(TOP)/3_place.report.txt > $@
 
 # The picture tool only warns when it cannot write the file.
 $(RUNS)/trk_part.place.png: $(PART)/3_place.odb scripts/pictures/layout.tcl
