@@ -56,6 +56,14 @@ if {$level eq "trk_part"} {
     [find_timing_paths -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1]
 
   set history u_loop_update.u_smoother.u_history.u_macro
+  set logic_paths {}
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 400 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path startpoint]]
+    if {![string match $history/* $start] && [llength $logic_paths] < 5} {
+      lappend logic_paths $path
+    }
+  }
+  path_lines "worst setup paths not from the history SRAM" $logic_paths
   path_lines "history SRAM read" \
     [find_timing_paths -from [get_cells $history] -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1]
   report_checks -from [get_cells $history] -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $stage_dir/$stage.history.txt
