@@ -47,6 +47,8 @@ help:
 	@echo "                named path groups of a level at REPORT_STAGE (3_place or 4_cts), slow corner"
 	@echo "trial-g133      the 133.3 MHz grade (GRADE=g133) synthesized and placed at both levels, the partition's"
 	@echo "                clock tree, path groups and pictures into build/trk_part_g133 and build/trk_top_g133"
+	@echo "periods         unit benches, model tests, lane latency and four-state runs on the RTL at 8.503 and 7.5 ns,"
+	@echo "                and the deskew case that the 117.6 MHz step must fail at 7.5 ns"
 	@echo "ci              what continuous integration runs"
 
 # CONTINUOUS INTEGRATION
@@ -231,3 +233,25 @@ trial-g133:
 	$(MAKE) --no-print-directory GRADE=g133 paths-part paths-top
 	$(MAKE) --no-print-directory GRADE=g133 REPORT_STAGE=4_cts paths-part
 	$(MAKE) --no-print-directory GRADE=g133 RUNS=$(BUILD)/trial_g133 runs-flow
+
+# BOTH CORE PERIODS
+# The project's own benches on the RTL of each grade: the product at 8.503 ns
+# and the 133.3 MHz grade at 7.5 ns. Each step runs even when an earlier one
+# fails, and the target fails if any did.
+PERIOD_DESIGNS := 8.503:design.json 7.5:designs/trk_top_g133.json
+.PHONY: periods
+periods:
+	@failed=0; \
+	python3 -m unittest discover -s tests/model || failed=1; \
+	for entry in $(PERIOD_DESIGNS); do \
+	  period=$${entry%%:*}; design=$${entry#*:}; \
+	  echo "[unit benches at $$period ns]"; \
+	  python3 tests/unit/run.py --period $$period --build $(BUILD)/unit/$$period || failed=1; \
+	  echo "[lane latency at $$period ns]"; \
+	  python3 tests/lane_latency/run.py --design $$design --build $(BUILD)/lane_latency_rtl/$$period --report $(BUILD)/lane_latency_rtl/$$period/report.txt || failed=1; \
+	  echo "[four-state top at $$period ns]"; \
+	  python3 tests/four_state/run.py --simulator '$(SIMULATE)' --level top --design $$design || failed=1; \
+	done; \
+	echo "[deskew case at 7.5 ns]"; \
+	python3 tests/grade_values/run.py --build $(BUILD)/grade_values || failed=1; \
+	exit $$failed

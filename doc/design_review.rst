@@ -1,7 +1,7 @@
 Butternut-TRK design review
 ===========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. A second review of the plan added cases DR-12 to DR-17. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Bench runs are named by their plusargs (the test plan lists them).
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second review of the plan added cases DR-12 to DR-17, and the review of the 133.3 MHz speed grade cases DR-18 to DR-22. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Bench runs are named by their plusargs (the test plan lists them).
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,29 @@ The plan was reviewed against the requirements before design work, by working co
      - serious
      - An access interrupted by a core reset is answered with SLVERR and any late answer dropped; ``s_axi_wready`` is low during either reset too.
      - ``+test=core_reset``
+   * - DR-18
+     - At 7.5 ns the product's ``SAMPLES_PER_CORE_CYCLE`` (1,494,473,314, for 117.6 MHz) makes each core cycle 13.4% too long in samples, so a lane's gap to the reference is measured 13.4% large, and a lane 0.46 sample behind the reference is rounded to a one-sample residual. The 1 ms epoch default of 117,600 cycles is 0.88 ms.
+     - serious
+     - Each grade's build selects its values from ``trk_pkg`` under ``GRADE_133`` (1,318,125,463 and 133,333 at 7.5 ns), and the model takes the core period. The product elaborates as before.
+     - ``+test=deskew +ppm=0`` with lanes 0.445 to 0.46 sample behind the reference; ``tests/grade_values/run.py`` (``make periods``), which must see it fail at 7.5 ns without the define and pass with it
+   * - DR-19
+     - The benches, the model and the own scripts count 2,943-cycle blocks and default to 8.503 ns. At 7.5 ns a block is 3,336 cycles, so waits end early, deadlines fall short and the busiest block is judged against 117.6 MHz.
+     - serious
+     - Every cycle count follows the period given (+period_ns, or the design description's clock), and the grade constants come from a table of the two grades keyed by that period, which refuses any other.
+     - Every run of both testbenches in the product's and the grade's configurations; ``make periods`` (unit benches, model tests, lane latency and four-state runs at both periods)
+   * - DR-20
+     - An RTL change made for the grade and applied to both would change the RTL frozen at ECO 1's start, so release 1.1 would no longer rebuild as released.
+     - serious
+     - A grade-only difference is selected by ``GRADE_133`` and needs a reason from a review, a failing test or the grade's placed report. The product's synthesized netlists and every stage's DEF, ECO 1's included, are compared by SHA-256 with a build of release 1.1.
+     - ``scripts/compare_builds.py`` on a fresh build at each commit that touched the RTL, the constraints or the flow (``runs/grade133_trial.rst``)
+   * - DR-21
+     - On 1.1's layout the east input ``meas_ready`` keeps +0.833 ns at 8.503 ns, so -0.170 ns at 7.5 ns; the time is wire from the fixed pin to the collector under the north SRAMs. ``axi_clk`` to ``core_clk`` falls from +1.042 to +0.039 ns.
+     - serious
+     - The grade's trial placement missed by 0.491 ns on ``meas_ready`` and 0.724 ns on a top register read. The grade has a skid stage at the measurement port and holds a top register read's address for a cycle in the core domain; both now keep +0.427 and +1.059 ns placed. ``aid_valid`` and ``aid_data`` keep +0.534 ns and more and are left as they are.
+     - ``make trial-g133`` and its path groups (``runs/grade133_trial.rst``); every run of both benches at 7.5 ns on the grade's RTL
+   * - DR-22
+     - The fixed partition outline leaves about 4,700 um2 before 52% utilization, under 1% of the cell area, and synthesis at 7.5 ns will upsize.
+     - moderate
+     - Area is measured after the grade's first synthesis, and any conflict goes back to the plan before layout.
+     - Floorplan check on the grade's synthesis: 51.9% at the start, 2,885 um2 used (``runs/grade133_trial.rst``)
+

@@ -457,3 +457,80 @@ Budgets
      - 13
 
 Figures that sign-off does not report are measured by our own scripts: utilization, insertion delay and skew across the hierarchy, flat timing, Gray-bus spread, lane latency and deskew residual.
+
+Speed grade 133
+---------------
+
+The 133.3 MHz grade is the same design with ``core_clk`` at 7.5 ns, built as a drop-in for the 117.6 MHz product: same ports, pin positions, pin order and outline at both levels. Its configurations are ``trk_part_g133`` and ``trk_top_g133``, its design descriptions ``designs/trk_part_g133.json`` and ``designs/trk_top_g133.json``, and its builds go to ``build/trk_part_g133`` and ``build/trk_top_g133`` (``GRADE=g133`` on the make line). Release 1.1 stays the product and elaborates exactly as before, which we hold by comparing its synthesized netlists and routed DEFs by SHA-256 (``scripts/compare_builds.py``).
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - 117.6 MHz product
+     - 133.3 MHz grade
+   * - ``core_clk``
+     - 8.503 ns
+     - 7.5 ns
+   * - ``axi_clk``
+     - 17.006 ns
+     - 15.0 ns
+   * - lane clocks, scan shift
+     - 24.435 ns, 40 ns
+     - unchanged
+
+Uncertainty, OCV and the clock pin window are those of release 1.1, and the grade's top reads the window from its first stage on. The constraints take the core period from ``GRADE`` (empty for the product, ``g133`` for the grade), which sign-off's modes set and the flow passes to every tool, so one set of constraint files serves both.
+
+Values that follow the core clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each build selects its grade's values. The RTL takes them from ``trk_pkg`` under the define ``GRADE_133``, which only the grade's design descriptions set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Derivation
+     - 117.6 MHz
+     - 133.3 MHz
+   * - ``SAMPLES_PER_CORE_CYCLE``
+     - round(2^32 x 40.92 MHz / core frequency)
+     - 1,494,473,314
+     - 1,318,125,463
+   * - ``DEFAULT_EPOCH_PERIOD``
+     - core cycles in 1 ms
+     - 117,600
+     - 133,333
+   * - Cycles in a block
+     - round(1,024 x 24.435 ns / core period), at +100 ppm
+     - 2,943
+     - 3,336
+   * - Lane latency limit
+     - 18 core cycles
+     - 153 ns
+     - 135 ns
+
+The frequencies are the nominal ones (117.6 MHz and 400/3 MHz), not the rounded periods, so the model and the benches keep a table of the two grades keyed by the period they are given and refuse any other. With the product's step at 7.5 ns a lane's gap to the reference is measured 13.4% large, so a lane 0.46 sample behind is rounded to a one-sample residual (DR-18).
+
+Port budgets
+~~~~~~~~~~~~
+
+The chip gives the port budgets in nanoseconds, so they do not scale with the period. Inside the block at 7.5 ns, after 0.25 ns of setup uncertainty, the east inputs (4.3 ns outside) leave 2.95 ns, the east outputs (3.8 ns) 3.45 ns and the AXI ports (6.8 ns against 15.0 ns and 0.5 ns) 7.7 ns. Lane and scan ports keep their budgets.
+
+Grade-only RTL
+~~~~~~~~~~~~~~
+
+Two changes are made for the grade alone, under ``GRADE_133``, each because the grade's trial placement missed on its path (``runs/grade133_trial.rst``). The product's netlists stay equal.
+
+- Measurement port skid stage. ``meas_ready`` enters at the south end of the east edge, about 2.2 mm from the collector under the north SRAMs, and in the product it drives the collector's queue, fill level and record count in the same cycle. At 7.5 ns that path missed by 0.491 ns in the placed top, with 8 of its 11 cells buffers. The grade ends the queue in a skid stage: ``meas_ready`` reaches only the enables of the port and skid registers, the queue sees a registered ready, and the records are counted at the port one cycle late. The port keeps its valid and ready rules and its registered outputs, and the queue holds two more beats.
+- Registered address for top register reads. A read of a top register was decoded in one ``core_clk`` cycle from the address that the AXI side holds under the AXI pins, 1.2 mm away, which missed by 0.724 ns. The grade holds the address for a cycle in the core domain and answers a cycle later; the AXI side waits for the answer in any case.
+
+The deskew arithmetic (a 48-bit subtract and add in one cycle) kept +0.258 ns in the grade's placement and the ``aid_valid`` and ``aid_data`` inputs +0.534 ns and more, so neither has a change.
+
+Area
+~~~~
+
+The grade must start at 52% in the product's outline. Synthesis at 7.5 ns gives the partition 30,997 cells and 744,180 um2 of cells and SRAMs against 30,420 and 741,295 um2 at 8.503 ns, so the grade starts at 51.9% of the core against 51.7%, and 2,885 um2 of the 4,700 um2 of room is used. The history SRAM's read keeps +0.312 ns after the partition's clock tree, with the SRAM's clock pin 0.16 to 0.19 ns earlier than its read registers'.

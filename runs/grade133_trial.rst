@@ -1,0 +1,172 @@
+Speed grade 133: values, benches and trial placement
+=====================================================
+
+The 133.3 MHz grade runs ``core_clk`` at 7.5 ns and ``axi_clk`` at 15.0 ns in release 1.1's outline, pins and floorplan. This record covers the first step: the values that follow the core clock, the benches at both periods, the grade's sign-off configurations and a trial synthesis and placement of both levels. Closure, sign-off and a release of the grade are not part of it. Figures come from the commits of this step on 2026-12-24, each run named below.
+
+Values that follow the core clock
+---------------------------------
+
+We searched the RTL, model, benches, own scripts, constraints and fixtures for 8.503, 117.6, 117,600, 1,494,473,314, 2,943 and 17.006.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Value
+     - How each grade selects it
+   * - ``rtl/trk_pkg.sv``
+     - ``SAMPLES_PER_CORE_CYCLE``, ``DEFAULT_EPOCH_PERIOD``
+     - define ``GRADE_133`` (grade's design descriptions only)
+   * - ``constraints/trk_part.func.sdc``, ``constraints/trk_top.func.sdc``
+     - ``core_clk`` 8.503 ns, ``axi_clk`` 17.006 ns
+     - ``GRADE`` (sign-off's mode variables, the flow's environment)
+   * - ``design.json``, ``designs/*.json``
+     - clock periods
+     - own description per grade and level
+   * - ``signoff/*_g133.limits.toml``
+     - periods, ``bench_block_cycles`` 3,336
+     - locked limits of the grade
+
+RTL
+---
+
+Design descriptions of the grade define ``GRADE_133``; the product's set nothing. The grade's placed report called for two more grade-only changes, given below under the trial.
+
+Release 1.1 unchanged
+---------------------
+
+``make layout-part layout-top layout-eco1 THREADS=8`` was run in a fresh build folder at each commit that touched the RTL, the constraints or the flow, and ``scripts/compare_builds.py`` compared the result with a build of release 1.1 (commit 9f9ddc4, clean clone). The comparison covers each level's synthesized netlist, the DEF of every stage, the routed netlists and ECO 1's DEFs and netlist, 19 files. At commit df628ea (grade values, constraints, both grade-only RTL changes and the flow's window reading) all 19 are equal:
+
+::
+
+   trk_part/synth.v             14476b6407288909 14476b6407288909 equal
+   trk_part/final.def           de6c955d66b95f4a de6c955d66b95f4a equal
+   trk_top/synth.v              61553dc8f675b891 61553dc8f675b891 equal
+   trk_top/final.def            8ff2fa98b790a281 8ff2fa98b790a281 equal
+   trk_top_eco1/final.def       ffd9ab14d86a35d1 ffd9ab14d86a35d1 equal
+   trk_top_eco1/final.v         b615380e78203f55 b615380e78203f55 equal
+   PASS: 19 files equal
+
+The script failed, as it must, on a build folder without ECO 1 (3 files missing) and on a copy with one changed netlist (``trk_top/synth.v DIFFERS``).
+
+Trial synthesis and placement
+-----------------------------
+
+``make trial-g133 THREADS=8`` synthesizes both levels at 7.5 ns with the grade's values, places them on release 1.1's floorplan with scan, clock gates, OCV, uncertainty and, at the top, the clock pin window, builds the partition's clock tree and reports named path groups at the slow corner (``make paths-part``, ``make paths-top``). The top is placed on the grade partition's placed views. The pictures are ``runs/grade133/trk_part.place.png`` and ``runs/grade133/trk_top.place.png``, the summaries beside them.
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - 117.6 MHz (release 1.1)
+     - 133.3 MHz trial
+   * - Synthesized cells
+     - 30,420
+     - 30,997
+   * - Cells and SRAMs after synthesis
+     - 741,295 um2
+     - 744,180 um2
+   * - Utilization at the floorplan
+     - 51.7%
+     - 51.9%
+   * - Placed cells, cell area
+     - 33,790, 562,072 um2
+     - 34,522, 565,269 um2
+
+The grade starts at 51.9% in the 1,564,946 um2 core, within the 52% of the plan. Synthesis at the shorter period used 2,885 um2 of the about 4,700 um2 of room, so no further area recovery was needed, and the floorplan check passes all 28 items on the grade's placement. The top synthesizes to 10,937 cells against 10,358; 141 of the 579 more are the registers of the grade-only changes below.
+
+Placed timing, first run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slow corner, clocks ideal, wires estimated from placement. The aim is about 5% of the period, -0.375 ns.
+
+::
+
+   trk_top  worst setup paths, one an endpoint
+     -0.724  18 cells  9 buffers  u_axi_regs.request_address[3] -> u_top_regs.read_data[31]
+     -0.569  18 cells  9 buffers  u_axi_regs.request_address[3] -> u_top_regs.read_data[27]
+     -0.491  11 cells  8 buffers  meas_ready -> u_meas_collector.meas_data[45]
+     -0.317  17 cells  6 buffers  meas_ready -> u_meas_collector.meas_count[20]
+   deskew
+     -0.047  33 cells  0 buffers  u_deskew_ctrl.lane[1] -> u_deskew_ctrl.sum[47]
+
+Two groups missed the aim, and both are wire between places that the floorplan fixes:
+
+- ``meas_ready`` enters at the south end of the east edge (y = 70.6 um). The collector sits under the north SRAMs (y = 2,270 to 2,300 um), so four ``buf_16`` repeaters take 0.97 ns before any logic, and the ready then feeds the queue's data enables, the fill level and the 32-bit record count in the same cycle.
+- ``axi_clk`` to ``core_clk``: a top register read was decoded in one core cycle from the address held by the AXI side under the AXI pins (y = 3,765 um) and muxed into ``u_top_regs.read_data`` 1.2 mm to the south (y = 2,548 um); 1.71 ns of the path are the first three repeaters.
+
+Grade-only RTL changes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both are under ``GRADE_133`` and leave the product's netlists equal (above).
+
+- ``rtl/meas_collector.sv``: a skid stage at the measurement port. ``meas_ready`` reaches only the enables of the port and skid registers, the queue sees the registered ready ``!skid_valid``, and records are counted at the port one cycle late. The port keeps its valid and ready rules.
+- ``rtl/top_regs.sv``: a top register read holds ``request_address[11:2]`` for a cycle in the core domain (state ``READ``) and is answered a cycle later. The AXI side waits for the answer in any case.
+
+Placed timing with the changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (slow corner)
+     - 1.1 placed, 8.503 ns
+     - Trial, first run
+     - Trial, with the changes
+   * - Top, worst ``core_clk``
+     - +0.319
+     - -0.724
+     - +0.154 (column 3's reset stage to ``u_part3/core_rst_n``)
+   * - East input ``meas_ready``
+     - +0.559
+     - -0.491
+     - +0.427 (to ``skid_data[5]``)
+   * - East inputs ``aid_valid``, ``aid_data``
+     - not listed
+     - not listed
+     - +0.534, +1.352
+   * - East outputs ``meas_data``, ``meas_valid``, ``aid_ready``
+     - not listed
+     - +0.445
+     - +0.657, +0.854, +1.604
+   * - Deskew arithmetic
+     - +0.477
+     - -0.047
+     - +0.258 (``reference_lane[0]`` to ``offset[46]``, 34 cells)
+   * - ``axi_clk`` to ``core_clk``
+     - +0.319
+     - -0.724
+     - +1.059
+   * - ``core_clk`` to ``axi_clk``
+     - +3.070
+     - +2.675
+     - +1.911
+   * - Partition, worst ``core_clk``
+     - +0.927
+     - +0.192
+     - +0.192 (unchanged RTL)
+   * - History SRAM read
+     - +1.197
+     - +0.192
+     - +0.312 after the partition's clock tree
+
+Release 1.1's placed column is its own top and partition at 8.503 ns without the window (``make paths-part`` and ``paths-top`` on its build). Every group of the trial now has positive placed slack. The deskew arithmetic keeps +0.258 ns and ``aid_valid`` +0.534 ns, so they get no pipeline stage or skid buffer.
+
+Partition
+~~~~~~~~~
+
+::
+
+   worst setup paths, one an endpoint
+     0.192   u_loop_update.u_smoother.u_history.u_macro/A_DOUT[13] -> u_history.read_data[13]   (ten history bits, 0.192 to 0.196)
+   worst setup paths not from the history SRAM
+     0.325  23 cells  0 buffers  u_lane_capture.u_sample_count_sync.stage2[31] -> u_lane_capture.u_position.count_binary[5]
+     0.436  23 cells  2 buffers  meas_ready -> u_loop_update.u_record.drop_count[31]
+     0.512  22 cells  0 buffers  u_lane_capture.u_sample_count_sync.stage2[31] -> u_lane_capture.u_position.count_binary[6]
+     0.518  22 cells  2 buffers  meas_ready -> u_loop_update.u_record.drop_count[30]
+     0.554  23 cells  3 buffers  meas_ready -> u_loop_update.u_record.drop_count[29]
+
+The history SRAM reads in 6.38 to 6.52 ns at the slow corner, so its read path stays the partition's worst. After the partition's clock tree (``make paths-part REPORT_STAGE=4_cts``) it keeps +0.312 ns: the SRAM's clock pin arrives at 1.117 to 1.263 ns and its read register's at 1.281 to 1.450 ns, so the tree makes the SRAM's clock 0.16 to 0.19 ns early and not late. The tree's setup repair leaves +0.312 ns on ``core_clk`` and +0.100 ns of hold at the fast corner.
