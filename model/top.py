@@ -1,26 +1,51 @@
 import math
+from fractions import Fraction
 
 from .fixed import MASK32, signed, wrap
 
 LANES = 4
 PARTITIONS = 4
 
-CORE_FREQUENCY = 117.6e6
-SAMPLES_PER_CORE_CYCLE = 1494473314     # round(2^32 * 40.92 / 117.6)
+SAMPLE_RATE = Fraction(40_920_000)
 POSITION_CHANGES = 1024
 FIRST_STROBE = 4096
 SHORTEST_EPOCH_PERIOD = 4096
 
 
+# CORE CLOCK GRADES
+# Nominal core frequency of each grade by its clock period in ns. The grade's constants follow
+# from the nominal frequency, which the rounded period does not give exactly (1e6 / 8.503 is not 117,600).
+GRADES = {
+    8.503: Fraction(117_600_000),
+    7.5: Fraction(400_000_000, 3),
+}
+
+
+def core_frequency(core_period_ns):
+    for period, frequency in GRADES.items():
+        if abs(core_period_ns - period) < 1e-6:
+            return frequency
+    raise ValueError("no grade has a core period of %s ns" % core_period_ns)
+
+
+def samples_per_core_cycle(core_period_ns):
+    return round(2**32 * SAMPLE_RATE / core_frequency(core_period_ns))
+
+
+def default_epoch_period(core_period_ns):
+    return round(core_frequency(core_period_ns) / 1000)
+
+
 # LANE POSITION
 
-def lane_position(changes):
+def lane_position(changes, core_period_ns):
     if len(changes) != POSITION_CHANGES:
         raise ValueError("a position takes %d counter changes" % POSITION_CHANGES)
+    step = samples_per_core_cycle(core_period_ns)
     first = changes[0][0]
     total = 0
     for count, cycle in changes:
-        total += ((count - first) & MASK32) * 2**32 - cycle * SAMPLES_PER_CORE_CYCLE
+        total += ((count - first) & MASK32) * 2**32 - cycle * step
     total = signed(total, 44)
     position = wrap(first * 2**32 + (total >> 10), 64)
     return position >> 32, (position >> 16) & 0xFFFF
@@ -102,11 +127,11 @@ def effective_epoch_period(value):
     return max(value, SHORTEST_EPOCH_PERIOD)
 
 
-def strobe_cycles(period_writes, until):
+def strobe_cycles(period_writes, until, core_period_ns):
     """Core cycles after the reset at which epoch_strobe is high; period_writes is a
     list of (cycle, value) register writes, each used from the strobe after it."""
     writes = sorted(period_writes)
-    period = 117600
+    period = default_epoch_period(core_period_ns)
     strobes = []
     cycle = FIRST_STROBE
     while cycle < until:

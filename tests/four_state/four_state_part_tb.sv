@@ -2,10 +2,20 @@
 `timescale 1ns / 1ps
 module four_state_part_tb;
 
-  localparam realtime CORE_PERIOD = 8.503;
   localparam realtime LANE_PERIOD = 24.435 * (1.0 + 100.0e-6);
   localparam int CORE_RESET_CYCLES = 16;
   localparam int LANE_RESET_PERIODS = 3;
+
+  // CORE PERIOD
+  function automatic realtime period_from_run();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      $fatal(1, "FOUR STATE FAIL: no +period_ns given");
+    end
+    return period;
+  endfunction
+
+  realtime core_period = period_from_run();
 
   // CLOCKS
   logic core_clk = 1'b0;
@@ -13,9 +23,9 @@ module four_state_part_tb;
 
   initial begin
     forever begin
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
       core_clk = 1'b1;
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
       core_clk = 1'b0;
     end
   end
@@ -40,7 +50,7 @@ module four_state_part_tb;
   initial begin
     fork
       begin
-        #(CORE_RESET_CYCLES * CORE_PERIOD);
+        #(CORE_RESET_CYCLES * core_period);
         @(posedge core_clk);
         #0.3;
         core_rst_n = 1'b1;
@@ -130,7 +140,7 @@ module four_state_part_tb;
     wait (armed);
     $display("resets released by %.3f ns", $realtime);
     repeat (cycles) @(posedge core_clk);
-    #(CORE_PERIOD / 2.0);
+    #(core_period / 2.0);
 
     failures = u_lane_up.report() + u_phase_valid.report() + u_position.report()
              + u_word_ready.report() + u_aid_req.report() + u_aid_chan.report()

@@ -2,13 +2,23 @@
 `timescale 1ns / 1ps
 module four_state_top_tb;
 
-  localparam realtime CORE_PERIOD = 8.503;
   localparam realtime LANE_PERIOD = 24.435;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int LANE_RESET_PERIODS = 3;
   localparam real LANE_PPM [4] = '{100.0, -100.0, 0.0, 50.0};
   localparam realtime LANE_OFFSET [4] = '{1.3, 7.9, 13.1, 19.7};
+
+  // CORE PERIOD
+  function automatic realtime period_from_run();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      $fatal(1, "FOUR STATE FAIL: no +period_ns given");
+    end
+    return period;
+  endfunction
+
+  realtime core_period = period_from_run();
 
   // CLOCKS
   logic       core_clk = 1'b0;
@@ -18,10 +28,10 @@ module four_state_top_tb;
   // The AXI clock rises with every other core edge.
   initial begin
     forever begin
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
       core_clk = 1'b1;
       axi_clk = !axi_clk;
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
       core_clk = 1'b0;
     end
   end
@@ -48,12 +58,12 @@ module four_state_top_tb;
   initial begin
     fork
       begin
-        #(CORE_RESET_CYCLES * CORE_PERIOD);
+        #(CORE_RESET_CYCLES * core_period);
         @(negedge core_clk);
         core_rst_n = 1'b1;
       end
       begin
-        #(AXI_RESET_CYCLES * 2.0 * CORE_PERIOD);
+        #(AXI_RESET_CYCLES * 2.0 * core_period);
         @(negedge axi_clk);
         axi_rst_n = 1'b1;
       end
@@ -162,7 +172,7 @@ module four_state_top_tb;
     wait (armed);
     $display("resets released by %.3f ns", $realtime);
     repeat (cycles) @(posedge core_clk);
-    #(CORE_PERIOD / 2.0);
+    #(core_period / 2.0);
 
     failures = u_aid_ready.report() + u_meas_valid.report() + u_meas_data.report()
              + u_awready.report() + u_wready.report() + u_arready.report()

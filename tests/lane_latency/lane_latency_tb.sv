@@ -357,7 +357,9 @@ module lane_latency_tb;
       ppm = 100.0;
     end
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
-      core_period_ns = 8.503;
+      $display("ERROR: no +period_ns given");
+      $display("LATENCY FAIL");
+      $finish;
     end
     if (!$value$plusargs("limit=%f", limit_cycles)) begin
       limit_cycles = 18.0;

@@ -1,4 +1,5 @@
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -41,12 +42,20 @@ def kit_path():
     return Path(pdk_root) / "ihp-sg13g2" / "libs.ref"
 
 
-def design_files(netlists):
+def read_design(path):
+    if not path.is_file():
+        sys.exit(f"LANE LATENCY FAIL: no design description {path}")
+    design = json.loads(path.read_text())
+    clock = next((clock for clock in design.get("clocks", []) if clock.get("port") == "core_clk"), None)
+    if clock is None:
+        sys.exit(f"LANE LATENCY FAIL: {path} gives no core_clk period")
+    return design, float(clock["period_ns"])
+
+
+def design_files(netlists, design):
     if netlists:
         return [Path(name).resolve() for name in netlists]
-    package = ROOT / "rtl" / "trk_pkg.sv"
-    others = sorted(path for path in (ROOT / "rtl").glob("*.sv") if path != package)
-    return [package] + others
+    return [ROOT / name for name in design["files"]]
 
 
 def model_files(cells, liberty, build_dir):
@@ -86,13 +95,13 @@ def liberty_cells(liberty, build_dir):
     return [kit / "sg13g2_udp.v", gates, cells]
 
 
-def build(files, build_dir, threads):
+def build(files, options, build_dir, threads):
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         print("LANE LATENCY FAIL: missing " + ", ".join(missing))
         return None
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-DFUNCTIONAL", "--top", "lane_latency_tb", "-Mdir", str(build_dir),
+               "-Wno-style", "-DFUNCTIONAL"] + options + ["--top", "lane_latency_tb", "-Mdir", str(build_dir),
                "-j", str(threads)] + [str(path) for path in files]
     build_dir.mkdir(parents=True, exist_ok=True)
     with open(build_dir / "build.log", "w") as log:
@@ -118,19 +127,31 @@ def run(binary, plusargs, period, limit, blocks, timeout):
 def main():
     parser = argparse.ArgumentParser(description="Lane latency and same-cycle write of trk_top.")
     parser.add_argument("--netlist", action="append", help="netlist file in place of the RTL (repeatable)")
+    parser.add_argument("--design", default=str(ROOT / "design.json"),
+                        help="design description: its RTL files, defines and core clock period")
     parser.add_argument("--cells", action="append", help="cell model file in place of the kit's (repeatable)")
     parser.add_argument("--liberty", help="Liberty file to make the cell models from, for netlists")
     parser.add_argument("--build", default=str(ROOT / "build" / "lane_latency"), help="build folder")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--period", default="8.503", help="core clock period in ns")
+    parser.add_argument("--period", help="core clock period in ns (default: the design's)")
     parser.add_argument("--limit", default="18", help="latency limit in core cycles")
     parser.add_argument("--blocks", type=int, default=3, help="blocks measured in each run")
     parser.add_argument("--timeout", type=int, default=600, help="seconds allowed for each run")
     parser.add_argument("--report", help="file for the report")
     arguments = parser.parse_args()
 
-    files = model_files(arguments.cells, arguments.liberty, Path(arguments.build)) + design_files(arguments.netlist) + BENCH
-    binary = build(files, Path(arguments.build), arguments.threads)
+    design, design_period = read_design(Path(arguments.design).resolve())
+    period = design_period if arguments.period is None else float(arguments.period)
+    # The RTL's constants hold for the design's own period alone.
+    if not arguments.netlist and abs(period - design_period) > 1e-6:
+        print(f"LANE LATENCY FAIL: the RTL of {arguments.design} is built for {design_period} ns, not {period} ns")
+        return 1
+    options = [f"-D{name}" for name in design.get("defines", [])]
+    options += [f"-I{ROOT / folder}" for folder in design.get("inc", [])]
+
+    files = (model_files(arguments.cells, arguments.liberty, Path(arguments.build))
+             + design_files(arguments.netlist, design) + BENCH)
+    binary = build(files, options, Path(arguments.build), arguments.threads)
     if binary is None:
         return 1
 
@@ -140,7 +161,7 @@ def main():
     lane_lines = 0
     failures = 0
     for plusargs in RUNS:
-        passed, lines = run(binary, plusargs, arguments.period, arguments.limit, arguments.blocks, arguments.timeout)
+        passed, lines = run(binary, plusargs, period, arguments.limit, arguments.blocks, arguments.timeout)
         report.append(f"{plusargs}: {'pass' if passed else 'FAIL'}")
         report += ["    " + line for line in lines]
         for line in lines:

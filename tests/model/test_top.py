@@ -7,38 +7,86 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2]))
 from model import top  # noqa: E402
 from model.loop import record_beats  # noqa: E402
 
-CORE_NS = 1e3 / 117.6
+CORE_PERIODS = (8.503, 7.5)
 SAMPLE_NS = 1e3 / 40.92
 
 
-def position(first_sample_ns, sample_ns=SAMPLE_NS, strobe_ns=10000.0):
-    count, phase = top.lane_position(top.counter_changes(first_sample_ns, sample_ns, CORE_NS, strobe_ns))
+def position(core_period, first_sample_ns, sample_ns=SAMPLE_NS, strobe_ns=10000.0):
+    # The core clock runs at the grade's nominal frequency
+    core_ns = 1e9 / float(top.core_frequency(core_period))
+    changes = top.counter_changes(first_sample_ns, sample_ns, core_ns, strobe_ns)
+    count, phase = top.lane_position(changes, core_period)
     return count + phase / 65536.0, count << 16 | phase
+
+
+class Grades(unittest.TestCase):
+
+    def test_release_grade(self):
+        self.assertEqual(top.core_frequency(8.503), 117_600_000)
+        self.assertEqual(top.samples_per_core_cycle(8.503), 1494473314)
+        self.assertEqual(top.default_epoch_period(8.503), 117600)
+
+    def test_fast_grade(self):
+        self.assertAlmostEqual(float(top.core_frequency(7.5)), 133.333333e6, delta=1.0)
+        self.assertEqual(top.samples_per_core_cycle(7.5), 1318125463)
+        self.assertEqual(top.default_epoch_period(7.5), 133333)
+
+    def test_period_from_a_description(self):
+        self.assertEqual(top.samples_per_core_cycle(float("7.50")), 1318125463)
+        self.assertEqual(top.default_epoch_period(8.503000000000001), 117600)
+
+    def test_other_periods_refused(self):
+        for period in (8.5, 8.5034, 7.0, 10.0):
+            with self.assertRaises(ValueError):
+                top.core_frequency(period)
+            with self.assertRaises(ValueError):
+                top.default_epoch_period(period)
 
 
 class LanePosition(unittest.TestCase):
 
     def test_relative_position(self):
-        reference, _ = position(0.0)
-        for shift in (0.1, 0.37, 0.5, 0.93, 1.5, 40.2):
-            moved, _ = position(-shift * SAMPLE_NS)
-            self.assertAlmostEqual(moved - reference, shift, delta=0.01)
+        for period in CORE_PERIODS:
+            reference, _ = position(period, 0.0)
+            for shift in (0.1, 0.37, 0.5, 0.93, 1.5, 40.2):
+                with self.subTest(period=period, shift=shift):
+                    moved, _ = position(period, -shift * SAMPLE_NS)
+                    self.assertAlmostEqual(moved - reference, shift, delta=0.01)
 
     def test_absolute_position(self):
-        for offset in (3.0, 11.7, 20.1):
-            measured, _ = position(offset)
-            expected = top.true_position(offset, SAMPLE_NS, CORE_NS, 10000.0)
-            self.assertAlmostEqual(measured, expected, delta=0.01)
+        for period in CORE_PERIODS:
+            core_ns = 1e9 / float(top.core_frequency(period))
+            for offset in (3.0, 11.7, 20.1):
+                with self.subTest(period=period, offset=offset):
+                    measured, _ = position(period, offset)
+                    expected = top.true_position(offset, SAMPLE_NS, core_ns, 10000.0)
+                    self.assertAlmostEqual(measured, expected, delta=0.01)
 
     def test_fast_lanes_measure_alike(self):
         fast = SAMPLE_NS / (1 + 100e-6)
-        first, _ = position(5.0, fast)
-        second, _ = position(5.0 - 0.25 * fast, fast)
-        self.assertAlmostEqual(second - first, 0.25, delta=0.01)
+        for period in CORE_PERIODS:
+            with self.subTest(period=period):
+                first, _ = position(period, 5.0, fast)
+                second, _ = position(period, 5.0 - 0.25 * fast, fast)
+                self.assertAlmostEqual(second - first, 0.25, delta=0.01)
+
+    def test_step_of_the_other_grade_drifts(self):
+        # Changes taken at 7.5 ns but summed with 1.1's step miss the truth
+        changes = top.counter_changes(3.0, SAMPLE_NS, 7.5, 10000.0)
+        expected = top.true_position(3.0, SAMPLE_NS, 7.5, 10000.0)
+        count, phase = top.lane_position(changes, 8.503)
+        self.assertGreater(abs(count + phase / 65536.0 - expected), 0.1)
+        count, phase = top.lane_position(changes, 7.5)
+        self.assertAlmostEqual(count + phase / 65536.0, expected, delta=0.01)
 
     def test_wrong_change_count(self):
         with self.assertRaises(ValueError):
-            top.lane_position([(1, 1)] * 1000)
+            top.lane_position([(1, 1)] * 1000, 8.503)
+
+    def test_period_without_a_grade(self):
+        changes = top.counter_changes(3.0, SAMPLE_NS, 8.0, 10000.0)
+        with self.assertRaises(ValueError):
+            top.lane_position(changes, 8.0)
 
 
 class Deskew(unittest.TestCase):
@@ -78,20 +126,31 @@ class Deskew(unittest.TestCase):
 
     def test_tie_band(self):
         # Lanes measured as tie-band cases round to 0 or 1, never further
-        for shift in (0.47, 0.5, 0.53):
-            deskew = top.Deskew()
-            _, x_reference = position(0.0)
-            _, x_moved = position(shift * SAMPLE_NS)
-            deskew.align({0: x_reference, 1: x_moved})
-            self.assertIn(deskew.base[1], (0, 0xFFFFFFFF))
+        for period in CORE_PERIODS:
+            for shift in (0.47, 0.5, 0.53):
+                with self.subTest(period=period, shift=shift):
+                    deskew = top.Deskew()
+                    _, x_reference = position(period, 0.0)
+                    _, x_moved = position(period, shift * SAMPLE_NS)
+                    deskew.align({0: x_reference, 1: x_moved})
+                    self.assertIn(deskew.base[1], (0, 0xFFFFFFFF))
 
 
 class Timebase(unittest.TestCase):
 
     def test_strobes(self):
-        self.assertEqual(top.strobe_cycles([], 400000), [4096, 121696, 239296, 356896])
-        self.assertEqual(top.strobe_cycles([(5000, 10)], 128000), [4096, 121696, 125792])
-        self.assertEqual(top.strobe_cycles([(100, 5000)], 20000), [4096, 9096, 14096, 19096])
+        self.assertEqual(top.strobe_cycles([], 400000, 8.503), [4096, 121696, 239296, 356896])
+        self.assertEqual(top.strobe_cycles([(5000, 10)], 128000, 8.503), [4096, 121696, 125792])
+        self.assertEqual(top.strobe_cycles([(100, 5000)], 20000, 8.503), [4096, 9096, 14096, 19096])
+
+    def test_strobes_of_the_fast_grade(self):
+        self.assertEqual(top.strobe_cycles([], 410000, 7.5), [4096, 137429, 270762, 404095])
+        self.assertEqual(top.strobe_cycles([(5000, 10)], 142000, 7.5), [4096, 137429, 141525])
+        self.assertEqual(top.strobe_cycles([(100, 5000)], 20000, 7.5), [4096, 9096, 14096, 19096])
+
+    def test_strobes_need_a_grade(self):
+        with self.assertRaises(ValueError):
+            top.strobe_cycles([], 400000, 8.0)
 
     def test_epoch_period_floor(self):
         self.assertEqual(top.effective_epoch_period(0), 4096)

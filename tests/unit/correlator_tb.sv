@@ -2,14 +2,15 @@
 `timescale 1ns / 1ps
 module correlator_tb;
   import trk_pkg::*;
+  import core_grade_pkg::*;
 
-  localparam real CORE_PERIOD = 8.503;
   localparam int EVENTS_MAX = 4096;
   localparam int WORDS_MAX = 128 * 256;
 
   // SETTINGS
+  real   core_period = core_period_ns();
   string folder = ".";
-  int    block_period = 2943;
+  int    block_period = block_cycles(core_period);
   int    dump_len = 1;
   int    seed = 1;
   int    ready_delay_max = 40;
@@ -20,7 +21,7 @@ module correlator_tb;
   logic   core_rst_n = 1'b0;
   longint cycle = 0;
 
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+  always #(core_period / 2.0) core_clk = ~core_clk;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;

@@ -2,20 +2,21 @@
 `timescale 1ns / 1fs
 module lane_capture_tb;
   import trk_pkg::*;
+  import core_grade_pkg::*;
 
   localparam int LANES = 2;
-  localparam real CORE_PERIOD = 8.503;
   localparam real NOMINAL_LANE_PERIOD = 1000.0 / 40.92;
-  // The simulated synchronizers take every change at the first edge, one cycle sooner than the worst case
-  localparam real LATENCY_LIMIT = 13.0 - 1.0;
   localparam int MAX_OCCUPANCY = 4;
 
   // SETTINGS
+  real core_period = core_period_ns();
   int  seed = 1;
   int  ppm = 0;
   int  strobes = 40;
   real lane_period;
   real core_offset;
+  real latency_limit;
+  int  position_limit;
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -32,9 +33,9 @@ module lane_capture_tb;
       core_clk = 1'b1;
       now_edge = $realtime;
       cycle++;
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
       core_clk = 1'b0;
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
     end
   end
 
@@ -258,7 +259,7 @@ module lane_capture_tb;
     int  last_lane;
     real last_ready;
     real latency;
-    write_edge = now_edge + CORE_PERIOD;
+    write_edge = now_edge + core_period;
     writers = 0;
     last_lane = -1;
     last_ready = -1.0;
@@ -335,11 +336,11 @@ module lane_capture_tb;
       writes++;
     end
     if (writers > 0 && quiet_cycles > 16) begin
-      if (latency / CORE_PERIOD > worst_latency) begin
-        worst_latency = latency / CORE_PERIOD;
+      if (latency / core_period > worst_latency) begin
+        worst_latency = latency / core_period;
       end
-      if (latency / CORE_PERIOD > LATENCY_LIMIT) begin
-        fail($sformatf("lane %0d latency %.2f cycles", last_lane, latency / CORE_PERIOD));
+      if (latency / core_period > latency_limit) begin
+        fail($sformatf("lane %0d latency %.2f cycles", last_lane, latency / core_period));
       end
     end
     if (writers == LANES && address_probe[0] != address_probe[1]) begin
@@ -567,7 +568,7 @@ module lane_capture_tb;
         if (answered[lane]) begin
           fail($sformatf("lane %0d answers one strobe twice", lane));
         end
-        if (real'(cycle) - strobe_cycle < 1024.0 * 2.87) begin
+        if (real'(cycle) - strobe_cycle < 1024.0 * lane_period / core_period - 4.0) begin
           fail($sformatf("lane %0d position after %0d cycles, before 1,024 samples", lane, int'(real'(cycle) - strobe_cycle)));
         end
         $display("POSITION ppm %0d lane %0d error %.6f", ppm, lane, measured - truth);
@@ -584,7 +585,7 @@ module lane_capture_tb;
     bit pending;
     @(negedge core_clk);
     epoch_strobe = 1'b1;
-    strobe_time = now_edge + CORE_PERIOD;
+    strobe_time = now_edge + core_period;
     strobe_cycle = real'(cycle + 1);
     for (int lane = 0; lane < LANES; lane++) begin
       up_at_strobe[lane] = lane_up[lane];
@@ -595,7 +596,7 @@ module lane_capture_tb;
     if (restart) begin
       repeat (500) @(negedge core_clk);
       epoch_strobe = 1'b1;
-      strobe_time = now_edge + CORE_PERIOD;
+      strobe_time = now_edge + core_period;
       strobe_cycle = real'(cycle + 1);
       @(negedge core_clk);
       epoch_strobe = 1'b0;
@@ -610,9 +611,9 @@ module lane_capture_tb;
           pending = 1'b1;
         end
       end
-    end while (pending && waited < 4000);
+    end while (pending && waited < position_limit);
     if (pending) begin
-      fail("no lane position within 4,000 cycles");
+      fail($sformatf("no lane position within %0d cycles", position_limit));
     end
     measurements++;
     if (answered[0] && answered[1]) begin
@@ -631,7 +632,12 @@ module lane_capture_tb;
     void'($value$plusargs("strobes=%d", strobes));
     void'($urandom(seed));
     lane_period = NOMINAL_LANE_PERIOD / (1.0 + real'(ppm) * 1.0e-6);
-    core_offset = real'($urandom_range(0, 8502)) / 1000.0;
+    core_offset = real'($urandom_range(0, int'($floor(core_period * 1000.0 + 0.5)) - 1)) / 1000.0;
+
+    // The worst case is a lane period and ten core cycles, rounded up to whole cycles. The simulated
+    // synchronizers take every change at the first edge, one cycle sooner than that.
+    latency_limit = $ceil(lane_period / core_period + 10.0) - 1.0;
+    position_limit = block_cycles(core_period) + 1000;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_rst_n[lane] = 1'b0;
       dsk_load[lane] = 1'b0;

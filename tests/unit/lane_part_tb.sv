@@ -2,8 +2,9 @@
 `timescale 1ns / 1fs
 module lane_part_tb;
   import trk_pkg::*;
+  import core_grade_pkg::*;
 
-  localparam real CORE_PERIOD = 8.503;
+  real core_period = core_period_ns();
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -16,9 +17,9 @@ module lane_part_tb;
     #3.1;
     forever begin
       core_clk = 1'b1;
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
       core_clk = 1'b0;
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
     end
   end
 
@@ -119,11 +120,14 @@ module lane_part_tb;
   endtask
 
   // SEQUENCE
-  int blocks_ready = 0;
+  int          blocks_ready = 0;
+  logic [31:0] ready_numbers [$];
 
+  // The block number moves on with the next block's first write, so it is taken with block_ready
   always @(negedge core_clk) begin
     if (u_part.block_ready) begin
       blocks_ready++;
+      ready_numbers.push_back(u_part.block_number);
     end
   end
 
@@ -169,8 +173,10 @@ module lane_part_tb;
     if (count == 0) begin
       fail("the correlator counts no block");
     end
-    if (u_part.block_number != first_block + 32'(blocks_ready) - 32'd1) begin
-      fail($sformatf("block %0d ready, expected %0d", u_part.block_number, first_block + 32'(blocks_ready) - 32'd1));
+    foreach (ready_numbers[index]) begin
+      if (ready_numbers[index] != first_block + 32'(index)) begin
+        fail($sformatf("block %0d ready, expected %0d", ready_numbers[index], first_block + 32'(index)));
+      end
     end
 
     // Lane loss

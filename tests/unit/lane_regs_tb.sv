@@ -2,14 +2,16 @@
 `timescale 1ns / 1ps
 module lane_regs_tb;
   import trk_pkg::*;
+  import core_grade_pkg::*;
 
   localparam int DONE_LIMIT = 64;
 
   // CLOCK AND RESET
+  real  core_period = core_period_ns();
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
 
-  always #4.2515 core_clk = !core_clk;
+  always #(core_period / 2.0) core_clk = !core_clk;
 
   // DESIGN
   logic                  cfg_valid = 1'b0;

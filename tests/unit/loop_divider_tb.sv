@@ -1,6 +1,7 @@
 // Unit bench of the divider in both of its sizes against the language's own division.
 `timescale 1ns/1ps
 module loop_divider_tb;
+  import core_grade_pkg::*;
 
   localparam int TRIALS = 20000;
 
@@ -19,7 +20,9 @@ module loop_divider_tb;
   logic [31:0] window_quotient;
   int          errors = 0;
 
-  always #5 clk = ~clk;
+  real core_period = core_period_ns();
+
+  always #(core_period / 2.0) clk = ~clk;
 
   // Discriminator size: a magnitude times 2^15 over a divisor no smaller than it
   loop_divider #(

@@ -1,6 +1,7 @@
 // Unit bench of the shared multiplier with back-to-back launches against the language's own product.
 `timescale 1ns/1ps
 module loop_multiplier_tb;
+  import core_grade_pkg::*;
 
   localparam int TRIALS = 50000;
 
@@ -19,7 +20,9 @@ module loop_multiplier_tb;
   int                 errors = 0;
   int                 products = 0;
 
-  always #5 clk = ~clk;
+  real core_period = core_period_ns();
+
+  always #(core_period / 2.0) clk = ~clk;
 
   loop_multiplier dut (
     .clk           (clk),

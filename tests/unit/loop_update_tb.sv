@@ -2,10 +2,13 @@
 `timescale 1ns/1ps
 module loop_update_tb;
   import trk_pkg::*;
+  import core_grade_pkg::*;
 
   localparam int EVENT_INTERVAL = 136;
   localparam int WRITE_BACK_LIMIT = 1500;
   localparam int MAX_EVENTS = 20000;
+
+  real core_period = core_period_ns();
 
   logic           core_clk = 1'b0;
   logic           core_rst_n = 1'b0;
@@ -50,7 +53,7 @@ module loop_update_tb;
   int             longest_write_back = 0;
   int             records = 0;
 
-  always #4.2515 core_clk = ~core_clk;
+  always #(core_period / 2.0) core_clk = ~core_clk;
 
   loop_update dut (
     .core_clk        (core_clk),

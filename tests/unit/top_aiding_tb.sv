@@ -2,9 +2,12 @@
 `timescale 1ns / 1ps
 
 module top_aiding_tb;
+  import core_grade_pkg::*;
 
   localparam int PORTS = 4;
   localparam int ENTRIES = 64;
+
+  real core_period = core_period_ns();
 
   logic            core_clk = 1'b0;
   logic            core_rst_n = 1'b0;
@@ -17,7 +20,7 @@ module top_aiding_tb;
   logic [31:0]     read_rate;
   logic [31:0]     aid_count;
 
-  always #4.2515 core_clk = ~core_clk;
+  always #(core_period / 2.0) core_clk = ~core_clk;
 
   aiding_table dut (.*);
 

@@ -2,8 +2,9 @@
 `timescale 1ns / 1ps
 
 module top_axi_tb;
+  import core_grade_pkg::*;
 
-  localparam realtime HALF = 4.2515ns;
+  realtime half_period = core_period_ns() / 2.0;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
@@ -39,12 +40,12 @@ module top_axi_tb;
 
   // Both clocks rise together; the AXI clock at half the rate
   always begin
-    #HALF core_clk = 1'b1;
+    #half_period core_clk = 1'b1;
     axi_clk = 1'b1;
-    #HALF core_clk = 1'b0;
-    #HALF core_clk = 1'b1;
+    #half_period core_clk = 1'b0;
+    #half_period core_clk = 1'b1;
     axi_clk = 1'b0;
-    #HALF core_clk = 1'b0;
+    #half_period core_clk = 1'b0;
   end
 
   trk_top dut (
@@ -303,14 +304,14 @@ module top_axi_tb;
   // TESTS
   task automatic test_top_registers();
     expect_read(16'h0000, 32'h54524B01, OKAY);
-    expect_read(16'h0004, 32'd117600, OKAY);
+    expect_read(16'h0004, GRADE_EPOCH_PERIOD, OKAY);
     expect_write(16'h0004, 32'd5000, 4'hF, OKAY);
     expect_read(16'h0004, 32'd5000, OKAY);
     expect_write(16'h0004, 32'd7000, 4'h7, SLVERR);
     expect_read(16'h0004, 32'd5000, OKAY);
     expect_read(16'h0008, 32'd0, OKAY);
     expect_read(16'h0058, 32'd0, OKAY);
-    expect_write(16'h0004, 32'd117600, 4'hF, OKAY);
+    expect_write(16'h0004, GRADE_EPOCH_PERIOD, 4'hF, OKAY);
   endtask
 
   task automatic test_decode();
@@ -538,7 +539,7 @@ module top_axi_tb;
                        dut.u_part0.strobe_cycles[index] - dut.u_part0.strobe_cycles[index - 1]));
       end
     end
-    expect_write(16'h0004, 32'd117600, 4'hF, OKAY);
+    expect_write(16'h0004, GRADE_EPOCH_PERIOD, 4'hF, OKAY);
   endtask
 
   // All lanes answer one strobe with the same position and are loaded together
@@ -585,7 +586,7 @@ module top_axi_tb;
     dut.u_part1.lane_is_up = 0;
     dut.u_part2.lane_is_up = 0;
     dut.u_part3.lane_is_up = 0;
-    expect_write(16'h0004, 32'd117600, 4'hF, OKAY);
+    expect_write(16'h0004, GRADE_EPOCH_PERIOD, 4'hF, OKAY);
   endtask
 
   int inject = 0;

@@ -2,9 +2,12 @@
 `timescale 1ns / 1ps
 
 module top_deskew_tb;
+  import core_grade_pkg::*;
 
   localparam int WORDS_PER_ROUND = 16;
   localparam int MAX_ROUNDS = 4000;
+
+  real core_period = core_period_ns();
 
   logic             core_clk = 1'b0;
   logic             core_rst_n = 1'b0;
@@ -38,7 +41,7 @@ module top_deskew_tb;
   logic [3:0][31:0] seen_block;
   logic [3:0]       seen_new_grid;
 
-  always #4.2515 core_clk = ~core_clk;
+  always #(core_period / 2.0) core_clk = ~core_clk;
 
   deskew_ctrl dut (.*);
 

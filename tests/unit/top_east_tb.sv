@@ -2,8 +2,9 @@
 `timescale 1ns / 1ps
 
 module top_east_tb;
+  import core_grade_pkg::*;
 
-  localparam realtime HALF = 4.2515ns;
+  realtime half_period = core_period_ns() / 2.0;
 
   logic        core_clk = 1'b0;
   logic        axi_clk = 1'b0;
@@ -31,12 +32,12 @@ module top_east_tb;
   logic [22:0] scan_out;
 
   always begin
-    #HALF core_clk = 1'b1;
+    #half_period core_clk = 1'b1;
     axi_clk = 1'b1;
-    #HALF core_clk = 1'b0;
-    #HALF core_clk = 1'b1;
+    #half_period core_clk = 1'b0;
+    #half_period core_clk = 1'b1;
     axi_clk = 1'b0;
-    #HALF core_clk = 1'b0;
+    #half_period core_clk = 1'b0;
   end
 
   trk_top dut (

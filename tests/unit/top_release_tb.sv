@@ -2,10 +2,13 @@
 `timescale 1ns / 1ps
 
 module top_release_tb;
+  import core_grade_pkg::*;
 
   localparam int LANES = 4;
-  localparam int WORD_CYCLES = 23;              // 8 samples at 40.92 Msps in core cycles
   localparam int QUEUE_DEPTH = 4;
+
+  real core_period = core_period_ns();
+  int  word_cycles = sample_cycles(8.0, 0.0, core_period);
 
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
@@ -17,7 +20,7 @@ module top_release_tb;
   logic [3:0]  word_release;
   logic [31:0] block_time;
 
-  always #4.2515 core_clk = ~core_clk;
+  always #(core_period / 2.0) core_clk = ~core_clk;
 
   word_release_ctrl dut (.*);
 
@@ -41,7 +44,7 @@ module top_release_tb;
   bit         grid = 0;
 
   function automatic longint word_time(longint word);
-    return grid_start_cycle + (word - grid_first_word) * WORD_CYCLES;
+    return grid_start_cycle + (word - grid_first_word) * word_cycles;
   endfunction
 
   task automatic fail(input string message);
@@ -82,7 +85,13 @@ module top_release_tb;
         end
       end
     end
-    // The decision and its register follow the last lane's ready pulse
+    // The decision and its register follow the last lane's ready pulse. A lane that falls leaves
+    // the release one cycle later than a ready pulse would, so its fall counts as such a pulse.
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (any && !lane_up[lane] && down_cycle[lane] + 1 > latest) begin
+        latest = down_cycle[lane] + 1;
+      end
+    end
     if (any) begin
       if (cycle - latest > latency_most) begin
         latency_most = cycle - latest;
@@ -122,7 +131,7 @@ module top_release_tb;
   // DESKEW COMMANDS
   task automatic start_grid(input logic [31:0] first_block);
     grid_first_word = longint'(first_block) << 7;
-    grid_start_cycle = cycle + 3 * 128 * WORD_CYCLES;
+    grid_start_cycle = cycle + 3 * 128 * word_cycles;
     next_release = grid_first_word;
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_up[lane]) begin
@@ -168,7 +177,7 @@ module top_release_tb;
   endtask
 
   task automatic run_blocks(input int blocks);
-    repeat (blocks * 128 * WORD_CYCLES) @(posedge core_clk);
+    repeat (blocks * 128 * word_cycles) @(posedge core_clk);
   endtask
 
   initial begin

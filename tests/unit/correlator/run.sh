@@ -5,6 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 kit="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref"
 out=${CORRELATOR_UNIT_DIR:-$(mktemp -d)}
 jobs=${CORRELATOR_UNIT_JOBS:-4}
+source "$root/tests/unit/grade.sh"
 # Arguments are correlator widths to build instead of the package's, such as 6 7 8
 widths=("$@")
 if [ ${#widths[@]} -eq 0 ]; then
@@ -26,9 +27,9 @@ build() {
     sed "s/parameter int SAMPLES_PER_CYCLE = [0-9]*;/parameter int SAMPLES_PER_CYCLE = $width;/" \
       "$root/rtl/trk_pkg.sv" > "$package"
   fi
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j "$jobs" \
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL "${grade_defines[@]}" -j "$jobs" \
     --top-module correlator_tb --Mdir "$build_dir" -o correlator_tb \
-    "$package" \
+    "$package" "$grade_package" \
     "$root/rtl/clock_gate.sv" "$root/rtl/sram_1p_256x64.sv" "$root/rtl/chan_state.sv" \
     "$root/rtl/corr_sample_feed.sv" "$root/rtl/corr_nco.sv" "$root/rtl/code_gen.sv" \
     "$root/rtl/corr_accum.sv" "$root/rtl/correlator.sv" \
@@ -48,13 +49,13 @@ for width in "${widths[@]}"; do
   if [ "$width" = package ]; then
     spc=$(sed -n 's/.*parameter int SAMPLES_PER_CYCLE = \([0-9]*\);.*/\1/p' "$root/rtl/trk_pkg.sv")
   fi
-  period=$(( 16 * ((1024 + spc - 1) / spc + 9) + 40 ))
+  block_period=$(( 16 * ((1024 + spc - 1) / spc + 9) + 40 ))
   for name in "${cases[@]}"; do
     for seed in 1 2; do
       runs=$((runs + 1))
       log="$out/build_$width/$name.$seed.log"
       timeout 900 "$out/build_$width/correlator_tb" +dir="$out/cases/$name" $(cat "$out/cases/$name/settings.txt") \
-        +seed=$seed +block_period=$period > "$log" 2>&1 || true
+        +seed=$seed +block_period=$block_period +period_ns=$period > "$log" 2>&1 || true
       grep -E '^(RUN|FIGURE)' "$log" | sed "s/^/  /" || true
       if grep -q '^CORRELATOR PASS' "$log"; then
         echo "pass: width $spc case $name seed $seed"

@@ -5,14 +5,15 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 sram="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 out=${LANE_UNIT_DIR:-$(mktemp -d)}
 jobs=${LANE_UNIT_JOBS:-4}
+source "$root/tests/unit/grade.sh"
 
 build() {
   local bench=$1
   shift
   mkdir -p "$out/$bench"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j "$jobs" \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL "${grade_defines[@]}" -j "$jobs" \
     --top-module "$bench" --Mdir "$out/$bench" -o "$bench" \
-    "$root/rtl/trk_pkg.sv" "$@" "$root/tests/unit/$bench.sv" > "$out/$bench/build.log" 2>&1 \
+    "$root/rtl/trk_pkg.sv" "$grade_package" "$@" "$root/tests/unit/$bench.sv" > "$out/$bench/build.log" 2>&1 \
     || { tail -n 30 "$out/$bench/build.log"; echo "BUILD FAIL $bench"; return 1; }
 }
 
@@ -20,7 +21,7 @@ run() {
   local bench=$1 pass=$2 log
   shift 2
   log="$out/$bench/run_$(echo "$*" | tr -c 'a-z0-9=\n' '_').log"
-  timeout 600 "$out/$bench/$bench" "$@" > "$log" 2>&1 || true
+  timeout 600 "$out/$bench/$bench" "$@" +period_ns="$period" > "$log" 2>&1 || true
   grep -E '^(RUN|ALIGN|FIGURE|ERROR)' "$log" | grep -v '^ALIGN' || true
   if grep -q "^$pass" "$log"; then
     echo "pass: $bench $*"

@@ -8,14 +8,15 @@ out=${LOOP_UNIT_DIR:-$(mktemp -d)}
 jobs=${LOOP_UNIT_JOBS:-4}
 seeds=${LOOP_UNIT_SEEDS:-"1 2 3 4 5 6 7 8 9 10"}
 events=${LOOP_UNIT_EVENTS:-2000}
+source "$root/tests/unit/grade.sh"
 
 build() {
   local bench=$1
   shift
   mkdir -p "$out/$bench"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j "$jobs" \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL "${grade_defines[@]}" -j "$jobs" \
     --top-module "$bench" --Mdir "$out/$bench" -o "$bench" \
-    "$root/rtl/trk_pkg.sv" "$@" "$root/tests/unit/$bench.sv" > "$out/$bench/build.log" 2>&1 \
+    "$root/rtl/trk_pkg.sv" "$grade_package" "$@" "$root/tests/unit/$bench.sv" > "$out/$bench/build.log" 2>&1 \
     || { tail -n 30 "$out/$bench/build.log"; echo "BUILD FAIL $bench"; exit 1; }
 }
 
@@ -26,7 +27,8 @@ failures=0
 build loop_divider_tb "$root/rtl/loop_divider.sv" "${gate[@]}"
 build loop_multiplier_tb "$root/rtl/loop_multiplier.sv" "${gate[@]}"
 for bench in loop_divider_tb loop_multiplier_tb; do
-  if timeout 300 "$out/$bench/$bench" > "$out/$bench/run.log" 2>&1 && grep -q "BENCH DONE" "$out/$bench/run.log"; then
+  if timeout 300 "$out/$bench/$bench" +period_ns="$period" > "$out/$bench/run.log" 2>&1 \
+    && grep -q "BENCH DONE" "$out/$bench/run.log"; then
     echo "pass: $bench"
   else
     tail -n 5 "$out/$bench/run.log"
@@ -46,7 +48,7 @@ for seed in $seeds; do
   log="$out/loop_update_tb/seed$seed.log"
   python3 "$root/tests/unit/loop/loop_vectors.py" generate --seed "$seed" --events "$events" "$vectors"
   rm -f "$log"
-  timeout 600 "$out/loop_update_tb/loop_update_tb" +vectors="$vectors" +log="$log" +verilator+seed+"$seed" \
+  timeout 600 "$out/loop_update_tb/loop_update_tb" +vectors="$vectors" +log="$log" +verilator+seed+"$seed" +period_ns="$period" \
     > "$out/loop_update_tb/seed$seed.out" 2>&1 || true
   grep -E '^(FIGURE|ERROR)' "$out/loop_update_tb/seed$seed.out" || true
   if grep -q "BENCH DONE" "$out/loop_update_tb/seed$seed.out" \

@@ -6,6 +6,7 @@ work=${TOP_UNIT_WORK:-${TMPDIR:-/tmp}/top_unit}
 threads=${TOP_UNIT_THREADS:-4}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
+source "$root/tests/unit/grade.sh"
 
 # SOURCES
 macros="$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -44,16 +45,16 @@ for bench in top_deskew_tb top_release_tb top_aiding_tb top_axi_tb top_east_tb; 
   directory="$work/$bench"
   rm -rf "$directory"
   mkdir -p "$directory"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j "$threads" \
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL "${grade_defines[@]}" -j "$threads" \
          --Mdir "$directory" -o sim --top-module "$bench" \
-         ${sources[$bench]} "$root/tests/unit/$bench.sv" > "$directory/build.log" 2>&1; then
+         "$grade_package" ${sources[$bench]} "$root/tests/unit/$bench.sv" > "$directory/build.log" 2>&1; then
     echo "$bench: BUILD FAILED (see $directory/build.log)"
     status=1
     continue
   fi
 
   # shellcheck disable=SC2086
-  timeout 600 "$directory/sim" ${arguments[$bench]} > "$directory/run.log" 2>&1 || true
+  timeout 600 "$directory/sim" ${arguments[$bench]} +period_ns="$period" > "$directory/run.log" 2>&1 || true
   if grep -q "^TEST PASS" "$directory/run.log"; then
     echo "$bench: PASS ($(grep -v '^-\|^TEST' "$directory/run.log" | tail -1))"
   else
@@ -63,7 +64,7 @@ for bench in top_deskew_tb top_release_tb top_aiding_tb top_axi_tb top_east_tb; 
   fi
 
   # shellcheck disable=SC2086
-  timeout 600 "$directory/sim" ${arguments[$bench]} ${faults[$bench]} > "$directory/fault.log" 2>&1 || true
+  timeout 600 "$directory/sim" ${arguments[$bench]} ${faults[$bench]} +period_ns="$period" > "$directory/fault.log" 2>&1 || true
   if grep -q "^TEST FAIL" "$directory/fault.log"; then
     echo "$bench: injected fault caught"
   else

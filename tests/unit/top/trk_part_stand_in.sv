@@ -70,6 +70,7 @@ module trk_part (
   int          beat = 0;
   int          read_gap = 5;
   logic        reset_seen = 1'b0;
+  int          position_cycles = core_grade_pkg::block_cycles(core_grade_pkg::core_period_ns()) + 7;
 
   assign lane_count = 32'h0000_1000;
   assign lane_phase = 16'h8000;
@@ -103,12 +104,12 @@ module trk_part (
         reset_seen <= 1'b1;
       end
 
-      // Lane position answered a fixed time after each strobe
+      // Lane position answered a little over a block after each strobe
       lane_phase_valid <= 1'b0;
       if (epoch_strobe) begin
         strobe_cycles.push_back(cycle);
       end
-      if (lane_is_up && strobe_cycles.size() > 0 && cycle == strobe_cycles[$] + 2950) begin
+      if (lane_is_up && strobe_cycles.size() > 0 && cycle == strobe_cycles[$] + position_cycles) begin
         lane_phase_valid <= 1'b1;
       end
       if (dsk_load) begin
