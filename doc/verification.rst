@@ -16,8 +16,8 @@ Runs
      - Four lanes at +100 ppm, 64 channels of L1 C/A and L5 with aiding, records drained and compared with the model; new aiding rates for eight channels sent back to back while the other channels' aiding reads are served, and seen in their later records; reads every partition's ``BLOCK_CYCLES`` and prints ``FIGURE block_cycles N``; gives the activity for power
      - DR-02 (throughput side), DR-03, DR-04
    * - ``+test=deskew +ppm=0``
-     - Lane phases swept across a whole sample, equal and near-equal phases; residual zero outside the tie band
-     - DR-01
+     - Lane phases swept across a whole sample, equal and near-equal phases, and lanes trailing the reference by 0.445 to 0.46 sample; residual zero outside the tie band
+     - DR-01, DR-18
    * - ``+test=deskew +ppm=100``
      - The same at +100 ppm. The bench cannot skew the partitions' core clocks, since there is one ``core_clk`` pin and the bench does not reach inside. Arrival in the same cycle at every partition is shown by the flat timing of the routed top; the run on the final netlist below shows that the deskew function survives synthesis, scan and layout
      - DR-01
@@ -60,6 +60,17 @@ Clock pin window and ECO 1
 --------------------------
 
 The window between the two synchronous clock pins is a timing constraint, so timing checks it, not the bench. The flat timing of the top (``scripts/flat_timing.tcl``) reads ``constraints/trk_top.window.sdc`` after the top's constraints and fails on any negative slack, and on any hold path of the top's own logic (register or SRAM to register or SRAM, neither a port nor a partition pin) under 0.1 ns at either corner. ``make window-self-test`` runs it on release 1.0's top, which must fail on the direct path into ``u_axi_regs.core_up`` (-0.181 ns at the fast corner). The hand-off check holds the same 0.1 ns on the top's own hold in both of its sessions, and fails otherwise (``scripts/handoff_sdc_check.py``; seen to fail with the limit raised to 0.12 ns, against +0.1095 ns). ``make reports-eco1`` times every endpoint that ECO 1 repaired before and after, and fails if one lies under 0.1 ns at the fast corner after it; it was seen to fail with 1.0's reports in the place of the ECO's and on a report with a row missing. The delay cells change no function: the ECO's sign-off configuration compares the netlist with the RTL and with synthesis (``equiv``, ``rtl``) and checks that only buffers were added (``frozen``, logic), and the scan-shift, four-state and deskew simulations run on the netlist after the ECO.
+
+Both core periods
+-----------------
+
+The benches serve the product at 8.503 ns and the 133.3 MHz grade at 7.5 ns with the same files, data and runs. Every cycle count follows the period that a run is given (``+period_ns``, which sign-off adds from the design description): a block is round(1,024 x 24.435 ns / period) cycles, 2,943 or 3,336, and waits, deadlines and the busiest-block check scale with it. The grade constants (the 1 ms epoch default, 117,600 or 133,333) come from a table of the two grades keyed by the period, and a run at any other period stops. The grade's design descriptions define ``GRADE_133`` for the RTL, so the grade's configurations run the grade's RTL at 7.5 ns and the product's run the product's at 8.503 ns.
+
+The review's failing case for the grade's values (DR-18) is in ``+test=deskew +ppm=0``: lanes 1 to 3 trail the reference by 0.445 to 0.46 sample. ``tests/grade_values/run.py`` builds the top bench at 7.5 ns with and without ``GRADE_133`` and passes only if the run fails without it and passes with it; it does the same for the partition bench's deskew run. Without the define, lanes 1 to 3 read fractions 0.059 to 0.061 sample off the true ones and the partition's lane position drifts by up to 0.081 sample.
+
+``make periods`` runs, at both periods, the unit benches (``tests/unit/run.py``), the lane-latency test and the four-state simulation on the RTL, the model's tests for both grades, and that failing case. The unit benches take the period as the benches do and are built with ``GRADE_133`` at 7.5 ns. At 7.5 ns the lane latency is 12.26 core cycles from the last lane of a word and 14.06 from a lane's own pin (lane 2), against 11.87 and 13.48 at 8.503 ns and the limit of 18. The model cases in ``tests/cases`` hold samples and records and do not depend on the core period.
+
+At 7.5 ns and +100 ppm a sample is 3.2581 core cycles, close to 101/31, so the sample edges fall on only about 31 core-clock phases and the lane position's error spreads wider: a standard deviation of 0.0033 sample against 0.0003 at 8.503 ns, and lane-to-lane errors of -0.0072 to +0.0092 sample in the unit bench, against its limit of 0.01. The plan's estimate of about 0.003 sample holds at 8.503 ns only.
 
 Partition testbench
 -------------------

@@ -77,6 +77,7 @@ module trk_part_tb;
   int part;                                // partition under test, which is also its lane
   real ppm;
   real core_period_ns;
+  int block_cycles;                        // core cycles in a block at +100 ppm
   real lane_period;
   int errors;
   real watchdog_ns;
@@ -794,7 +795,7 @@ module trk_part_tb;
     power_on();
     auto_align = 1'b1;
     bring_lane_up();
-    wait_aligned(4 * FIRST_STROBE_CYCLES + 4 * MEASURE_CYCLES);
+    wait_aligned(4 * FIRST_STROBE_CYCLES + 4 * block_cycles);
     load_aiding();
     run_setup();
   endtask
@@ -875,7 +876,7 @@ module trk_part_tb;
   // Waits until the correlator has finished the given block, which is once the next one is written.
   task automatic wait_processed(input int block);
     longint deadline;
-    deadline = core_edges + longint'(block - block_time + 3) * 2943 + 4000;
+    deadline = core_edges + longint'(block - block_time + 3) * block_cycles + 3 * block_cycles / 2;
     while (block_time < block + 2 && core_edges < deadline) begin
       @(posedge core_clk);
     end
@@ -990,7 +991,7 @@ module trk_part_tb;
         reg_write(channel_offset(channel, CH_CTRL), CTRL_STOP);
       end
     end
-    core_cycles(3 * 2943);
+    core_cycles(3 * block_cycles);
     for (int channel = 0; channel < 16; channel++) begin
       if (!channels[channel]) begin
         continue;
@@ -1042,8 +1043,8 @@ module trk_part_tb;
     reg_read(PART_BLOCK_CYCLES, largest);
     check_final_counts(1'b0);
     $display("FIGURE block_cycles %0d", largest);
-    if (largest < 16 * 128 || largest >= 2943) begin
-      fail($sformatf("BLOCK_CYCLES %0d for 16 channels, outside %0d to 2942", largest, 16 * 128));
+    if (largest < 16 * 128 || largest >= block_cycles) begin
+      fail($sformatf("BLOCK_CYCLES %0d for 16 channels, outside %0d to %0d", largest, 16 * 128, block_cycles - 1));
     end
     check_rates_readback();
   endtask
@@ -1113,7 +1114,7 @@ module trk_part_tb;
     if (meas_valid !== 1'b1) begin
       fail("no record held with meas_ready low");
     end
-    core_cycles(2 * 2943);
+    core_cycles(2 * block_cycles);
     reg_read(PART_MEAS_DROP, later);
     if (later <= drops) begin
       fail($sformatf("MEAS_DROP stayed at %0d over two more blocks with meas_ready low", drops));
@@ -1146,12 +1147,12 @@ module trk_part_tb;
       core_cycles(after_cycles);
       send_strobe();
     end
-    while (positions_seen == seen && core_edges - strobe_edge < 2 * MEASURE_CYCLES) begin
+    while (positions_seen == seen && core_edges - strobe_edge < 2 * block_cycles) begin
       @(posedge core_clk);
     end
     if (positions_seen == seen) begin
       fail("no lane_phase_valid after a strobe");
-    end else if (core_edges - strobe_edge < MEASURE_CYCLES - 8) begin
+    end else if (core_edges - strobe_edge < block_cycles - 8) begin
       fail($sformatf("lane_phase_valid %0d cycles after the last strobe, before a whole measurement",
                      core_edges - strobe_edge));
     end
@@ -1176,7 +1177,7 @@ module trk_part_tb;
     measure_checks_on = 1'b1;
     auto_align = 1'b1;
     bring_lane_up();
-    wait_aligned(4 * FIRST_STROBE_CYCLES + 4 * MEASURE_CYCLES);
+    wait_aligned(4 * FIRST_STROBE_CYCLES + 4 * block_cycles);
     strobes_on = 1'b0;
 
     // POSITIONS AT SEVERAL PHASES
@@ -1193,12 +1194,12 @@ module trk_part_tb;
     $display("RELOAD at block %0d for block %0d", grid_block_now(), reload_block);
 
     // RETURN FROM A LANE RESET ONTO THE GRID
-    core_cycles(3000);
+    core_cycles(block_cycles);
     lane_reset_pulse(random_real() * 4.0);
     strobes_on = 1'b0;
     core_cycles(2);
     start_strobes();
-    wait_aligned(FIRST_STROBE_CYCLES + 2 * MEASURE_CYCLES);
+    wait_aligned(FIRST_STROBE_CYCLES + 2 * block_cycles);
     strobes_on = 1'b0;
     for (int round = 0; round < 2; round++) begin
       measure_once(0);
@@ -1248,7 +1249,7 @@ module trk_part_tb;
 
       // LOST, THEN BACK ON THE GRID
       expect_read(PART_STATUS, 32'h4, 32'h5, "PART_STATUS during the lane's return");
-      wait_aligned(2 * FIRST_STROBE_CYCLES + 2 * MEASURE_CYCLES);
+      wait_aligned(2 * FIRST_STROBE_CYCLES + 2 * block_cycles);
       core_cycles(4);
       expect_read(PART_STATUS, 32'h7, 32'hF, "PART_STATUS after the lane reset");
       restart_channel = -1;
@@ -1347,9 +1348,9 @@ module trk_part_tb;
     start_strobes();
     core_cycles(CORE_BEFORE_LANE_CYCLES);
     u_front_ends.release_reset(part);
-    wait_aligned(2 * FIRST_STROBE_CYCLES + 2 * MEASURE_CYCLES);
+    wait_aligned(2 * FIRST_STROBE_CYCLES + 2 * block_cycles);
     expect_read(PART_STATUS, 32'h3, 32'hF, "PART_STATUS after the core reset");
-    core_cycles(3 * 2943);
+    core_cycles(3 * block_cycles);
     for (channel = 0; channel < 16; channel++) begin
       expect_read(channel_offset(channel, CH_CTRL), 32'h0, 32'h3F, "CH_CTRL before configuration");
     end
@@ -1441,7 +1442,7 @@ module trk_part_tb;
     // START FIELDS WHILE THE CORRELATOR RUNS
     auto_align = 1'b1;
     bring_lane_up();
-    wait_aligned(4 * FIRST_STROBE_CYCLES + 4 * MEASURE_CYCLES);
+    wait_aligned(4 * FIRST_STROBE_CYCLES + 4 * block_cycles);
     expect_read(PART_STATUS, 32'h3, 32'hF, "PART_STATUS with the lane up");
     restart_block = block_time + 2;
     for (int channel = 0; channel < 4; channel++) begin
@@ -1500,6 +1501,21 @@ module trk_part_tb;
     reg_write(PART_STATUS, 32'hF);
     expect_read(PART_STATUS, 32'h3, 32'hFFFF_FFFF, "PART_STATUS after W1C");
     $display("REGISTERS %0d requests, longest answer %0d cycles", cfg_requests, cfg_longest);
+  endtask
+
+  // SPEED GRADE
+  task automatic take_grade();
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      $display("ERROR: no +period_ns given");
+      $display("BENCH FAIL");
+      $fatal(1, "the core period must be given");
+    end
+    if (grade_of_period(core_period_ns) < 0) begin
+      $display("ERROR: core period %0.3f ns is in no speed grade", core_period_ns);
+      $display("BENCH FAIL");
+      $fatal(1, "no speed grade has a %0.3f ns core period", core_period_ns);
+    end
+    block_cycles = block_cycles_at(core_period_ns);
   endtask
 
   // RUN SELECTION
@@ -1571,9 +1587,7 @@ module trk_part_tb;
     if (!$value$plusargs("ppm=%f", ppm)) begin
       ppm = 100.0;
     end
-    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
-      core_period_ns = 8.503;
-    end
+    take_grade();
     if (part < 0 || part > 3) begin
       fail($sformatf("partition %0d does not exist", part));
       finish_run();
@@ -1582,7 +1596,8 @@ module trk_part_tb;
     #(1.0);
     u_records.seed(64'(seed));
     u_aid.seed(64'(seed));
-    $display("RUN test=%s part=%0d seed=%0d ppm=%0.1f core period %0.3f ns", test_name, part, seed, ppm, core_period_ns);
+    $display("RUN test=%s part=%0d seed=%0d ppm=%0.1f core period %0.3f ns, block %0d cycles", test_name, part, seed,
+             ppm, core_period_ns, block_cycles);
     case (test_name)
       "workload": run_workload();
       "tracking": run_tracking();

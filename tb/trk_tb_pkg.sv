@@ -1,4 +1,4 @@
-// Register map, response codes and timing constants of the testbenches.
+// Register map, response codes, timing constants and speed grades of the testbenches.
 package trk_tb_pkg;
 
   // RESPONSES
@@ -57,7 +57,6 @@ package trk_tb_pkg;
 
   // RESET VALUES
   localparam logic [31:0] ID_VALUE = 32'h54524B01;
-  localparam logic [31:0] EPOCH_PERIOD_RESET = 32'd117600;
   localparam logic [31:0] DUMP_LEN_RESET = 32'd1;
   localparam logic [31:0] PLL_GAIN_RESET = {16'd27, 16'd1340};
   localparam logic [31:0] DLL_GAIN_RESET = 32'd840;
@@ -68,13 +67,55 @@ package trk_tb_pkg;
 
   // TIMING
   localparam real LANE_NOMINAL_MHZ = 40.92;
+  localparam real LANE_FASTEST_PPM = 100.0;
   localparam int BLOCK_SAMPLES = 1024;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int LANE_RESET_PERIODS = 3;
   localparam int CORE_BEFORE_LANE_CYCLES = 40;
   localparam int FIRST_STROBE_CYCLES = 4096;
-  localparam int MEASURE_CYCLES = 2943;
+
+  // SPEED GRADES
+  // EPOCH_PERIOD resets to 1 ms at the grade's nominal core clock. That is a constant of the grade,
+  // not a count that follows from the period given, so it is looked up and an unknown period fails.
+  localparam int GRADES = 2;
+  localparam real GRADE_TOLERANCE_NS = 0.001;
+
+  function automatic real grade_period_ns(input int grade);
+    case (grade)
+      0: return 8.503;
+      1: return 7.5;
+      default: return 0.0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] grade_epoch_period(input int grade);
+    case (grade)
+      0: return 32'd117600;
+      1: return 32'd133333;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // Grade of a core period, -1 for none.
+  function automatic int grade_of_period(input real core_period_ns);
+    for (int grade = 0; grade < GRADES; grade++) begin
+      if (core_period_ns > grade_period_ns(grade) - GRADE_TOLERANCE_NS
+          && core_period_ns < grade_period_ns(grade) + GRADE_TOLERANCE_NS) begin
+        return grade;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int grade_of_epoch_period(input logic [31:0] value);
+    for (int grade = 0; grade < GRADES; grade++) begin
+      if (value == grade_epoch_period(grade)) begin
+        return grade;
+      end
+    end
+    return -1;
+  endfunction
 
   // DESKEW
   localparam real TIE_BAND = 1.0 / 16.0;
@@ -90,6 +131,11 @@ package trk_tb_pkg;
 
   function automatic real lane_period_ns(input real ppm);
     return 1000.0 / (LANE_NOMINAL_MHZ * (1.0 + ppm * 1.0e-6));
+  endfunction
+
+  // Core cycles in a block at the fastest lane clock, which is also a lane position measurement.
+  function automatic int block_cycles_at(input real core_period_ns);
+    return int'($floor(real'(BLOCK_SAMPLES) * lane_period_ns(LANE_FASTEST_PPM) / core_period_ns + 0.5));
   endfunction
 
   // Distance of a real value from its nearest multiple of span.

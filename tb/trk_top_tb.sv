@@ -154,6 +154,8 @@ module trk_top_tb;
   int seed;
   real ppm;
   real core_period_ns;
+  int block_cycles;                        // core cycles in a block at +100 ppm
+  logic [31:0] epoch_period_reset;         // the grade's EPOCH_PERIOD reset value
   real lane_period;
   int errors;
   real watchdog_ns;
@@ -317,6 +319,19 @@ module trk_top_tb;
     end
   endtask
 
+  // A reset value of the other grade means that the RTL was built for a core period other than the one given.
+  task automatic expect_epoch_period_reset(input string what);
+    logic [31:0] value;
+    int grade;
+    reg_read(REG_EPOCH_PERIOD, value);
+    if (value !== epoch_period_reset) begin
+      grade = grade_of_epoch_period(value);
+      fail($sformatf("%s reads %0d, expected %0d at a %0.3f ns core period%s", what, value, epoch_period_reset,
+                     core_period_ns,
+                     grade < 0 ? "" : $sformatf(" (the RTL's grade is %0.3f ns)", grade_period_ns(grade))));
+    end
+  endtask
+
   task automatic expect_write_resp(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                    input logic [1:0] expected, input string what);
     logic [1:0] resp;
@@ -386,7 +401,7 @@ module trk_top_tb;
 
   // Waits until exactly the given lanes are aligned and up.
   task automatic wait_aligned(input bit [3:0] lanes, output logic [31:0] status);
-    wait_lane_status(32'h0000_00FF, {24'h0, lanes, lanes}, 4 * FIRST_STROBE_CYCLES + 4 * MEASURE_CYCLES, status);
+    wait_lane_status(32'h0000_00FF, {24'h0, lanes, lanes}, 4 * FIRST_STROBE_CYCLES + 4 * block_cycles, status);
   endtask
 
   // DESKEW REFERENCE
@@ -969,6 +984,9 @@ module trk_top_tb;
     if (largest == 0) begin
       fail("no partition reports a busy block");
     end
+    if (largest >= block_cycles) begin
+      fail($sformatf("BLOCK_CYCLES %0d, a block lasts %0d core cycles", largest, block_cycles));
+    end
   endtask
 
   // TRACKING
@@ -1263,7 +1281,7 @@ module trk_top_tb;
     end
 
     // EVERYTHING CLEARED
-    expect_read(REG_EPOCH_PERIOD, EPOCH_PERIOD_RESET, 32'hFFFF_FFFF, "EPOCH_PERIOD after the core reset");
+    expect_epoch_period_reset("EPOCH_PERIOD after the core reset");
     expect_read(REG_AID_COUNT, 32'h0, 32'hFFFF_FFFF, "AID_COUNT after the core reset");
     expect_read(REG_MEAS_COUNT, 32'h0, 32'hFFFF_FFFF, "MEAS_COUNT after the core reset");
     expect_read(REG_MEAS_LEVEL, 32'h0, 32'h01FF_01FF, "MEAS_LEVEL after the core reset");
@@ -1447,7 +1465,7 @@ module trk_top_tb;
       pattern = 32'h5A00_0000 + 32'(round);
       reg_write(part_address(round % 4, PART_IF_RATE), pattern);
       expect_read(part_address(round % 4, PART_IF_RATE), pattern, 32'hFFFF_FFFF, "first write after all resets");
-      expect_read(REG_EPOCH_PERIOD, EPOCH_PERIOD_RESET, 32'hFFFF_FFFF, "EPOCH_PERIOD after all resets");
+      expect_epoch_period_reset("EPOCH_PERIOD after all resets");
       expect_read(part_address((round + 1) % 4, PART_DUMP_LEN), DUMP_LEN_RESET, 32'h1F, "DUMP_LEN after all resets");
 
       // LANES RETURN
@@ -1539,6 +1557,12 @@ module trk_top_tb;
     realign(4'b1110, fractions, 0, "tie");
     fractions = '{0.0, 0.436, 0.564, 0.505};
     realign(4'b1110, fractions, 0, "tie");
+
+    // TRAILING BY 0.445 TO 0.46 SAMPLE
+    // A position step of the other grade measures these gaps 13% long. The base may then take the far
+    // neighbour, which the tie band allows, but LANE_FRAC leaves its tolerance.
+    fractions = '{0.0, 0.54, 0.555, 0.545};
+    realign(4'b1110, fractions, 0, "trailing");
     $display("DESKEW %0d lane alignments checked, largest fraction error %0.4f sample", deskew_checks,
              worst_fraction_error);
   endtask
@@ -1630,7 +1654,7 @@ module trk_top_tb;
   // REGISTER RULES
   task automatic check_reset_values();
     expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
-    expect_read(REG_EPOCH_PERIOD, EPOCH_PERIOD_RESET, 32'hFFFF_FFFF, "EPOCH_PERIOD reset");
+    expect_epoch_period_reset("EPOCH_PERIOD reset");
     expect_read(REG_LANE_STATUS, 32'h0, 32'h7FF, "LANE_STATUS reset");
     expect_read(REG_BLOCK_TIME, 32'h0, 32'hFFFF_FFFF, "BLOCK_TIME reset");
     for (int lane = 0; lane < 4; lane++) begin
@@ -1699,7 +1723,7 @@ module trk_top_tb;
     expect_read(REG_AID_COUNT, 32'h0, 32'hFFFF_FFFF, "AID_COUNT after writes");
     expect_read(part_address(0, PART_BLOCK_COUNT), 32'h0, 32'hFFFF_FFFF, "BLOCK_COUNT after writes");
     expect_read(part_address(1, PART_MEAS_DROP), 32'h0, 32'hFFFF_FFFF, "MEAS_DROP after writes");
-    expect_read(REG_EPOCH_PERIOD, EPOCH_PERIOD_RESET, 32'hFFFF_FFFF, "EPOCH_PERIOD after a misaligned write");
+    expect_epoch_period_reset("EPOCH_PERIOD after a misaligned write");
     expect_read(part_address(0, PART_DUMP_LEN), DUMP_LEN_RESET, 32'h1F, "DUMP_LEN after a misaligned write");
     expect_write_resp(part_address(2, PART_STATUS), 32'hF, 4'hF, RESP_OKAY, "write-one-to-clear");
     expect_write_resp(part_address(2, PART_BLOCK_CYCLES), 32'h0, 4'hF, RESP_OKAY, "clearing write");
@@ -1718,7 +1742,7 @@ module trk_top_tb;
       expect_read(address, 32'h1111_1111 * 32'(partition + 1), 32'hFFFF_FFFF, "IF_RATE after partial strobes");
     end
     expect_write_resp(REG_EPOCH_PERIOD, 32'h0000_2000, 4'h3, RESP_SLVERR, "partial strobe");
-    expect_read(REG_EPOCH_PERIOD, EPOCH_PERIOD_RESET, 32'hFFFF_FFFF, "EPOCH_PERIOD after a partial strobe");
+    expect_epoch_period_reset("EPOCH_PERIOD after a partial strobe");
   endtask
 
   // Values differ in every partition and channel, so an aliased address shows.
@@ -1868,6 +1892,24 @@ module trk_top_tb;
   endtask
 
 
+  // SPEED GRADE
+  task automatic take_grade();
+    int grade;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      $display("ERROR: no +period_ns given");
+      $display("BENCH FAIL");
+      $fatal(1, "the core period must be given");
+    end
+    grade = grade_of_period(core_period_ns);
+    if (grade < 0) begin
+      $display("ERROR: core period %0.3f ns is in no speed grade", core_period_ns);
+      $display("BENCH FAIL");
+      $fatal(1, "no speed grade has a %0.3f ns core period", core_period_ns);
+    end
+    block_cycles = block_cycles_at(core_period_ns);
+    epoch_period_reset = grade_epoch_period(grade);
+  endtask
+
   // RUN SELECTION
   // Start with the resets released so that the power-on assertion is an edge; a reset held low from time
   // zero never clears the partitions' registers on gated clocks when they start from random values
@@ -1892,14 +1934,13 @@ module trk_top_tb;
     if (!$value$plusargs("ppm=%f", ppm)) begin
       ppm = 100.0;
     end
-    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
-      core_period_ns = 8.503;
-    end
+    take_grade();
     random_state = 64'(seed) * 64'h9E37_79B9_7F4A_7C15 + 64'd1;
     #(1.0);
     u_records.seed(64'(seed));
     u_aid.seed(64'(seed));
-    $display("RUN test=%s seed=%0d ppm=%0.1f core period %0.3f ns", test_name, seed, ppm, core_period_ns);
+    $display("RUN test=%s seed=%0d ppm=%0.1f core period %0.3f ns, block %0d cycles, EPOCH_PERIOD reset %0d",
+             test_name, seed, ppm, core_period_ns, block_cycles, epoch_period_reset);
     case (test_name)
       "workload": run_workload();
       "deskew": run_deskew();
