@@ -6,7 +6,7 @@ The 133.3 MHz grade runs ``core_clk`` at 7.5 ns and ``axi_clk`` at 15.0 ns in re
 Values that follow the core clock
 ---------------------------------
 
-We searched the RTL, model, benches, own scripts, constraints and fixtures for 8.503, 117.6, 117,600, 1,494,473,314, 2,943 and 17.006.
+We searched the RTL, model, benches, own scripts, constraints and fixtures for 8.503, 8503, 4.2515, 117.6, 117,600, 1,494,473,314, 2,943 and 17.006.
 
 .. list-table::
    :header-rows: 1
@@ -16,21 +16,36 @@ We searched the RTL, model, benches, own scripts, constraints and fixtures for 8
      - How each grade selects it
    * - ``rtl/trk_pkg.sv``
      - ``SAMPLES_PER_CORE_CYCLE``, ``DEFAULT_EPOCH_PERIOD``
-     - define ``GRADE_133`` (grade's design descriptions only)
+     - define ``GRADE_133``, which only the grade's design descriptions set
    * - ``constraints/trk_part.func.sdc``, ``constraints/trk_top.func.sdc``
      - ``core_clk`` 8.503 ns, ``axi_clk`` 17.006 ns
      - ``GRADE`` (sign-off's mode variables, the flow's environment)
-   * - ``design.json``, ``designs/*.json``
-     - clock periods
-     - own description per grade and level
-   * - ``signoff/*_g133.limits.toml``
-     - periods, ``bench_block_cycles`` 3,336
-     - locked limits of the grade
+   * - ``design.json``, ``designs/*.json``, ``signoff/*_g133.limits.toml``
+     - clock periods, ``bench_block_cycles`` 3,336
+     - own description and locked limits per grade and level
+   * - ``tb/trk_tb_pkg.sv``, ``tb/trk_top_tb.sv``, ``tb/trk_part_tb.sv``
+     - ``MEASURE_CYCLES`` 2,943, the 2,943-cycle waits, deadlines and busiest-block check, the 8.503 ns default, ``EPOCH_PERIOD_RESET`` 117,600
+     - cycle counts from ``+period_ns``; the epoch default from a table of the two grades by period, which stops at any other period; a missing period stops the run
+   * - ``model/top.py``, ``tests/model/test_top.py``
+     - ``CORE_FREQUENCY``, ``SAMPLES_PER_CORE_CYCLE``, epoch period 117,600
+     - ``GRADES`` table by period (117.6 MHz, 400/3 MHz), any other period refused; tests for both grades
+   * - ``tests/unit/*`` (eleven benches and four run scripts)
+     - ``CORE_PERIOD`` 8.503 and ``#4.2515`` clocks, ``block_period`` 2,943, latency limit 12, word cycles 23, ``117600`` register defaults, stand-in block length 2,950
+     - ``PERIOD`` (``tests/unit/grade.sh``, which adds ``-DGRADE_133`` at 7.5 ns) and ``+period_ns`` (``tests/unit/core_grade_pkg.sv``, which stops on a period that does not match the build)
+   * - ``tests/lane_latency``
+     - ``--period`` default 8.503, the bench's 8.503 default
+     - the period of the design description given (``--design``), whose defines the RTL build takes
+   * - ``tests/four_state``
+     - ``CORE_PERIOD`` 8.503
+     - ``+period_ns`` from the design description, whose defines the top's RTL run takes
+   * - ``tests/fixtures/reports/*.sdc``
+     - 8.503 and 17.006 ns
+     - unchanged: inputs of the report scripts' self-test, which judge release 1.1's reports
+   * - ``tests/final_netlist/run.py``
+     - period from ``design.json``
+     - unchanged; it reads the product's description and will need the grade's once the grade has routed netlists
 
-RTL
----
-
-Design descriptions of the grade define ``GRADE_133``; the product's set nothing. The grade's placed report called for two more grade-only changes, given below under the trial.
+``tests/scan_shift`` shifts at 40 ns on every clock and holds no core period. The model cases in ``tests/cases`` hold samples and records and use no core period (``generate.py`` takes only the aiding word from the top model), so none was regenerated and ``generate.py --check`` passes. The grade's placed report called for two more grade-only changes in the RTL, given below under the trial.
 
 Release 1.1 unchanged
 ---------------------
@@ -170,3 +185,88 @@ Partition
      0.554  23 cells  3 buffers  meas_ready -> u_loop_update.u_record.drop_count[29]
 
 The history SRAM reads in 6.38 to 6.52 ns at the slow corner, so its read path stays the partition's worst. After the partition's clock tree (``make paths-part REPORT_STAGE=4_cts``) it keeps +0.312 ns: the SRAM's clock pin arrives at 1.117 to 1.263 ns and its read register's at 1.281 to 1.450 ns, so the tree makes the SRAM's clock 0.16 to 0.19 ns early and not late. The tree's setup repair leaves +0.312 ns on ``core_clk`` and +0.100 ns of hold at the fast corner.
+
+Benches at both periods
+-----------------------
+
+``signoff run CONFIG --only bench`` passed every run of both benches, the product's configurations at 8.503 ns on the product's RTL and the grade's at 7.5 ns on the grade's RTL with both grade-only changes. Simulation time of all runs together, as sign-off reports it (``rtl_simulation_s``), on a machine that was running other jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - 8.503 ns
+     - 7.5 ns
+   * - Top, 12 runs
+     - 27.7 to 32.5 s
+     - 34.6 s
+   * - Partition, 11 runs
+     - 27.4 to 38.3 s
+     - 34.1 to 37.5 s
+
+The partition's runs come within 2 s of the 40 s limit when the machine is loaded. The busiest block takes 2,891 core cycles at both periods, since the correlator's schedule is counted in cycles, against 2,943 and 3,336.
+
+``make periods`` runs, at each period, the unit benches (about two minutes each), the lane-latency test and the four-state run of the top on the RTL, and once the model tests and the failing case below. Lane latency on the RTL is 11.87 core cycles from the last lane of a word and 13.48 from a lane's own pin (lane 2) at 8.503 ns, and 12.26 and 14.06 at 7.5 ns, against 18. At 7.5 ns two unit benches first failed on races of their own. ``lane_part_tb`` compared a block number at an arbitrary time after its read loop and now records it at every ``block_ready``. ``top_release_tb`` counted a lane that fell in the cycle the others became ready as ready at once, where the RTL clears its flag a cycle later. Neither was an RTL fault, and each bench still catches its planted faults at both periods.
+
+DR-18 failing case
+------------------
+
+``+test=deskew +ppm=0 +seed=2`` now ends with a trailing case: lanes 1 to 3 trail the reference by 0.46, 0.445 and 0.455 sample. ``tests/grade_values/run.py`` builds the top bench and the partition bench at 7.5 ns, each with and without ``GRADE_133``:
+
+::
+
+   trk_top_tb with GRADE_133, +test=deskew +ppm=0 +seed=2 +period_ns=7.5: as expected: BENCH PASS
+   trk_top_tb without GRADE_133, +test=deskew +ppm=0 +seed=2 +period_ns=7.5: as expected: BENCH FAIL,
+     the trailing case failing on lanes [1, 2, 3] (0 residual errors)
+       ERROR: 486533.500 ns trailing: lane 1 LANE_FRAC 31375 is -0.0613 sample from the true fraction 0.5400
+       ERROR: 486683.500 ns trailing: lane 2 LANE_FRAC 32488 is -0.0593 sample from the true fraction 0.5550
+       ERROR: 486833.500 ns trailing: lane 3 LANE_FRAC 31731 is -0.0608 sample from the true fraction 0.5450
+   trk_part_tb without GRADE_133, +test=deskew +part=0 +ppm=-100 +seed=7 +period_ns=7.5: as expected: BENCH FAIL
+       ERROR: 373534.750 ns lane position 2280 + 27553/65536 is 0.0811 sample off the first measurement's offset
+   GRADE VALUES PASS
+
+With the product's step the gaps are measured at about 0.52 sample, inside the tie band, so the residual stays legal and the fractions miss instead. DR-18's one-sample residual needs a gap a little further out, or core skew between the partitions, which the bench cannot apply. The script passes only on this pattern and fails on any other outcome.
+
+Grade configurations
+--------------------
+
+``signoff run --only lock,design,bench,coverage,mutants -j 4`` on the RTL and benches of commit fa71d49:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Mutants, all / control
+     - Coverage, lines / branches
+   * - ``trk_part_g133``
+     - PARTIAL, all five groups pass
+     - 26 of 30 / 20 of 20
+     - 99.0% / 97.5%
+   * - ``trk_top_g133``
+     - FAIL on mutants, before its pending row
+     - 24 of 30 / 20 of 20
+     - 99.2% / 97.5%
+   * - ``trk_part`` (release 1.1's)
+     - bench, coverage and mutants pass
+     - 26 of 30 / 20 of 20
+     - 99.0% / 97.5%
+   * - ``trk_top`` (release 1.1's)
+     - OPEN on mutants
+     - 25 of 30 / 20 of 20, the same five survivors
+     - 99.1% / 97.5%
+
+The grade's top draws the product's survivors 1, 9, 12 and 20 again (its 1, 8, 11 and 19) and two of its own. Survivor 12 is in the grade's top-register read. With ``request_write`` stuck at 0 a top-register write passes through the read state, so it is answered one core cycle later and leaves the register's value in ``s_axi_rdata`` while RVALID is low, neither of which the interface defines. Survivor 36 inverts bit 21 of ``SLOPE_THRESHOLD`` in partition 1's slope compare, which only a history run of that partition reaches, and the top's history run tracks lanes 0 and 3. ``signoff/pending`` holds ``trk_top_g133:mutants`` with these figures.
+
+Continuous integration runs ``lock,design,bench`` of both grade configurations besides the product's checks.
+
+Not done or not run
+-------------------
+
+- No layout of the grade past placement, the partition's clock tree aside: no routing, extraction, sign-off timing, flat timing, hold or drop.
+- The top was placed on the grade partition's placed views, not on routed ones.
+- Placed timing uses ideal clocks and placement parasitics. Release 1.1's placed figures read up to 0.7 ns worse than its routed ones on the same paths (``axi_clk`` to ``core_clk``: +0.319 placed against +1.042 routed).
+- No hold figure for the window between ``core_clk`` and ``axi_clk`` at 7.5 ns, which needs the top's clock tree.
+- The deskew runs on a routed netlist and the scan-shift, four-state and lane-latency runs on netlists were not run for the grade, which has none.
+- At 7.5 ns and +100 ppm a sample is 3.2581 core cycles, close to 101/31, so the lane position's error spreads to a standard deviation of 0.0033 sample (0.0003 at 8.503 ns), and the unit bench's lane-to-lane errors reach -0.0072 to +0.0092 sample against its limit of 0.01. This is a weakness of the grade, listed here and in the test plan.
+- Survivors 12 and 36 of the grade's top have no better test yet.
