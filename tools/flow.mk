@@ -349,7 +349,7 @@ equiv-part: $(PART)/3_place.odb tools/trk_part.eqcheck.yaml tools/remove_ports.p
 	@cp -r $(realpath $(PART))/stages $(EQ)/in/stages
 	@cp tools/trk_part.eqcheck.yaml $(EQ)/job.yaml
 	@python3 tools/remove_ports.py $(PART)/3_place.v $(EQ)/in/net.v scan_out
-	$(call run_logged,$(GATESYN) ref --top trk_part $(foreach lib,$(KIT_LIBS),--lib $(lib)) --remove-port scan_out --findings $(EQ)/in/ref.findings -o $(EQ)/in/ref.v $(call sources,$(PART_JSON)),$(PART)/logs/6_reference.log)
+	$(call run_logged,$(GATESYN) ref --top trk_part $(foreach lib,$(KIT_LIBS),--lib $(lib)) --remove-port scan_out --findings $(EQ)/in/ref.findings -o $(EQ)/in/ref.v $(foreach define,$(call defines,$(PART_JSON)),-D $(define)) $(call sources,$(PART_JSON)),$(PART)/logs/6_reference.log)
 	$(call run_logged,(cd $(EQ) && $(EQCHECK) --config job.yaml),$(PART)/logs/6_eqcheck.log)
 	@tail -n 3 $(PART)/logs/6_eqcheck.log
 
