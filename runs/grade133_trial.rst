@@ -186,6 +186,8 @@ Partition
 
 The history SRAM reads in 6.38 to 6.52 ns at the slow corner, so its read path stays the partition's worst. After the partition's clock tree (``make paths-part REPORT_STAGE=4_cts``) it keeps +0.312 ns: the SRAM's clock pin arrives at 1.117 to 1.263 ns and its read register's at 1.281 to 1.450 ns, so the tree makes the SRAM's clock 0.16 to 0.19 ns early and not late. The tree's setup repair leaves +0.312 ns on ``core_clk`` and +0.100 ns of hold at the fast corner.
 
+``make equiv-part GRADE=g133`` proves the grade's placed partition, scan held off, equal to the grade's RTL (the reference is written with the description's ``GRADE_133``).
+
 Benches at both periods
 -----------------------
 
