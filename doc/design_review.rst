@@ -101,7 +101,7 @@ The plan was reviewed against the requirements before design work, by working co
      - At 7.5 ns the product's ``SAMPLES_PER_CORE_CYCLE`` (1,494,473,314, for 117.6 MHz) makes each core cycle 13.4% too long in samples, so a lane's gap to the reference is measured 13.4% large, and a lane 0.46 sample behind the reference is rounded to a one-sample residual. The 1 ms epoch default of 117,600 cycles is 0.88 ms.
      - serious
      - Each grade's build selects its values from ``trk_pkg`` under ``GRADE_133`` (1,318,125,463 and 133,333 at 7.5 ns), and the model takes the core period. The product elaborates as before.
-     - ``+test=deskew +ppm=0`` with lanes 0.445 to 0.46 sample behind the reference; ``tests/grade_values/run.py`` (``make periods``), which must see it fail at 7.5 ns without the define and pass with it. Without the define the measured gaps fall inside the tie band, so the residual stays legal, and it is the lanes' ``LANE_FRAC`` that misses by 0.059 to 0.061 sample
+     - ``+test=deskew +ppm=0`` with lanes 0.445 to 0.46 sample behind the reference; ``tests/grade_values/run.py`` (``make periods``), which must see it fail at 7.5 ns without the define and pass with it. Without the define each lane takes the far neighbour, a one-sample residual, which the tie band (within 1/16 sample of the half) allows, so the run fails on the lanes' ``LANE_FRAC``, 0.059 to 0.061 sample off
    * - DR-19
      - The benches, the model and the own scripts count 2,943-cycle blocks and default to 8.503 ns. At 7.5 ns a block is 3,336 cycles, so waits end early, deadlines fall short and the busiest block is judged against 117.6 MHz.
      - serious

@@ -513,7 +513,7 @@ Each build selects its grade's values. The RTL takes them from ``trk_pkg`` under
      - 153 ns
      - 135 ns
 
-The frequencies are the nominal ones (117.6 MHz and 400/3 MHz), not the rounded periods, so the model and the benches keep a table of the two grades keyed by the period they are given and refuse any other. With the product's step at 7.5 ns a lane's gap to the reference is measured 13.4% large, so a lane 0.46 sample behind is rounded to a one-sample residual (DR-18).
+The frequencies are the nominal ones (117.6 MHz and 400/3 MHz), not the rounded periods, so the model and the benches keep a table of the two grades keyed by the period they are given and refuse any other. With the product's step at 7.5 ns a lane's gap to the reference is measured 13.4% large, so a lane 0.46 sample behind is rounded to a one-sample residual (DR-18). That gap lies inside the tie band, where either neighbour is allowed, so the fault shows in the lane's fraction, 0.06 sample off.
 
 Port budgets
 ~~~~~~~~~~~~

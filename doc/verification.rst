@@ -66,7 +66,7 @@ Both core periods
 
 The benches serve the product at 8.503 ns and the 133.3 MHz grade at 7.5 ns with the same files, data and runs. Every cycle count follows the period that a run is given (``+period_ns``, which sign-off adds from the design description): a block is round(1,024 x 24.435 ns / period) cycles, 2,943 or 3,336, and waits, deadlines and the busiest-block check scale with it. The grade constants (the 1 ms epoch default, 117,600 or 133,333) come from a table of the two grades keyed by the period, and a run at any other period stops. The grade's design descriptions define ``GRADE_133`` for the RTL, so the grade's configurations run the grade's RTL at 7.5 ns and the product's run the product's at 8.503 ns.
 
-The review's failing case for the grade's values (DR-18) is in ``+test=deskew +ppm=0``: lanes 1 to 3 trail the reference by 0.445 to 0.46 sample. ``tests/grade_values/run.py`` builds the top bench at 7.5 ns with and without ``GRADE_133`` and passes only if the run fails without it and passes with it; it does the same for the partition bench's deskew run. Without the define, lanes 1 to 3 read fractions 0.059 to 0.061 sample off the true ones and the partition's lane position drifts by up to 0.081 sample.
+The review's failing case for the grade's values (DR-18) is in ``+test=deskew +ppm=0``: lanes 1 to 3 trail the reference by 0.445 to 0.46 sample. ``tests/grade_values/run.py`` builds the top bench at 7.5 ns with and without ``GRADE_133`` and passes only if the run fails without it and passes with it; it does the same for the partition bench's deskew run. Without the define, lanes 1 to 3 take the far neighbour, a residual that the tie band allows there, and read fractions 0.059 to 0.061 sample off the true ones, and the partition's lane positions differ by up to 0.081 sample.
 
 ``make periods`` runs, at both periods, the unit benches (``tests/unit/run.py``), the lane-latency test and the four-state simulation on the RTL, the model's tests for both grades, and that failing case. The unit benches take the period as the benches do and are built with ``GRADE_133`` at 7.5 ns. At 7.5 ns the lane latency is 12.26 core cycles from the last lane of a word and 14.06 from a lane's own pin (lane 2), against 11.87 and 13.48 at 8.503 ns and the limit of 18. The model cases in ``tests/cases`` hold samples and records and do not depend on the core period.
 

@@ -227,7 +227,7 @@ DR-18 failing case
        ERROR: 373534.750 ns lane position 2280 + 27553/65536 is 0.0811 sample off the first measurement's offset
    GRADE VALUES PASS
 
-With the product's step the gaps are measured at about 0.52 sample, inside the tie band, so the residual stays legal and the fractions miss instead. DR-18's one-sample residual needs a gap a little further out, or core skew between the partitions, which the bench cannot apply. The script passes only on this pattern and fails on any other outcome.
+With the product's step the gaps are measured at about 0.52 sample, so each trailing lane takes the far neighbour, the one-sample residual that DR-18 describes. The bench's tie band, within 1/16 sample of the half (0.4375 to 0.5625), allows either neighbour there, and a step 13.4% long pushes a gap past the half only if it is above 0.441 sample, inside the band. So no gap outside the band can show the residual, and the run fails on ``LANE_FRAC`` instead (0 residual errors reported). The script passes only on this pattern and fails on any other outcome.
 
 Grade configurations
 --------------------
