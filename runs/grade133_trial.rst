@@ -64,6 +64,8 @@ Release 1.1 unchanged
 
 The script failed, as it must, on a build folder without ECO 1 (3 files missing) and on a copy with one changed netlist (``trk_top/synth.v DIFFERS``).
 
+The partition's sign-off configuration now takes its shared settings from ``signoff/trk_part.common.toml``, and the benches changed. A whole ``signoff run signoff/trk_part.toml -j 8`` on the product's routed partition (equal to 1.1's) at commit 40b9fe0 gave SIGNOFF PASS with 30 checks passed, mutants 26 of 30 and control 20 of 20, as at release 1.1.
+
 Trial synthesis and placement
 -----------------------------
 
