@@ -1,7 +1,7 @@
 Butternut-TRK verification plan
 ===============================
 
-The top-level testbench ``tb/trk_top_tb.sv`` is self-checking and is written from the plan and the interface note. Measurement records are checked bit for bit against the reference model in ``model/``. The bench runs in Verilator, in at most twelve runs that together take under 40 seconds, each with a watchdog, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. One more run of the same bench, ``+test=history``, takes about 35 seconds alone; the top's sign-off runs it as an extra bench, which counts for coverage and mutants but not at a release. The partition is signed off by a testbench of its own, described under Partition testbench, whose history run fits within its 40 seconds.
+The top-level testbench ``tb/trk_top_tb.sv`` is self-checking and is written from the plan and the interface note. Measurement records are checked bit for bit against the reference model in ``model/``. The bench runs in Verilator, in at most twelve runs that together take under 40 seconds, each with a watchdog, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. Two more runs of the same bench, ``+test=history`` on lanes 0 and 3 and ``+test=history +case=history_mid`` on lanes 1 and 2, take about 40 seconds each; the top's sign-off runs them as an extra bench, which counts for coverage and mutants but not at a release. The second was added because a mutant in partition 1's slope compare survived the first. The partition is signed off by a testbench of its own, described under Partition testbench, whose history run fits within its 40 seconds.
 
 Runs
 ----
@@ -50,6 +50,9 @@ Runs
      - register rules
    * - ``+test=history`` (extra bench)
      - Lanes 0 and 3 alone, 16 channels each on their eight satellites with ``HIST_SPACING`` and ``MEAS_INTERVAL`` of 1, for 33 dumps of 1 ms, with the lane signals repeated from their start every 5 ms; the slope sums of the 32nd and 33rd dumps over the history SRAM, with ``SLOPE_THRESHOLD`` at 0x100000 and 0xC0000, so that some slopes restart the window and others do not; every record against the model
+     - smoother rules
+   * - ``+test=history +case=history_mid`` (extra bench)
+     - The same on lanes 1 and 2, with ``SLOPE_THRESHOLD`` at 0x200000 and 0x180000; the case generator checks that inverting bit 21 of either threshold changes at least one restart decision of a negative and of a positive slope
      - smoother rules
 
 The four deskew runs (``+test=deskew`` at 0 and +100 ppm, ``+test=deskew_return`` and ``+test=lane_reset``) also run on the final netlist with ``make deskew-netlist`` (``tests/final_netlist``): the routed top with the routed partition in all four places, cells from the typical Liberty without delays, the kit's SRAM models, and ``scan_en`` and ``test_mode`` at 0, with the sign-off plusargs and core period. Every run must end with ``BENCH PASS`` within its time limit. Its self-test swaps two bits of one partition's ``lane_phase`` and ties one partition's ``dsk_load`` low, each in a copy of the top netlist, and each faulty run must fail. The ``+test=deskew`` runs alone do not see a tied ``dsk_load``, because the lane base and fraction are registers of the top; ``deskew_return`` and ``lane_reset`` do.

@@ -249,7 +249,7 @@ Grade configurations
      - 99.0% / 97.5%
    * - ``trk_top_g133``
      - FAIL on mutants, before its pending row
-     - 24 of 30 / 20 of 20
+     - 24 of 30 / 20 of 20; 25 of 30 with the second history run
      - 99.2% / 97.5%
    * - ``trk_part`` (release 1.1's)
      - bench, coverage and mutants pass
@@ -260,7 +260,7 @@ Grade configurations
      - 25 of 30 / 20 of 20, the same five survivors
      - 99.1% / 97.5%
 
-The grade's top draws the product's survivors 1, 9, 12 and 20 again (its 1, 8, 11 and 19) and two of its own. Survivor 12 is in the grade's top-register read. With ``request_write`` stuck at 0 a top-register write passes through the read state, so it is answered one core cycle later and leaves the register's value in ``s_axi_rdata`` while RVALID is low, neither of which the interface defines. Survivor 36 inverts bit 21 of ``SLOPE_THRESHOLD`` in partition 1's slope compare, which only a history run of that partition reaches, and the top's history run tracks lanes 0 and 3. ``signoff/pending`` holds ``trk_top_g133:mutants`` with these figures.
+The grade's top draws the product's survivors 1, 9, 12 and 20 again (its 1, 8, 11 and 19) and two of its own. Survivor 12 is in the grade's top-register read. With ``request_write`` stuck at 0 a top-register write passes through the read state, so it is answered one core cycle later and leaves the register's value in ``s_axi_rdata`` while RVALID is low, neither of which the interface defines. Survivor 36 inverts bit 21 of ``SLOPE_THRESHOLD`` in partition 1's slope compare, which only a history run of that partition reaches, and the top's history run tracks lanes 0 and 3. A second history run, ``+test=history +case=history_mid`` on lanes 1 and 2 (``tests/cases/history_mid``, whose generator checks that inverting bit 21 of either partition's threshold changes at least one restart decision in the model), was then added to the top's extra bench. With it the grade's top catches 25 of 30, control 20 of 20, survivor 36 caught by the new run; the product's top stays at 25 of 30 and 20 of 20 with the same five survivors (``--only bench,coverage,mutants -j 4``, 2,228 s and 1,923 s). The new run takes about 41 s at either period. ``signoff/pending`` holds ``trk_top_g133:mutants`` with these figures.
 
 Continuous integration runs ``lock,design,bench`` of both grade configurations besides the product's checks.
 
@@ -273,4 +273,4 @@ Not done or not run
 - No hold figure for the window between ``core_clk`` and ``axi_clk`` at 7.5 ns, which needs the top's clock tree.
 - The deskew runs on a routed netlist and the scan-shift, four-state and lane-latency runs on netlists were not run for the grade, which has none.
 - At 7.5 ns and +100 ppm a sample is 3.2581 core cycles, close to 101/31, so the lane position's error spreads to a standard deviation of 0.0033 sample (0.0003 at 8.503 ns), and the unit bench's lane-to-lane errors reach -0.0072 to +0.0092 sample against its limit of 0.01. This is a weakness of the grade, listed here and in the test plan.
-- Survivors 12 and 36 of the grade's top have no better test yet.
+- Survivor 12 of the grade's top has no better test; it changes only what the interface leaves free.

@@ -108,9 +108,10 @@ reason = "bits 57 to 32 of an aiding word are ignored by the interface, which ca
 
 
 # BENCHES
-# The history slope needs 33 ms of tracking, more than the main bench's runs may take together
+# The history slope needs 33 ms of tracking, more than the main bench's runs may take together; the
+# second case tracks lanes 1 and 2, so that every partition's slope compare is reached in some run
 [[extra_bench]]
 top = "trk_top_tb"
 files = ["tb/trk_tb_pkg.sv", "tb/front_end_model.sv", "tb/axi_master.sv", "tb/axi_checker.sv", "tb/aid_driver.sv", "tb/record_checker.sv", "tb/trk_top_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=history +seed=13"]
+plusargs = ["+test=history +seed=13", "+test=history +case=history_mid +seed=13"]

@@ -1001,9 +1001,13 @@ module trk_top_tb;
 
   // HISTORY SLOPE
   task automatic run_history();
+    string case_name;
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "history";
+    end
     u_records.ready_mode = u_records.READY_RANDOM;
     u_records.ready_percent = 80;
-    start_case("history");
+    start_case(case_name);
     finish_case();
     check_final_counts(1'b0);
   endtask

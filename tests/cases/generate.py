@@ -88,6 +88,7 @@ class Run:
         self.lane_blocks = None
         self.lane_mask = 0xF
         self.mixed_slopes = ()
+        self.threshold_bits = {}
 
     def shared(self, partition, **fields):
         settings = self.settings[partition]
@@ -215,6 +216,17 @@ class Run:
             if restarts != {False, True}:
                 raise ValueError("partition %d: no slope by block %d, or all slopes restart or none"
                                  % (number, last_block))
+        for number, bit in self.threshold_bits.items():
+            # The compare adds the threshold to a negative slope and its complement to a positive one,
+            # so the bit must turn a decision of each sign for a fault in either operand to show.
+            threshold = self.settings[number].slope_threshold & 0xFFFFFFFF
+            inverted = threshold ^ 1 << bit
+            turned = {update["slope"] < 0 for update in partitions[number].updates
+                      if update["slope"] is not None and (abs(update["slope"]) > inverted) != update["restart"]}
+            for negative, sign in ((True, "negative"), (False, "positive")):
+                if negative not in turned:
+                    raise ValueError("partition %d: bit %d of the slope threshold turns no decision of a %s slope"
+                                     % (number, bit, sign))
         return partitions
 
 
@@ -315,27 +327,42 @@ def start(lanes, prns):
     return run, 150
 
 
-def history(lanes, prns):
+def history_case(lanes, thresholds):
     # The lane signals repeat every BLOCKS blocks, so that 33 dumps of 1 ms need no longer file
     run = Run(lanes)
     run.lane_blocks = BLOCKS
-    run.lane_mask = 0x9
+    run.lane_mask = sum(1 << partition for partition in thresholds)
     satellites = [lane.satellites for lane in lanes]
     start_block = 10                                # the set-up ends by block 5
 
-    # Every satellite of lanes 0 and 3 on two channels, with slope thresholds at which some
-    # slopes restart the window and others do not
-    run.shared(0, meas_interval=1, hist_spacing=1, slope_threshold=0x00100000)
-    run.shared(3, meas_interval=1, hist_spacing=1, slope_threshold=0x000C0000)
-    run.mixed_slopes = (0, 3)
+    # Every satellite of each lane on two channels
+    for partition, threshold in thresholds.items():
+        run.shared(partition, meas_interval=1, hist_spacing=1, slope_threshold=threshold)
+    run.mixed_slopes = tuple(thresholds)
     for channel in range(16):
-        offset = 0.0 if channel < 8 else 0.25
-        run.start(0, channel, satellites[0][channel % 8], start_block, code_offset=offset, phase_offset=offset / 2)
-        run.start(3, channel, satellites[3][channel % 8], start_block, pilot=channel >= 8)
+        for partition in thresholds:
+            satellite = satellites[partition][channel % 8]
+            if LANE_BANDS[partition] == "L1":
+                offset = 0.0 if channel < 8 else 0.25
+                run.start(partition, channel, satellite, start_block, code_offset=offset, phase_offset=offset / 2)
+            else:
+                run.start(partition, channel, satellite, start_block, pilot=channel >= 8)
 
     # The first slopes come with the 32nd dumps; the run ends after the 33rd
     blocks_per_millisecond = stimulus.SAMPLE_RATE * (1.0 + CLOCK_ERROR) / 1.0e3 / 1024
     return run, start_block + round(33.0 * blocks_per_millisecond)
+
+
+def history(lanes, prns):
+    # Slope thresholds at which some slopes restart the window and others do not
+    return history_case(lanes, {0: 0x00100000, 3: 0x000C0000})
+
+
+def history_mid(lanes, prns):
+    # Partition 1's threshold is bit 21 alone, so that with the bit inverted the compare sees zero
+    run, last_block = history_case(lanes, {1: 0x00200000, 2: 0x00180000})
+    run.threshold_bits = {1: 21, 2: 21}
+    return run, last_block
 
 
 def backpressure(lanes, prns):
@@ -351,6 +378,7 @@ RUNS = {
     "start": start,
     "backpressure": backpressure,
     "history": history,
+    "history_mid": history_mid,
 }
 
 
