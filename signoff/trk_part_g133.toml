@@ -18,3 +18,11 @@ vars = { GRADE = "g133" }
 name = "shift"
 sdc = ["constraints/trk_part.shift.sdc"]
 vars = { GRADE = "g133" }
+
+# FROZEN
+# A drop-in for release 1.1's partition: the grade keeps its ports, pin
+# shapes, pin order and outline, so that the top's floorplan and the four
+# placements need no change.
+[frozen]
+start = "build/trk_part/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]

@@ -22,11 +22,14 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The partition macro comes from the build folder that each top configuration
+# names in its [vars] as part: the product's tops take trk_part, the 133.3 MHz
+# grade's top takes trk_part_g133, whose views are timed at 7.5 ns.
 [[macro]]
 name = "trk_part"
-lef = "build/trk_part/views/trk_part.lef"
-gds = "build/trk_part/final.gds"
-lib = { slow = "build/trk_part/views/trk_part_slow.lib", typical = "build/trk_part/views/trk_part_typ.lib", fast = "build/trk_part/views/trk_part_fast.lib" }
+lef = "build/$part/views/trk_part.lef"
+gds = "build/$part/final.gds"
+lib = { slow = "build/$part/views/trk_part_slow.lib", typical = "build/$part/views/trk_part_typ.lib", fast = "build/$part/views/trk_part_fast.lib" }
 
 # PORT BUDGETS
 [[timing.port]]

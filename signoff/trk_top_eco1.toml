@@ -1,6 +1,10 @@
 include = ["signoff/trk_top.limits.toml", "signoff/trk_top.common.toml"]
 design = "design.json"
 
+# The partition macro's build folder (trk_top.common.toml)
+[vars]
+part = "trk_part"
+
 # The top after ECO 1: hold repair on release 1.0's routed top against the
 # window between the two synchronous clock pins
 [files]
