@@ -13,6 +13,8 @@ module lane_capture_tb;
   int  seed = 1;
   int  ppm = 0;
   int  strobes = 40;
+  real lane_phase_ns [LANES];          // strobe edge to the lane's next edge, when given
+  bit  phase_set = 1'b0;
   real lane_period;
   real core_offset;
   real latency_limit;
@@ -580,10 +582,33 @@ module lane_capture_tb;
     end
   end
 
+  // Lane 0's time from a core edge to its next lane edge
+  function automatic real phase_after(real edge_time);
+    real lag;
+    lag = (g_lane[0].u_source.offset_ns - edge_time) / lane_period;
+    return (lag - $floor(lag)) * lane_period;
+  endfunction
+
   task automatic strobe_and_align(bit restart);
     int waited;
     bit pending;
     @(negedge core_clk);
+
+    // With the phases given, the strobe waits for the core edge that puts lane 0 at its phase. The phases
+    // repeat within 101 core cycles when a sample is close to 101/31 core cycles.
+    waited = 0;
+    while (phase_set && waited < 200) begin
+      real difference;
+      difference = phase_after(now_edge + core_period) - lane_phase_ns[0];
+      if (difference < 0.1 && difference > -0.1) begin
+        break;
+      end
+      @(negedge core_clk);
+      waited++;
+    end
+    if (phase_set && waited == 200) begin
+      fail("no core edge at the given lane phase");
+    end
     epoch_strobe = 1'b1;
     strobe_time = now_edge + core_period;
     strobe_cycle = real'(cycle + 1);
@@ -665,6 +690,16 @@ module lane_capture_tb;
     g_lane[1].u_source.period_ns = lane_period;
     g_lane[0].u_source.offset_ns = real'($urandom_range(0, 24000)) / 1000.0;
     g_lane[1].u_source.offset_ns = real'($urandom_range(0, 24000)) / 1000.0;
+
+    // Lane phases at the strobe, when given
+    if ($value$plusargs("lane0_phase_ns=%f", lane_phase_ns[0]) &&
+        $value$plusargs("lane1_phase_ns=%f", lane_phase_ns[1])) begin
+      phase_set = 1'b1;
+      g_lane[0].u_source.offset_ns = core_offset + lane_phase_ns[0];
+      g_lane[1].u_source.offset_ns = core_offset + lane_phase_ns[1];
+      $display("RUN lane phases at the strobe %.6f and %.6f ns", lane_phase_ns[0], lane_phase_ns[1]);
+    end
+
     sources_enable = 1'b1;
     $display("RUN seed %0d ppm %0d lane period %.6f ns", seed, ppm, lane_period);
 

@@ -69,6 +69,14 @@ cat "$out"/lane_capture_tb/run_*.log | awk '
     printf "lane latency at most %.3f core cycles\n", latency
   }'
 
+# Widest lane-to-lane position error at 7.5 ns. At +100 ppm a sample is 101/31 core cycles to within 1.4e-8,
+# so lane 0 stays 0.5 ps after and lane 1 3 ps before the phases where a lane edge meets a core edge until
+# lane 1 drifts past its core edge after about nine strobes.
+# The phases are the worst pair from tests/grade_values/deskew_budget.py.
+if [ "$period" = 7.5 ]; then
+  run lane_capture_tb "LANE CAPTURE PASS" +ppm=100 +seed=1 +lane0_phase_ns=1.935984 +lane1_phase_ns=24.432234
+fi
+
 # REGISTERS
 build lane_regs_tb \
   "$root/rtl/part_regs.sv" "$root/rtl/sram_1p_256x64.sv" \
