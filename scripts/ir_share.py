@@ -38,9 +38,9 @@ def signoff_figures(path):
 
 
 # OWN FIGURES
-def own_figures(level, build, out, threads, block_power=None, top_folder="trk_top"):
+def own_figures(level, build, out, threads, block_power=None, top_folder="trk_top", part_folder="trk_part"):
     """Worst drop of VDD and VSS at a cell pin, and total power, from the level's own session."""
-    part, top = build / "trk_part", build / top_folder
+    part, top = build / part_folder, build / top_folder
     inputs = {
         "trk_part": dict(DEF=part / "final.def", SPEF=part / "final.spef", SDC=Path("constraints/trk_part.func.sdc"), MACROS=PART_MACROS),
         "trk_top": dict(DEF=top / "final.def", SPEF=top / "final.spef", SDC=Path("constraints/trk_top.func.sdc"), MACROS=TOP_MACROS,
@@ -80,6 +80,7 @@ def main():
     parser = argparse.ArgumentParser(description="Sum of both levels' worst static drop against the requirement per rail.")
     parser.add_argument("--build", type=Path, default=Path("build"))
     parser.add_argument("--signoff", type=Path, default=Path("build/signoff"), help="folder of the sign-off runs, one per level")
+    parser.add_argument("--part", default="trk_part", help="build folder of the routed partition, and name of its sign-off run")
     parser.add_argument("--top", default="trk_top", help="build folder of the routed top, and name of its sign-off run")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -88,7 +89,7 @@ def main():
     rows, part_power = [], None
     try:
         for level in ("trk_part", "trk_top"):
-            found = signoff_figures(options.signoff / (options.top if level == "trk_top" else level) / "report.json")
+            found = signoff_figures(options.signoff / (options.top if level == "trk_top" else options.part) / "report.json")
             if found is not None:
                 drop, power = found
                 rows.append((level, drop, "sign-off", ""))
@@ -96,9 +97,9 @@ def main():
                     part_power = power
                 continue
             if level == "trk_top" and part_power is None:
-                part_power = own_figures("trk_part", options.build, options.out, options.threads)[1]
+                part_power = own_figures("trk_part", options.build, options.out, options.threads, part_folder=options.part)[1]
             drop, power, drops = own_figures(level, options.build, options.out, options.threads, part_power if level == "trk_top" else None,
-                                             options.top)
+                                             options.top, options.part)
             if level == "trk_part":
                 part_power = power
             detail = f"VDD {1000 * drops['VDD']:.2f} mV, VSS {1000 * drops['VSS']:.2f} mV, {1000 * power:.1f} mW"

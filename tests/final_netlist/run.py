@@ -42,8 +42,7 @@ def kit_path():
     return Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
 
 
-def read_design():
-    design = ROOT / "design.json"
+def read_design(design):
     if not design.is_file():
         raise Failure(f"no design file {design}")
     return json.loads(design.read_text())
@@ -253,6 +252,8 @@ def run_bench(simulator, bench, files, plusargs, timeout, logs, report):
 def main():
     parser = argparse.ArgumentParser(description="Deskew runs of the top bench on the routed flat netlist.")
     parser.add_argument("--simulator", required=True, help="command with {top}, {files} and {plusargs}")
+    parser.add_argument("--design", default=str(ROOT / "design.json"),
+                        help="the top's design description: bench, runs, macros and the core clock period")
     parser.add_argument("--top-netlist", default=str(ROOT / "build" / "trk_top" / "final.v"))
     parser.add_argument("--part-netlist", default=str(ROOT / "build" / "trk_part" / "final.v"))
     parser.add_argument("--liberty", help="Liberty for the cell models, the kit's typical one unless given")
@@ -282,7 +283,7 @@ def main():
             digest = hashlib.sha256(copy.read_bytes()).hexdigest()[:16]
             report.append(f"netlist {source}: sha256 {digest}")
 
-        design = read_design()
+        design = read_design(Path(arguments.design).resolve())
         runs = bench_runs(design)
         bench = design["bench"]["top"]
         liberty = Path(arguments.liberty) if arguments.liberty else (

@@ -79,18 +79,19 @@ def main():
     parser = argparse.ArgumentParser(description="Scan shift through every chain of the placed netlists.")
     parser.add_argument("--simulator", required=True, help="command with {top}, {files} and {plusargs}")
     parser.add_argument("--level", choices=["part", "top"], required=True)
-    parser.add_argument("--build", default=str(ROOT / "build"), help="folder of the placed levels")
+    parser.add_argument("--part-dir", default=str(ROOT / "build" / "trk_part"), help="the partition's build folder")
+    parser.add_argument("--top-dir", default=str(ROOT / "build" / "trk_top"), help="the top's build folder")
     parser.add_argument("--part-netlist", help="partition netlist in place of the placed one")
     parser.add_argument("--top-netlist", help="top netlist in place of the placed one")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=600, help="seconds")
     arguments = parser.parse_args()
 
-    build = Path(arguments.build)
-    part_netlist = Path(arguments.part_netlist or build / "trk_part" / "3_place.v")
-    top_netlist = Path(arguments.top_netlist or build / "trk_top" / "3_place.v")
+    part_dir, top_dir = Path(arguments.part_dir), Path(arguments.top_dir)
+    part_netlist = Path(arguments.part_netlist or part_dir / "3_place.v")
+    top_netlist = Path(arguments.top_netlist or top_dir / "3_place.v")
     try:
-        part_lengths = stitched_lengths(build / "trk_part" / "logs" / "3_place.log", range(PART_CHAINS))
+        part_lengths = stitched_lengths(part_dir / "logs" / "3_place.log", range(PART_CHAINS))
         if arguments.level == "part":
             lengths = part_lengths
             netlists = [part_netlist]
@@ -99,7 +100,7 @@ def main():
             flops = scan_flops(part_netlist)
             expected_flops = sum(part_lengths.values())
         else:
-            top_lengths = stitched_lengths(build / "trk_top" / "logs" / "3_place.log", TOP_CHAINS)
+            top_lengths = stitched_lengths(top_dir / "logs" / "3_place.log", TOP_CHAINS)
             lengths = dict(top_lengths)
             for partition in range(PARTITIONS):
                 for chain, length in part_lengths.items():
