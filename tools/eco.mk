@@ -4,7 +4,7 @@
 # other cell locked, only the changed nets rerouted. The stage reads 1.0's
 # routed top and writes the new one into its own folder; the final stage, the
 # GDS and the clock arrivals are those of the top, run on that folder.
-ECO := $(BUILD)/trk_top_eco1
+ECO := $(BUILD)/trk_top$(grade_suffix)_eco1
 ECO_WINDOW := constraints/trk_top.window.sdc
 # Hold slack to leave at the fast corner on the start's extraction: the 0.1 ns
 # target, plus the 0.03 ns by which the hand-off's corner parasitics read hold
@@ -12,7 +12,7 @@ ECO_WINDOW := constraints/trk_top.window.sdc
 ECO_HOLD_TARGET := 0.15
 # Setup slack that a delay cell must leave at the slow corner.
 ECO_SETUP_KEEP := 0.5
-ECO_ENV = LEVEL=trk_top STAGE_DIR=$(ECO) SDC=$(TOP_SDC) MACROS="$(TOP_MACROS)" BLOCKS=trk_part BLOCK_DIR=$(FINAL_VIEWS)
+ECO_ENV = LEVEL=trk_top STAGE_DIR=$(ECO) SDC=$(TOP_SDC) WINDOW_SDC="$(FLOW_WINDOW)" MACROS="$(TOP_MACROS)" BLOCKS=trk_part BLOCK_DIR=$(FINAL_VIEWS)
 
 .PHONY: eco1 final-eco1 gds-eco1 flat-eco1 layout-eco1
 

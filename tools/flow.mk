@@ -16,6 +16,10 @@ grade_suffix := $(if $(GRADE),_$(GRADE))
 PART_JSON ?= designs/trk_part$(grade_suffix).json
 TOP_JSON ?= $(if $(GRADE),designs/trk_top$(grade_suffix).json,design.json)
 FLOW_WINDOW := $(if $(GRADE),constraints/trk_top.window.sdc)
+# Timing sessions and scripts outside the flow read GRADE too. The grade's own
+# checks and hand-off go under build/GRADE, the product's stay in build.
+export GRADE
+CHECKS := $(BUILD)$(if $(GRADE),/$(GRADE))
 
 PART_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 TOP_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist

@@ -1,6 +1,6 @@
 # HAND-OFF
-HANDOFF ?= $(BUILD)/handoff
-HANDOFF_WORK ?= $(BUILD)/handoff_check
+HANDOFF ?= $(CHECKS)/handoff
+HANDOFF_WORK ?= $(CHECKS)/handoff_check
 HANDOFF_PART := $(HANDOFF)/trk_part
 HANDOFF_TOP := $(HANDOFF)/trk_top
 HANDOFF_CORNERS := slow typ fast
@@ -95,7 +95,7 @@ $(foreach report,$(HANDOFF_REPORTS),$(HANDOFF)/reports/$(report).txt) &: $(PART)
 	$(MAKE) --no-print-directory lane-latency
 	@mkdir -p $(HANDOFF)/reports
 	cp $(foreach report,$(filter-out lane_latency,$(HANDOFF_REPORTS)),$(HANDOFF_WORK)/reports/$(report).txt) $(HANDOFF)/reports/
-	cp $(BUILD)/lane_latency/report.txt $(HANDOFF)/reports/lane_latency.txt
+	cp $(CHECKS)/lane_latency/report.txt $(HANDOFF)/reports/lane_latency.txt
 
 # WEST-EDGE PINS
 # The committed table must be the one that the routed top gives.
