@@ -72,7 +72,7 @@ ci:
 # OWN SIGN-OFF FIGURES
 # What sign-off does not measure, on the routed levels. Timing runs one
 # session at a time, four threads each; a failed report's figures stay in its log.
-REPORTS ?= $(BUILD)/reports
+REPORTS ?= $(CHECKS)/reports
 STA := sta -no_init -no_splash -threads 4 -exit
 ALL_MACROS := $(TOP_MACROS) $(filter-out $(TOP_MACROS),$(PART_MACROS))
 ROUTED := $(PART)/final.odb $(TOP_FINAL)/final.odb
@@ -103,8 +103,12 @@ $(REPORTS)/flat_%.txt: $(ROUTED) FORCE
 	$(call run_logged,env MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) $(FLAT_ENV) TOP_SDC=constraints/trk_top.$(call mode_of,$*).sdc PART_SDC=constraints/trk_part.$(call mode_of,$*).sdc REPORT=$@ $(if $(gray_top),GRAY_REPORT=$(gray_top)) $(STA) scripts/flat_timing.tcl,$(REPORTS)/logs/flat_$*.log)
 	@cat $@ $(gray_top)
 
+# The grade's deskew budget keeps half a margin in the tie band only with at
+# most 0.51 ns of core_clk skew between partitions (plan, Deskew error budget).
+CORE_SKEW_MAX := $(if $(GRADE),0.5,0.7)
+
 reports-clock-tree: $(TOP_FINAL)/flat.report.txt
-	$(call run_logged,python3 scripts/clock_tree_report.py $<,$(REPORTS)/clock_trees.txt)
+	$(call run_logged,python3 scripts/clock_tree_report.py $< --core-skew-max $(CORE_SKEW_MAX),$(REPORTS)/clock_trees.txt)
 	@cat $(REPORTS)/clock_trees.txt
 
 reports-floorplan: $(ROUTED)
@@ -113,7 +117,7 @@ reports-floorplan: $(ROUTED)
 
 # Sign-off's figures where its runs hold them, else sessions of its own.
 reports-ir: $(ROUTED) $(FINAL_VIEWS)/trk_part_typ.lib
-	$(call run_logged,python3 scripts/ir_share.py --build $(BUILD) --top $(notdir $(TOP_FINAL)) --signoff $(BUILD)/signoff --out $(REPORTS)/ir,$(REPORTS)/ir.txt)
+	$(call run_logged,python3 scripts/ir_share.py --build $(BUILD) --part $(notdir $(PART)) --top $(notdir $(TOP_FINAL)) --signoff $(BUILD)/signoff --out $(REPORTS)/ir,$(REPORTS)/ir.txt)
 	@cat $(REPORTS)/ir.txt
 
 # WORST PATHS
@@ -121,9 +125,9 @@ reports-ir: $(ROUTED) $(FINAL_VIEWS)/trk_part_typ.lib
 # at a time; the record's tables are generated from the reports into the build
 # folder, with the committed record's notes. RECORD=--record renews the
 # committed record instead.
-PATHS_REPORTS ?= $(BUILD)/reports/paths
-PATHS_NOTES := runs/worst_paths.rst
-PATHS_RECORD ?= $(if $(RECORD),$(PATHS_NOTES),$(BUILD)/reports/worst_paths.rst)
+PATHS_REPORTS ?= $(CHECKS)/reports/paths
+PATHS_NOTES := runs/worst_paths$(grade_suffix).rst
+PATHS_RECORD ?= $(if $(RECORD),$(PATHS_NOTES),$(CHECKS)/reports/worst_paths.rst)
 PATH_REPORTS := $(foreach level,trk_part trk_top,$(foreach mode,func shift,$(foreach corner,slow fast,$(PATHS_REPORTS)/$(level)_$(mode)_$(corner).txt)))
 .PHONY: reports-paths
 .NOTPARALLEL: reports-paths
@@ -159,33 +163,56 @@ reports-self-test:
 	@cat $(REPORTS)/self_test.txt
 
 # SIGN-OFF
-# Every level from its sources to GDS, release 1.0's top and then ECO 1 on it;
-# the sign-off command on the partition, on 1.0's top and on the top after the
-# ECO, one after the other; beside them the project's own checks on the top
-# after the ECO, the hand-off from it, and the survivor proofs. The static
-# drop comes last, since it reads the sign-off runs. Each step runs even when
-# an earlier one fails, and the target fails if any did.
-# RECORD=--record renews runs/signoff.csv, runs/worst_paths.rst and runs/eco1_paths.rst from these runs.
+# Every level of both products from its sources to GDS: the 117.6 MHz
+# product's partition, release 1.0's top and ECO 1 on it, then the 133.3 MHz
+# grade's partition and top. The sign-off command runs on the product's three
+# configurations one after the other, and beside them on the grade's two;
+# beside those run the project's own checks and hand-off of each product (the
+# product's on the top after the ECO, the grade's on its routed top), and the
+# survivor proofs. The static drop of each product comes last, since it reads
+# the sign-off runs. Each step runs even when an earlier one fails, and the
+# target fails if any did.
+# RECORD=--record renews runs/signoff.csv, runs/worst_paths.rst,
+# runs/worst_paths_g133.rst and runs/eco1_paths.rst from these runs.
 OWN_CHECKS := reports-gray reports-flat reports-clock-tree reports-floorplan reports-paths reports-eco1 scan-shift four-state \
   lane-latency lane-latency-self-test window-self-test deskew-netlist handoff handoff-sdc-check
-SIGNOFF_LOGS := $(BUILD)/logs/signoff
+# The window self-test and the ECO's paths judge release 1.0's top alone.
+GRADE_OWN_CHECKS := $(filter-out reports-eco1 window-self-test,$(OWN_CHECKS))
+SIGNOFF_LOGS := $(CHECKS)/logs/signoff
+SIGNOFF_THREADS ?= 4
+PRODUCT_CONFIGS := trk_part trk_top trk_top_eco1
+GRADE_CONFIGS := trk_part_g133 trk_top_g133
 
 .PHONY: signoff lane-latency lane-latency-self-test window-self-test
-signoff: layout-part layout-top layout-eco1
+signoff:
+	$(MAKE) --no-print-directory layout-part layout-top layout-eco1
+	$(MAKE) --no-print-directory GRADE=g133 layout-part layout-top
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.rc; failed=0; \
-	echo "[own checks and hand-off] $(SIGNOFF_LOGS)/own_checks.log"; \
+	echo "[own checks and hand-off, product] $(SIGNOFF_LOGS)/own_checks.log"; \
 	( $(MAKE) -k $(OWN_CHECKS) > $(SIGNOFF_LOGS)/own_checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own_checks.rc ) & \
+	echo "[own checks and hand-off, grade g133] $(SIGNOFF_LOGS)/own_checks_g133.log"; \
+	( $(MAKE) -k GRADE=g133 $(GRADE_OWN_CHECKS) > $(SIGNOFF_LOGS)/own_checks_g133.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own_checks_g133.rc ) & \
 	echo "[survivor proofs] $(SIGNOFF_LOGS)/survivors.log"; \
 	( $(MAKE) survivors > $(SIGNOFF_LOGS)/survivors.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/survivors.rc ) & \
-	signoff run signoff/trk_part.toml -j $(THREADS) $(RECORD) || failed=1; \
-	signoff run signoff/trk_top.toml -j $(THREADS) $(RECORD) || failed=1; \
-	signoff run signoff/trk_top_eco1.toml -j $(THREADS) $(RECORD) || failed=1; \
+	for chain in product grade; do \
+	  if [ $$chain = product ]; then configs="$(PRODUCT_CONFIGS)"; else configs="$(GRADE_CONFIGS)"; fi; \
+	  echo "[sign-off, $$configs] $(SIGNOFF_LOGS)/signoff_$$chain.log"; \
+	  ( status=0; for config in $$configs; do \
+	      signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(RECORD) || status=1; \
+	    done > $(SIGNOFF_LOGS)/signoff_$$chain.log 2>&1; echo $$status > $(SIGNOFF_LOGS)/signoff_$$chain.rc ) & \
+	done; \
 	wait; \
 	$(MAKE) reports-ir || failed=1; \
-	for part in own_checks survivors; do \
+	$(MAKE) GRADE=g133 reports-ir || failed=1; \
+	for part in signoff_product signoff_grade own_checks own_checks_g133 survivors; do \
 	  echo "[$$part] end of $(SIGNOFF_LOGS)/$$part.log"; tail -n 40 $(SIGNOFF_LOGS)/$$part.log; \
 	  test "$$(cat $(SIGNOFF_LOGS)/$$part.rc 2>/dev/null)" = 0 || { echo "failed: $$part"; failed=1; }; \
 	done; \
+	if [ -n "$(RECORD)" ]; then \
+	  for config in $(PRODUCT_CONFIGS) $(GRADE_CONFIGS); do \
+	    grep -q "^$$config," runs/signoff.csv || { echo "failed: runs/signoff.csv has no row of $$config"; failed=1; }; \
+	  done; \
+	fi; \
 	exit $$failed
 
 # The window's failing case: release 1.0's top, timed flat with the window,
@@ -205,14 +232,14 @@ window-self-test: $(PART)/final.odb $(TOP)/final.odb
 # of a word. With the limit at 13 cycles, which every last lane meets, the
 # runs must fail on a lane's own pin.
 lane-latency: $(PART)/final.odb $(TOP_FINAL)/final.odb
-	python3 tests/lane_latency/run.py --netlist $(TOP_FINAL)/final.v --netlist $(PART)/final.v --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(BUILD)/lane_latency --report $(BUILD)/lane_latency/report.txt
+	python3 tests/lane_latency/run.py --netlist $(TOP_FINAL)/final.v --netlist $(PART)/final.v --design $(TOP_JSON) --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(CHECKS)/lane_latency --report $(CHECKS)/lane_latency/report.txt
 
 lane-latency-self-test: $(PART)/final.odb $(TOP_FINAL)/final.odb
-	@if python3 tests/lane_latency/run.py --netlist $(TOP_FINAL)/final.v --netlist $(PART)/final.v --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(BUILD)/lane_latency_self_test --limit 13 --report $(BUILD)/lane_latency_self_test/report.txt > /dev/null; then \
+	@if python3 tests/lane_latency/run.py --netlist $(TOP_FINAL)/final.v --netlist $(PART)/final.v --design $(TOP_JSON) --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(CHECKS)/lane_latency_self_test --limit 13 --report $(CHECKS)/lane_latency_self_test/report.txt > /dev/null; then \
 	  echo "failed: the lane latency passed at a limit of 13 cycles"; exit 1; fi
-	@grep -q "ERROR: .* latency from lane [0-3]'s pin .* over the limit of 13" $(BUILD)/lane_latency_self_test/report.txt || \
+	@grep -q "ERROR: .* latency from lane [0-3]'s pin .* over the limit of 13" $(CHECKS)/lane_latency_self_test/report.txt || \
 	  { echo "failed: the lane latency failed at 13 cycles, but not on a lane's own pin"; exit 1; }
-	@! grep -q "lane latency .* over the limit" $(BUILD)/lane_latency_self_test/report.txt || \
+	@! grep -q "lane latency .* over the limit" $(CHECKS)/lane_latency_self_test/report.txt || \
 	  { echo "failed: at 13 cycles the last lane failed too, so the case shows nothing"; exit 1; }
 	@echo "lane latency self-test: failed at 13 cycles on a lane's own pin, as it must"
 
