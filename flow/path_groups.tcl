@@ -13,7 +13,11 @@ if {$stage ne "3_place"} {
 }
 source flow/layout.tcl
 source flow/$level.tcl
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  read_spef $stage_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # PATH LISTS
 # One line a path: slack, logic depth, buffers among them, start and end.
