@@ -358,9 +358,10 @@ equiv-part: $(PART)/3_place.odb tools/trk_part.eqcheck.yaml tools/remove_ports.p
 	@tail -n 3 $(PART)/logs/6_eqcheck.log
 
 # PATH GROUPS
-# Named groups of paths of a level at one stage (REPORT_STAGE: 3_place or
-# 4_cts), slow corner: worst paths, east ports, the history SRAM's read, the
-# deskew arithmetic and the paths between core_clk and axi_clk.
+# Named groups of paths of a level at one stage (REPORT_STAGE: 3_place, 4_cts
+# or final, the last on its extraction and, for the top, after the ECO), slow
+# corner: worst paths, east ports, the history SRAM's read, the deskew
+# arithmetic and the paths between core_clk and axi_clk.
 REPORT_STAGE ?= 3_place
 .PHONY: paths-part paths-top
 
@@ -368,6 +369,10 @@ paths-part: $(PART)/$(REPORT_STAGE).odb
 	$(call run_logged,env $(PART_ENV) REPORT_STAGE=$(REPORT_STAGE) REPORT=$(PART)/$(REPORT_STAGE).paths.txt $(LAYPNR) flow/path_groups.tcl,$(PART)/logs/paths_$(REPORT_STAGE).log)
 	@cat $(PART)/$(REPORT_STAGE).paths.txt
 
-paths-top: $(TOP)/$(REPORT_STAGE).odb
-	$(call run_logged,env $(TOP_ENV) REPORT_STAGE=$(REPORT_STAGE) REPORT=$(TOP)/$(REPORT_STAGE).paths.txt $(LAYPNR) flow/path_groups.tcl,$(TOP)/logs/paths_$(REPORT_STAGE).log)
-	@cat $(TOP)/$(REPORT_STAGE).paths.txt
+# TOP_FINAL comes with the ECO's settings, so the prerequisite is expanded late.
+PATHS_TOP = $(if $(filter final,$(REPORT_STAGE)),$(TOP_FINAL),$(TOP))
+.SECONDEXPANSION:
+
+paths-top: $$(PATHS_TOP)/$(REPORT_STAGE).odb
+	$(call run_logged,env $(TOP_ENV) STAGE_DIR=$(PATHS_TOP) REPORT_STAGE=$(REPORT_STAGE) REPORT=$(PATHS_TOP)/$(REPORT_STAGE).paths.txt $(LAYPNR) flow/path_groups.tcl,$(PATHS_TOP)/logs/paths_$(REPORT_STAGE).log)
+	@cat $(PATHS_TOP)/$(REPORT_STAGE).paths.txt
