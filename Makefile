@@ -49,23 +49,50 @@ help:
 	@echo "                clock tree, path groups and pictures into build/trk_part_g133 and build/trk_top_g133"
 	@echo "periods         unit benches, model tests, lane latency and four-state runs on the RTL at 8.503 and 7.5 ns,"
 	@echo "                and the deskew case that the 117.6 MHz step must fail at 7.5 ns"
-	@echo "ci              what continuous integration runs"
+	@echo "ci              what continuous integration runs, for both products"
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci
+# Two lanes side by side: the benches, coverage and mutants of all four
+# configurations, one after another on CI_THREADS; and on two threads the
+# model, the deskew budget, and each product's partition through placement
+# with its equivalence, both placed levels' early sign-off and the floorplan
+# checks. Each lane's log is shown at the end, and CI fails if either failed.
+CI_THREADS ?= 12
+CI_LOGS := $(BUILD)/logs/ci
+.PHONY: ci ci-function ci-layout ci-layout-level
+
 ci:
-	signoff run signoff/trk_top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_bench
-	signoff run signoff/trk_part.toml --only design,bench,coverage,mutants -j 12 --out build/signoff/ci_bench_part
-	signoff run signoff/trk_top_g133.toml --only lock,design,bench -j 12 --out build/signoff/ci_bench_top_g133
-	signoff run signoff/trk_part_g133.toml --only lock,design,bench -j 12 --out build/signoff/ci_bench_part_g133
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.rc; \
+	( $(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.log 2>&1; echo $$? > $(CI_LOGS)/function.rc ) & \
+	( $(MAKE) --no-print-directory THREADS=2 ci-layout > $(CI_LOGS)/layout.log 2>&1; echo $$? > $(CI_LOGS)/layout.rc ) & \
+	wait; failed=0; \
+	for lane in function layout; do \
+	  echo "[$$lane] $(CI_LOGS)/$$lane.log"; cat $(CI_LOGS)/$$lane.log; \
+	  test "$$(cat $(CI_LOGS)/$$lane.rc 2>/dev/null)" = 0 || { echo "failed: $$lane"; failed=1; }; \
+	done; \
+	exit $$failed
+
+ci-function:
+	signoff run signoff/trk_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_bench
+	signoff run signoff/trk_top_g133.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_bench_top_g133
+	signoff run signoff/trk_part.toml --only design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_bench_part
+	signoff run signoff/trk_part_g133.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_bench_part_g133
+
+ci-layout:
 	python3 -m unittest discover -s tests/model
 	python3 tests/cases/generate.py --check
 	python3 -m unittest tests/floorplan/test_check_floorplan.py
+	python3 -m unittest discover -s tests/grade_values -p "test_*.py"
+	python3 tests/grade_values/deskew_budget.py --jobs 2
+	$(MAKE) --no-print-directory ci-layout-level
+	$(MAKE) --no-print-directory GRADE=g133 ci-layout-level
+
+ci-layout-level:
 	$(MAKE) ci-flow
 	$(MAKE) equiv-part
-	signoff run signoff/trk_part.toml --early $(PART)/3_place.def --out build/signoff/ci_early_part
+	signoff run signoff/trk_part$(grade_suffix).toml --early $(PART)/3_place.def -j 2 --out build/signoff/ci_early_part$(grade_suffix)
 	$(MAKE) place-top
-	signoff run signoff/trk_top.toml --early $(TOP)/3_place.def --out build/signoff/ci_early_top
+	signoff run signoff/trk_top$(grade_suffix).toml --early $(TOP)/3_place.def -j 2 --out build/signoff/ci_early_top$(grade_suffix)
 	python3 scripts/check_floorplan.py trk_part --def $(PART)/3_place.def --start $(PART)/2_floorplan.def --settings flow/trk_part.tcl flow/layout.tcl
 	python3 scripts/check_floorplan.py trk_top --def $(TOP)/3_place.def --start $(TOP)/2_floorplan.def --settings flow/trk_top.tcl flow/layout.tcl --lef $(TOP_VIEWS)/trk_part.lef
 
