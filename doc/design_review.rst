@@ -1,7 +1,7 @@
 Butternut-TRK design review
 ===========================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. A second review of the plan added cases DR-12 to DR-17, and the review of the 133.3 MHz speed grade cases DR-18 to DR-22. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Bench runs are named by their plusargs (the test plan lists them).
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second review of the plan added cases DR-12 to DR-17, and the review of the 133.3 MHz speed grade cases DR-18 to DR-24. Each row gives the failing case, its severity, the fix now in the plan, and the test or run that covers it. Bench runs are named by their plusargs (the test plan lists them).
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +123,13 @@ The plan was reviewed against the requirements before design work, by working co
      - Area is measured after the grade's first synthesis, and any conflict goes back to the plan before layout.
      - Floorplan check on the grade's synthesis: 51.9% at the start, 2,885 um2 used (``runs/grade133_trial.rst``)
 
+   * - DR-23
+     - The top's shared sign-off settings named the partition macro by ``build/trk_part``, so the grade's top would be timed, checked and compared at its ports against the 117.6 MHz partition, whose Liberty holds paths timed at 8.503 ns. The trial top was placed on the grade partition's placed views.
+     - serious
+     - Each top configuration names its partition's build folder (``part`` in its ``[vars]``): the product's tops take ``trk_part`` and the grade's top takes ``trk_part_g133``. The grade's top is placed, routed and signed off on the grade partition's routed LEF, GDS and Liberty at the three corners, each corner's view written in a session of its own.
+     - Sign-off of ``trk_top_g133``: its ``macros`` check reads ``build/trk_part_g133/views`` and its port slacks are those of the 7.5 ns views (``runs/grade133.rst``)
+   * - DR-24
+     - At 7.5 ns and +100 ppm a sample is 101/31 core cycles to within 1.4e-8, so the 1,024 counter changes meet only 31 core-clock phases and the rounding of ``c_i`` no longer averages out. Two lanes' positions differ by up to 0.0103 sample (0.0050 at 8.503 ns, at +75.19 ppm), against the plan's estimate of 0.003. With 0.7 ns of ``core_clk`` skew (0.0286 sample) the total is 0.0389 sample, inside the 1/16-sample tie band but over half of it.
+     - moderate
+     - The plan now derives the deskew error budget from the model. The band still covers the worst case at the 0.7 ns skew limit, so the measurement is kept. Half a margin needs at most 0.51 ns of ``core_clk`` skew between partitions at 7.5 ns, so the grade's clock-tree check holds that skew to 0.5 ns. More changes would not help, since at the resonance they repeat the same 31 phases.
+     - ``tests/grade_values/deskew_budget.py`` (the model from -100 to +100 ppm over every lane phase, in CI); the grade's clock-tree check (0.377 ns, ``runs/grade133.rst``); the lane unit bench at 7.5 ns with the worst pair of phases, which misses its own 0.01-sample lane-to-lane limit with 0.0101 and stays in as a listed miss

@@ -80,7 +80,7 @@ Deskew needs each lane's position in samples at a common instant, finer than a s
 
 ``x = n_0 * 2^32 + (D >>> 10)`` (64-bit, arithmetic shift)
 
-``lane_count = x[63:32]`` and ``lane_phase = x[31:16]``, with one ``lane_phase_valid`` pulse. ``x`` is the lane's sample position at the strobe, less a synchronizer delay that is the same in every lane. A sample lasts 2.874 core cycles and 341 samples beat against 980 cycles, so the changes fall evenly over the core period and the rounding of ``c_i`` averages out to within about 0.003 sample. Core clock skew between partitions (0.7 ns at most) adds up to 0.03 sample between two lanes. A strobe that comes while a measurement is running restarts it.
+``lane_count = x[63:32]`` and ``lane_phase = x[31:16]``, with one ``lane_phase_valid`` pulse. ``x`` is the lane's sample position at the strobe, less a synchronizer delay that is the same in every lane. A sample lasts 2.874 core cycles and 341 samples beat against 980 cycles, so the changes fall evenly over the core period and the rounding of ``c_i`` mostly averages out; where a sample comes close to a ratio of small integers in core cycles it does not, and two lanes then differ by up to 0.005 sample (Deskew error budget, under Speed grade 133). Core clock skew between partitions (0.7 ns at most) adds up to 0.03 sample between two lanes. A strobe that comes while a measurement is running restarts it.
 
 Deskew
 ~~~~~~
@@ -97,7 +97,7 @@ At every strobe the top notes the lanes that are up. When every one of them that
 
 Because the reference instant is kept as a fraction in every aligned lane, a lane that returns from reset, the reference lane included, is aligned to the same instant as before. A lane that goes down loses its aligned flag. When no lane is aligned the grid is forgotten and the next alignment sets a new one, so global time restarts.
 
-The residual of lane ``M`` is ``B_M`` minus the lane's sample whose true time is nearest the reference instant, using the times at the pins. It is zero whenever that true fraction is more than 1/16 sample (1.53 ns) from one half sample. Inside that tie band either neighbouring sample may be chosen, so the residual is 0 or one sample either way. The band covers the measurement error above with about half a margin.
+The residual of lane ``M`` is ``B_M`` minus the lane's sample whose true time is nearest the reference instant, using the times at the pins. It is zero whenever that true fraction is more than 1/16 sample (1.53 ns) from one half sample. Inside that tie band either neighbouring sample may be chosen, so the residual is 0 or one sample either way. The band covers the measurement error above at both core periods; the budget is derived under Speed grade 133.
 
 The lanes share one TCXO, so their relative phases do not drift and offsets are never re-measured for aligned lanes.
 
@@ -534,3 +534,32 @@ Area
 ~~~~
 
 The grade must start at 52% in the product's outline. Synthesis at 7.5 ns gives the partition 30,997 cells and 744,180 um2 of cells and SRAMs against 30,420 and 741,295 um2 at 8.503 ns, so the grade starts at 51.9% of the core against 51.7%, and 2,885 um2 of the 4,700 um2 of room is used. The history SRAM's read keeps +0.312 ns after the partition's clock tree, with the SRAM's clock pin 0.16 to 0.19 ns earlier than its read registers'.
+
+Deskew error budget
+~~~~~~~~~~~~~~~~~~~
+
+The error in a lane's gap to the reference has two parts. The first is the rounding of the change cycles ``c_i``. It is largest where a sample is close to a ratio of small integers in core cycles, because the changes then meet only that many core-clock phases: at 7.5 ns that happens at +100 ppm (101/31), at 8.503 ns at +75.19 ppm (273/95). The second is the ``core_clk`` skew between partitions, at 24.435 ns a sample. We take the first part from the model, swept from -100 to +100 ppm over every lane phase at the strobe (``python3 tests/grade_values/deskew_budget.py``, which fails when the total leaves the band), and the skew at its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term, in samples
+     - 117.6 MHz product
+     - 133.3 MHz grade
+   * - Rounding of ``c_i``, lane to lane
+     - 0.0050 (+75.19 ppm)
+     - 0.0103 (+100 ppm)
+   * - ``core_clk`` skew, 0.7 ns
+     - 0.0286
+     - 0.0286
+   * - Total
+     - 0.0336
+     - 0.0389
+   * - Tie band
+     - 0.0625
+     - 0.0625
+   * - Margin
+     - 0.0289
+     - 0.0236
+
+The band covers the error at both periods, but with less than half a margin at the 0.7 ns skew limit. Half a margin (0.0313 sample) needs at most 0.64 ns of skew in the product and 0.51 ns in the grade, so the grade's clock-tree check holds ``core_clk`` with ``axi_clk`` to 0.5 ns of skew across the levels. Averaging more changes would not help, because at the resonance they repeat the same 31 phases. The lane unit bench's own lane-to-lane limit of 0.01 sample is tighter than this budget, and the grade's worst pair of phases misses it by 0.0003 sample.
