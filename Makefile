@@ -271,11 +271,19 @@ lane-latency-self-test: $(PART)/final.odb $(TOP_FINAL)/final.odb
 	@echo "lane latency self-test: failed at 13 cycles on a lane's own pin, as it must"
 
 # SURVIVOR PROOFS
-# Two cases side by side, each on SURVIVOR_THREADS threads.
+# The product's cases and the grade's side by side, two cases at a time each,
+# each case on SURVIVOR_THREADS threads. Both run to the end, and the target
+# fails if either did.
 .PHONY: survivors
 SURVIVOR_THREADS ?= 4
 survivors:
-	python3 tools/survivors.py --cases tests/survivors/cases.toml --build $(BUILD)/survivors --report $(BUILD)/survivors/report.txt --jobs 2 --threads $(SURVIVOR_THREADS)
+	@status=0; \
+	python3 tools/survivors.py --cases tests/survivors/cases.toml --build $(BUILD)/survivors --report $(BUILD)/survivors/report.txt --jobs 2 --threads $(SURVIVOR_THREADS) > $(BUILD)/survivors.log 2>&1 & product=$$!; \
+	python3 tools/survivors.py --cases tests/survivors/cases_g133.toml --build $(BUILD)/survivors_g133 --report $(BUILD)/survivors_g133/report.txt --jobs 2 --threads $(SURVIVOR_THREADS) > $(BUILD)/survivors_g133.log 2>&1 & grade=$$!; \
+	wait $$product || status=1; wait $$grade || status=1; \
+	echo "[product cases] $(BUILD)/survivors.log"; cat $(BUILD)/survivors.log; \
+	echo "[grade cases] $(BUILD)/survivors_g133.log"; cat $(BUILD)/survivors_g133.log; \
+	exit $$status
 
 # SPEED GRADE 133 TRIAL
 # Both levels of the 133.3 MHz grade through placement on release 1.1's

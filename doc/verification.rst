@@ -73,7 +73,9 @@ The review's failing case for the grade's values (DR-18) is in ``+test=deskew +p
 
 ``make periods`` runs, at both periods, the unit benches (``tests/unit/run.py``), the lane-latency test and the four-state simulation on the RTL, the model's tests for both grades, and that failing case. The unit benches take the period as the benches do and are built with ``GRADE_133`` at 7.5 ns. At 7.5 ns the lane latency is 12.26 core cycles from the last lane of a word and 14.06 from a lane's own pin (lane 2), against 11.87 and 13.48 at 8.503 ns and the limit of 18. The model cases in ``tests/cases`` hold samples and records and do not depend on the core period.
 
-At 7.5 ns and +100 ppm a sample is 3.2581 core cycles, close to 101/31, so the sample edges fall on only about 31 core-clock phases and the lane position's error spreads wider: a standard deviation of 0.0033 sample against 0.0003 at 8.503 ns, and lane-to-lane errors of -0.0072 to +0.0092 sample in the unit bench, against its limit of 0.01. The plan's estimate of about 0.003 sample holds at 8.503 ns only.
+At 7.5 ns and +100 ppm a sample is 3.2581 core cycles, close to 101/31, so the sample edges fall on only about 31 core-clock phases and the lane position's error spreads wider: a standard deviation of 0.0033 sample against 0.0003 at 8.503 ns, and lane-to-lane errors of -0.0072 to +0.0092 sample in the unit bench's random runs. ``tests/grade_values/deskew_budget.py`` sweeps the model from -100 to +100 ppm over every lane phase at both periods and sets the worst lane-to-lane error (0.0103 sample at 7.5 ns, 0.0050 at 8.503 ns) with the skew against the tie band (the plan, Deskew error budget). It fails when the total leaves the band, and was seen to fail with the band narrowed to 0.035 sample. It runs in CI with its unit tests.
+
+The lane unit bench at 7.5 ns has one more run, ``+ppm=100 +lane0_phase_ns=1.935984 +lane1_phase_ns=24.432234``, which puts the two lanes at the model's worst pair of phases for the first nine strobes. It measures 0.01013 sample between the lanes, against the model's 0.010131, and misses the bench's own lane-to-lane limit of 0.01 by 0.0003 sample. The run stays in as a listed miss, so ``make periods`` fails on it; the limit is tighter than the budget, which the grade keeps with its measured skew.
 
 Partition testbench
 -------------------
