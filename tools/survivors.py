@@ -37,6 +37,13 @@ def unit_files(unit):
     return [ROOT / name for name in unit["files"]]
 
 
+def unit_defines(unit):
+    defines = list(unit.get("defines", []))
+    if "files_from" in unit:
+        defines += json.loads((ROOT / unit["files_from"]).read_text()).get("defines", [])
+    return [option for name in defines for option in ("-D", name)]
+
+
 def patched(text, patches, where):
     for patch in patches:
         count = text.count(patch["old"])
@@ -128,15 +135,16 @@ def check(case, units, build, budget, threads):
         libs, tech_lef = libraries()
         lib_options = [option for path in libs for option in ("--lib", str(path))]
         files = unit_files(unit)
+        defines = unit_defines(unit)
         candidate = candidate_sources(case, unit, files, folder)
 
         # REFERENCE AND CANDIDATE
-        if run(["gatesyn", "ref", "--top", unit["top"], *lib_options, "-o", str(inputs / "gold.v"),
+        if run(["gatesyn", "ref", "--top", unit["top"], *lib_options, "-o", str(inputs / "gold.v"), *defines,
                 *map(str, files)], folder / "reference.log"):
             raise Failure(f"the reference was not written; see {folder / 'reference.log'}")
         if run(["gatesyn", "--top", unit["top"], *lib_options, "--lef", str(tech_lef), "--threads", str(threads),
                 "--same-polarity", "--stages", str(inputs / "stages"), "-o", str(inputs / "net.v"),
-                *map(str, candidate)], folder / "synthesis.log"):
+                *defines, *map(str, candidate)], folder / "synthesis.log"):
             raise Failure(f"the candidate was not synthesized; see {folder / 'synthesis.log'}")
 
         # PROOF FROM RESET
