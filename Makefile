@@ -192,7 +192,7 @@ reports-self-test:
 # SIGN-OFF
 # Every level of both products from its sources to GDS: the 117.6 MHz
 # product's partition, release 1.0's top and ECO 1 on it, then the 133.3 MHz
-# grade's partition and top. The sign-off command runs on the product's three
+# grade's partition, top and the same hold ECO on its top. The sign-off command runs on the product's three
 # configurations one after the other, and beside them on the grade's two;
 # beside those run the project's own checks and hand-off of each product (the
 # product's on the top after the ECO, the grade's on its routed top), and the
@@ -213,7 +213,7 @@ GRADE_CONFIGS := trk_part_g133 trk_top_g133
 .PHONY: signoff lane-latency lane-latency-self-test window-self-test
 signoff:
 	$(MAKE) --no-print-directory layout-part layout-top layout-eco1
-	$(MAKE) --no-print-directory GRADE=g133 layout-part layout-top
+	$(MAKE) --no-print-directory GRADE=g133 layout-part layout-top layout-eco1
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.rc; failed=0; \
 	echo "[own checks and hand-off, product] $(SIGNOFF_LOGS)/own_checks.log"; \
 	( $(MAKE) -k $(OWN_CHECKS) > $(SIGNOFF_LOGS)/own_checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own_checks.rc ) & \
