@@ -240,3 +240,32 @@ The top's views, netlist, SPEF and GDS come from the top after ECO 1; the partit
 The lane-latency report gives, for each run, the latency from the last lane of each word to its write into the sample buffer (11.87 core cycles at most) and from each lane's own pin (13.48 core cycles at most, lane 2), both against the 18-cycle limit, and checks that every lane writes a word in the same cycle.
 
 When the block is timed flat, the partitions' own crossing exceptions must be applied under each partition instance with that partition's lane clock, as our flat timing sessions do. Without them the Gray buses are timed as synchronous paths and fail by about 3 ns.
+
+Speed grade 133
+---------------
+
+The 133.3 MHz grade is a drop-in for the block above: the same ports, pin shapes, pin order, outline, supply straps, scan chains and reset sequence, checked against release 1.1's routed DEFs of both levels by sign-off's ``frozen`` check. What differs is below. The figures are measured on the grade's routed levels of release 1.2 (``build/trk_part_g133`` and the top after its hold ECO, ``build/trk_top_g133_eco1``), and the slacks come from the grade's worst-path record (``runs/worst_paths_g133.rst``).
+
+- Clocks. ``core_clk`` runs at 133.3 MHz (7.5 ns) and ``axi_clk`` at 66.7 MHz (15.0 ns), again divided by two from the same source with rising edges aligned, and with the same window of 0.25 ns either way between the two pins. The lane clocks and the scan shift clocks are unchanged.
+- Insertion delays. ``core_clk`` with ``axi_clk`` reach the registers of both levels 1.414 to 1.790 ns after the pin at the slow corner (skew 0.377 ns) and 0.632 to 0.806 ns at the fast corner (skew 0.173 ns), about 0.13 ns earlier than in the 117.6 MHz product, over 21,048 registers. Each lane clock takes 0.407 to 0.412 ns (slow) and 0.176 to 0.179 ns (fast). The grade's deskew budget needs the ``core_clk`` skew between partitions under 0.51 ns, which the block's own tree holds, so the chip adds none inside the block.
+- Port budgets. The chip's budgets in nanoseconds are the same as the product's; at 7.5 ns they leave less inside the block. The worst slacks, functional mode, setup at the slow corner and hold at the fast corner, with the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Slack, setup / hold (ns)
+   * - ``lane_data0`` .. ``lane_data3``
+     - +13.224 / +2.997
+   * - ``aid_*``, ``meas_*``
+     - inputs +0.427 / +0.147, outputs +0.970 / +0.353
+   * - ``s_axi_*``
+     - inputs +5.680 / +0.108, outputs +5.574 / +0.169
+   * - ``scan_in*``, ``scan_out*`` (shift mode)
+     - inputs +29.012 / +0.092, outputs +28.694 / +0.323
+   * - between ``core_clk`` and ``axi_clk``
+     - ``core_clk`` to ``axi_clk`` +2.311 / +0.160, ``axi_clk`` to ``core_clk`` +0.576 / +0.261
+
+- Views. The grade's hand-off comes from ``make GRADE=g133 handoff`` into ``build/g133/handoff``, with the same files and manifest as the product's. Its Liberty views are timed at 7.5 and 15.0 ns, and its stand-alone SDC of each mode carries 7.5 and 15.0 ns and the clock pin window. The grade's views must not be mixed with the product's: a grade top with the product's partition views would be timed against 8.503 ns paths.
+- Function. A top register read answers one ``core_clk`` cycle later than in the product, and the measurement port has a skid stage, so a record may leave one cycle later after ``meas_ready`` rises. Neither changes the AXI or the measurement port's rules (the plan, Speed grade 133).
+- Open items. The grade's top, like the product's, stands at SIGNOFF OPEN on the mutant check (``signoff/pending``). The lane latency from a lane's own pin is 14.06 core cycles at worst (limit 18), 105 ns, against 13.48 cycles (115 ns) in the product.

@@ -180,6 +180,48 @@ The mutant check replaces a mutant that its proof shows to change no output, but
 
 Survivor 12 leaves the southernmost column stage holding its own record after the record ends. The stage's ready then stays high while the partition has nothing to send, so the partition's next record is taken in the cycle its valid rises instead of the cycle after, and can leave the top a cycle earlier. The interface leaves the timing of records, and their order across partitions, free, so no bench checks it.
 
+Speed grade 133
+~~~~~~~~~~~~~~~
+
+The grade's top left five survivors in its own draw. Four of them are the product's mutants under other numbers, with the same file, line and change. The fifth is new and sits in ``top_regs``. ``tests/survivors/cases_g133.toml`` holds the cases whose unit elaborates differently under ``GRADE_133``, and each of its units is built with the define, taken from the grade's design description or from the unit's own ``defines`` list. The correlator and ``corr_accum`` have no ``ifdef`` and use neither of the two package constants that the define changes (``SAMPLES_PER_CORE_CYCLE`` reaches only ``lane_position``, ``DEFAULT_EPOCH_PERIOD`` only ``top_regs``), so the product's cases answer for survivors 1 and 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade survivor
+     - Product survivor
+     - Unit
+     - Case
+   * - 1, the sample feed's last cycle
+     - 1
+     - ``correlator``, unchanged by the define
+     - ``feed_last_cycle`` (``cases.toml``)
+   * - 8, ``close_wiped`` without reset
+     - 9
+     - ``corr_accum``, unchanged by the define
+     - ``close_wiped_reset`` (``cases.toml``)
+   * - 11, the southernmost column stage
+     - 12
+     - not an equivalent mutant
+     - none
+   * - 12, ``cfg_write`` cleared outside IDLE
+     - none
+     - ``trk_top`` with ``GRADE_133``
+     - ``cfg_write_cleared``
+   * - 19, the deskew load's clearing of the word slot
+     - 20
+     - ``trk_top`` with ``GRADE_133``
+     - ``deskew_load_slot`` (``cases_g133.toml``)
+
+The mutant check names the net of survivor 12 ``u_column0.request_write``. That is ``cfg_write`` of ``top_regs`` on its way into the first column stage, not the ``request_write`` input of ``top_regs``. The mutant clears ``cfg_write`` in every state but IDLE, so the bit falls one cycle after ``cfg_valid`` instead of holding until the next access. The column stages carry it beside the valid, and ``part_regs`` takes it only with ``cfg_valid``, so no output of the top should change and the proof needs the whole top. Two cases go with it:
+
+- ``cfg_write_cleared_at_top_regs`` puts the same mutant in ``top_regs`` alone and must come out "different" at ``cfg_write``, which shows that the change is real and reaches the unit's port.
+- ``top_write_through_read`` is the top's failing case on the register path. It sends a top register write through the read state, which returns the register's value in ``s_axi_rdata`` with the write response.
+
+The script compares every output in every cycle, so it cannot limit a comparison to the cycles in which ``RVALID`` or ``BVALID`` is high. ``lane_lost_without_up`` is the top's other failing case, as in the product.
+
+With ``--jobs 2 --threads 2`` and 2,400 s a proof, every case on the grade's whole top ended without an answer (exit 2): ``deskew_load_slot`` after 1,765 s, ``cfg_write_cleared`` after 1,841 s, and the two failing cases ``lane_lost_without_up`` and ``top_write_through_read`` after 2,411 s and 1,770 s, with the checker finding no relation for 875 registers. ``cfg_write_cleared_at_top_regs`` came out different in 2 s. Survivors 12 and 19 of the grade are therefore listed misses, and so is the top's own failing case at two threads. ``make survivors`` runs both case files side by side at four threads a case; the release record gives its answers.
+
 Model cases
 -----------
 
