@@ -563,3 +563,12 @@ The error in a lane's gap to the reference has two parts. The first is the round
      - 0.0236
 
 The band covers the error at both periods, but with less than half a margin at the 0.7 ns skew limit. Half a margin (0.0313 sample) needs at most 0.64 ns of skew in the product and 0.51 ns in the grade, so the grade's clock-tree check holds ``core_clk`` with ``axi_clk`` to 0.5 ns of skew across the levels. Averaging more changes would not help, because at the resonance they repeat the same 31 phases. The lane unit bench's own lane-to-lane limit of 0.01 sample is tighter than this budget, and the grade's worst pair of phases misses it by 0.0003 sample.
+
+Timing budgets at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- SRAM reads. The slowest SRAM read (the history SRAM, 6.75 ns access at the slow corner into the register beside its pins) leaves 7.5 - 0.25 - 6.75 = 0.5 ns, less the register's setup and 5% on the access's late side. That is why every SRAM output is registered with no logic between, and why the history SRAM's clock pin is left earlier than its read registers' (0.15 to 0.18 ns after the tree, which the read gains).
+- Logic. One cycle of 7.5 ns less 0.25 ns of uncertainty and 5% OCV holds the deepest cones of the partition (loop filter, code NCO, about 36 cells) with 0.3 to 0.4 ns to spare after routing, so no pipeline stage was added.
+- Clock trees. Insertion stays under 5.1 ns and lanes under 2.7 ns as in the product. ``core_clk`` skew across the levels is held to 0.5 ns (Deskew error budget), below the product's 0.7 ns.
+- Top hold. The top's own hold paths must keep 0.1 ns at the fast corner after extraction. The estimate at global route places the ``core_clk`` tree up to 0.2 ns later than extraction does, so paths from ``core_clk`` into ``axi_clk`` lose that much after routing. The grade's top is therefore repaired after routing to 0.15 ns on its extraction: 0.1 ns, 0.03 ns by which the hand-off's corner parasitics read lower, and 0.02 ns for the new wires (the ECO 1 stage).
+- Throughput and latency. A block is 3,336 core cycles at +100 ppm, against which the busiest block (2,891 cycles, set by the work per block and not by the period) is judged. The 18-cycle lane latency is 135 ns at 7.5 ns.
