@@ -144,7 +144,7 @@ reports-floorplan: $(ROUTED)
 
 # Sign-off's figures where its runs hold them, else sessions of its own.
 reports-ir: $(ROUTED) $(FINAL_VIEWS)/trk_part_typ.lib
-	$(call run_logged,python3 scripts/ir_share.py --build $(BUILD) --part $(notdir $(PART)) --top $(notdir $(TOP_FINAL)) --signoff $(BUILD)/signoff --out $(REPORTS)/ir,$(REPORTS)/ir.txt)
+	$(call run_logged,python3 scripts/ir_share.py --build $(BUILD) --part $(notdir $(PART)) --top $(notdir $(TOP_FINAL)) --top-run $(if $(GRADE),trk_top$(grade_suffix),$(notdir $(TOP_FINAL))) --signoff $(BUILD)/signoff --out $(REPORTS)/ir,$(REPORTS)/ir.txt)
 	@cat $(REPORTS)/ir.txt
 
 # WORST PATHS
