@@ -13,6 +13,20 @@ trk_part,setup_slack_ns,1.10689
 trk_part,synth_cells,30417
 trk_part,timed_endpoints,23742
 trk_part,wire_length_um,1.89894e+06
+trk_part_g133,bench_block_cycles,2891
+trk_part_g133,cell_area_um2,581938
+trk_part_g133,core_area_um2,1.56496e+06
+trk_part_g133,die_area_um2,1.60035e+06
+trk_part_g133,excepted_endpoints,206
+trk_part_g133,exceptions,29
+trk_part_g133,hold_slack_ns,0.058678
+trk_part_g133,max_delays_ns,8.5
+trk_part_g133,period_ns,7.5
+trk_part_g133,power_mw,23.0953
+trk_part_g133,setup_slack_ns,0.323927
+trk_part_g133,synth_cells,30994
+trk_part_g133,timed_endpoints,23742
+trk_part_g133,wire_length_um,1.95611e+06
 trk_top,bench_block_cycles,2891
 trk_top,cell_area_um2,302344
 trk_top,core_area_um2,8.24871e+06
@@ -41,3 +55,17 @@ trk_top_eco1,setup_slack_ns,0.672519
 trk_top_eco1,synth_cells,10352
 trk_top_eco1,timed_endpoints,15834
 trk_top_eco1,wire_length_um,2.33218e+06
+trk_top_g133,bench_block_cycles,2891
+trk_top_g133,cell_area_um2,316929
+trk_top_g133,core_area_um2,8.24871e+06
+trk_top_g133,die_area_um2,8.31833e+06
+trk_top_g133,excepted_endpoints,72
+trk_top_g133,exceptions,11
+trk_top_g133,hold_slack_ns,0.081437
+trk_top_g133,max_delays_ns,8.5
+trk_top_g133,period_ns,7.5
+trk_top_g133,power_mw,119.681
+trk_top_g133,setup_slack_ns,0.579833
+trk_top_g133,synth_cells,10931
+trk_top_g133,timed_endpoints,16539
+trk_top_g133,wire_length_um,2.34389e+06
