@@ -294,7 +294,7 @@ Runs
      - 302,344 / 304,041
    * - ``signoff run --release`` of release 1.2, 1da1c0c (``release_1.2.rst``)
      - ``trk_part_g133``
-     - release: GRADEPARTIDX
+     - release: PASS
      - +0.324
      - 0
      - +0.059

@@ -1,9 +1,9 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 1da1c0c. It carries two products of the block: the 117.6 MHz product exactly as released in 1.1, and the 133.3 MHz speed grade, built as a drop-in for it (``grade133.rst``). On a fresh clone of 1da1c0c, with an empty build folder, a bare environment and signoff 1.6d, ``make signoff RECORD=--record THREADS=8`` ran whole: every level of both products to GDS, the sign-off command on the product's three configurations one after the other and beside them on the grade's two, the own checks and hand-off of each product, and the survivor proofs. ``signoff run --release`` then ran on each of the five configurations against the same build (``-j 3``, its own output folder each): the product's three beside ``make signoff``, since their rows of ``signoff.csv`` are release 1.1's, and the grade's two once the grade's sign-off runs had written its rows. **The design is not signed off:** both partitions pass at a release, none of the three tops does.
+Release 1.2 is commit 1da1c0c. It carries two products of the block: the 117.6 MHz product exactly as released in 1.1, and the 133.3 MHz speed grade, built as a drop-in for it (``grade133.rst``). On a fresh clone of 1da1c0c, with an empty build folder, a bare environment and signoff 1.6d, ``make signoff RECORD=--record THREADS=8`` ran whole: every level of both products to GDS, the sign-off command on the product's three configurations one after the other and beside them on the grade's two, the own checks and hand-off of each product, and the survivor proofs. ``signoff run --release`` then ran on each of the five configurations against the same build (``-j 3``, its own output folder each): the product's three beside ``make signoff``, since their rows of ``signoff.csv`` are release 1.1's, and the grade's two once the grade's sign-off runs had written its rows. **The design is not signed off:** both partitions pass at a release (SIGNOFF PASS), none of the three tops does (mutants by its own bench).
 
-Later commits add the records and notes, a clearer pending reason for the grade's top, and the tools' README; they change no layout, constraint, script or sign-off configuration.
+Later commits add the records and notes (``signoff.csv``, ``worst_paths.rst``, ``worst_paths_g133.rst`` and ``eco1_paths.rst`` copied from this run), the grade top's release figures in its pending reason, the tools' README, and the static-drop script's name for the top's sign-off run (Static drop, below); they change no layout, constraint, flow script or sign-off configuration.
 
 The product is unchanged
 ------------------------
@@ -30,7 +30,7 @@ Verdicts
      - SIGNOFF FAIL, 30 passed, failed: mutants (24 of 30)
    * - ``trk_part_g133``
      - SIGNOFF PASS, 29 passed
-     - GRADEPART
+     - **SIGNOFF PASS**, 30 passed
    * - ``trk_top_g133``
      - SIGNOFF OPEN, 29 passed, open: mutants (25 of 30)
      - SIGNOFF FAIL, 30 passed, failed: mutants (23 of 30 by its own bench, control 18 of 20)
@@ -49,7 +49,7 @@ Verdicts
     FAIL  mutants      1 of 2 items passed, 2629 s
             fail all: 76.667 % (at least 85), 23 of 30 caught (3 others proved equivalent, 4 set aside)
     SIGNOFF FAIL trk_top_g133 (not signed off): 30 passed; failed: mutants; not applicable: lock, rebuilt, faults
-GRADELINES
+    SIGNOFF PASS trk_part_g133: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 The first release runs of the product's two tops started before the partition's own release run had finished. Sign-off takes a partition as a black box at the top only when that partition's run has passed, so both tops' DRC took the partitions flat, SRAMs included, and failed on 6,144 ``metal1_pin`` shapes off the 5 nm grid inside the kit's 512x32 SRAM layout (the history SRAM of ``u_part0``), which every other run leaves to the kit as a black box. Both runs were stopped and started again once the partition's release run had passed, and those second runs are the ones above. The grade's top found its partition's passed run (``build/signoff/trk_part_g133``) and took it as a black box.
 
@@ -93,7 +93,7 @@ Wall times on one machine, with the two sign-off chains, both products' own chec
    * - ``signoff run --release``, ``trk_part`` / ``trk_top`` / ``trk_top_eco1``
      - 63 min / 44 min / 44 min (second runs)
    * - ``signoff run --release``, ``trk_part_g133`` / ``trk_top_g133``
-     - GRADETIMES
+     - 49 min / 44 min
 
 Failed, not run, or left out
 ----------------------------
