@@ -52,13 +52,17 @@ help:
 	@echo "ci              what continuous integration runs, for both products"
 
 # CONTINUOUS INTEGRATION
-# Two lanes side by side: the benches, coverage and mutants of all four
-# configurations, one after another on CI_THREADS; and on two threads the
-# model, the deskew budget, and each product's partition through placement
-# with its equivalence, both placed levels' early sign-off and the floorplan
-# checks. Each lane's log is shown at the end, and CI fails if either failed.
-CI_THREADS ?= 12
+# Two lanes side by side. The function lane runs the benches, coverage and
+# mutants of all four configurations at once, CI_THREADS each; the layout lane
+# runs on two threads the model, the deskew budget, and each product's
+# partition through placement with its equivalence, both placed levels' early
+# sign-off and the floorplan checks. Four times CI_THREADS and two fit the
+# machine's 15 cores. Each log is shown at the end, and CI fails if any failed.
+CI_THREADS ?= 3
 CI_LOGS := $(BUILD)/logs/ci
+# configuration:checks of the function lane, each into build/signoff/ci_<configuration>
+CI_FUNCTION := trk_top:lock,design,bench,coverage,mutants trk_top_g133:lock,design,bench,coverage,mutants \
+  trk_part:design,bench,coverage,mutants trk_part_g133:lock,design,bench,coverage,mutants
 .PHONY: ci ci-function ci-layout ci-layout-level
 
 ci:
@@ -73,10 +77,22 @@ ci:
 	exit $$failed
 
 ci-function:
-	signoff run signoff/trk_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_bench
-	signoff run signoff/trk_top_g133.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_bench_top_g133
-	signoff run signoff/trk_part.toml --only design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_bench_part
-	signoff run signoff/trk_part_g133.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_bench_part_g133
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/function_*.rc; \
+	for entry in $(CI_FUNCTION); do \
+	  config=$${entry%%:*}; checks=$${entry#*:}; \
+	  ( start=$$(date +%s); \
+	    signoff run signoff/$$config.toml --only $$checks -j $(CI_THREADS) --out build/signoff/ci_$$config \
+	      > $(CI_LOGS)/function_$$config.log 2>&1; status=$$?; \
+	    echo "$$config: $$(( $$(date +%s) - start )) s" >> $(CI_LOGS)/function_$$config.log; \
+	    echo $$status > $(CI_LOGS)/function_$$config.rc ) & \
+	done; \
+	wait; failed=0; \
+	for entry in $(CI_FUNCTION); do \
+	  config=$${entry%%:*}; \
+	  echo "[$$config] $(CI_LOGS)/function_$$config.log"; cat $(CI_LOGS)/function_$$config.log; \
+	  test "$$(cat $(CI_LOGS)/function_$$config.rc 2>/dev/null)" = 0 || { echo "failed: $$config"; failed=1; }; \
+	done; \
+	exit $$failed
 
 ci-layout:
 	python3 -m unittest discover -s tests/model
@@ -192,8 +208,10 @@ reports-self-test:
 # SIGN-OFF
 # Every level of both products from its sources to GDS: the 117.6 MHz
 # product's partition, release 1.0's top and ECO 1 on it, then the 133.3 MHz
-# grade's partition, top and the same hold ECO on its top. The sign-off command runs on the product's three
-# configurations one after the other, and beside them on the grade's two;
+# grade's partition, top and the same hold ECO on its top. The sign-off command runs on each product's
+# partition first and then on its tops side by side, since a top's DRC takes
+# its partition as a black box only once the partition's run has passed; the
+# two products' chains run side by side;
 # beside those run the project's own checks and hand-off of each product (the
 # product's on the top after the ECO, the grade's on its routed top), and the
 # survivor proofs. The static drop of each product comes last, since it reads
@@ -224,9 +242,15 @@ signoff:
 	for chain in product grade; do \
 	  if [ $$chain = product ]; then configs="$(PRODUCT_CONFIGS)"; else configs="$(GRADE_CONFIGS)"; fi; \
 	  echo "[sign-off, $$configs] $(SIGNOFF_LOGS)/signoff_$$chain.log"; \
-	  ( status=0; for config in $$configs; do \
-	      signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(RECORD) || status=1; \
-	    done > $(SIGNOFF_LOGS)/signoff_$$chain.log 2>&1; echo $$status > $(SIGNOFF_LOGS)/signoff_$$chain.rc ) & \
+	  ( status=0; part=$${configs%% *}; tops=$${configs#* }; \
+	    { signoff run signoff/$$part.toml -j $(SIGNOFF_THREADS) $(RECORD) || status=1; \
+	    for config in $$tops; do \
+	      ( signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(RECORD) > $(SIGNOFF_LOGS)/signoff_$$config.log 2>&1; \
+	        echo $$? > $(SIGNOFF_LOGS)/signoff_$$config.rc ) & \
+	    done; wait; \
+	    for config in $$tops; do \
+	      cat $(SIGNOFF_LOGS)/signoff_$$config.log; test "$$(cat $(SIGNOFF_LOGS)/signoff_$$config.rc)" = 0 || status=1; \
+	    done; } > $(SIGNOFF_LOGS)/signoff_$$chain.log 2>&1; echo $$status > $(SIGNOFF_LOGS)/signoff_$$chain.rc ) & \
 	done; \
 	wait; \
 	$(MAKE) reports-ir || failed=1; \

@@ -123,6 +123,8 @@ Measurement records
 
 A record is four beats, beat 0 first, and beats of different records never interleave. A beat moves in each cycle in which ``meas_valid`` and ``meas_ready`` are both high. ``meas_valid`` stays high with its data unchanged until the beat is taken.
 
+Outside its valid cycles ``meas_data`` holds defined values: it is 0 while ``core_rst_n`` is low, and while ``meas_valid`` is low it holds the last beat offered since the core reset. It changes only in a cycle in which ``meas_valid`` is high or rises. After a core reset it is not defined until the first beat is offered. The top bench checks this in every cycle of every run.
+
 .. list-table::
    :header-rows: 1
 
@@ -182,6 +184,14 @@ Addresses are byte addresses of 32-bit registers. ``0x0000`` to ``0x0FFF`` is th
 Write and read channels are served one access at a time in the order in which their addresses are accepted; when a write address and a read address arrive in the same cycle, the write goes first. A write's data beat may come before, with or after its address. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while either the AXI or the core domain is in reset and while an access is in progress. An access already accepted when the core domain enters reset is answered with SLVERR and has no effect; data coming back for it afterwards is dropped. An access accepted before ``axi_rst_n`` falls is abandoned with the AXI domain.
 
 A register write to a partition is acknowledged on B after the partition has taken it; a read returns the value at the time the partition serves it.
+
+Outside their responses, ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` hold defined values:
+
+- An AXI reset sets them to 0, OKAY and OKAY through the same two-stage synchronizer that takes the ready outputs low, from the second rising edge of ``axi_clk`` after ``axi_rst_n`` falls; they stay so until the first response after the reset.
+- Each response, read or write, sets all three in the cycle in which its ``s_axi_rvalid`` or ``s_axi_bvalid`` rises: both ``s_axi_rresp`` and ``s_axi_bresp`` take the response's code, and ``s_axi_rdata`` takes the value read, or 0 for a write response and for a read answered with SLVERR or DECERR.
+- Otherwise all three hold, whatever the valid, ready and address signals do.
+
+So ``s_axi_rdata`` reads 0 outside a read response once a write has been answered, and the data of the last read otherwise. The top bench checks these rules in every cycle of every run.
 
 Top registers
 ~~~~~~~~~~~~~

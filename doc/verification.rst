@@ -1,7 +1,7 @@
 Butternut-TRK verification plan
 ===============================
 
-The top-level testbench ``tb/trk_top_tb.sv`` is self-checking and is written from the plan and the interface note. Measurement records are checked bit for bit against the reference model in ``model/``. The bench runs in Verilator, in at most twelve runs that together take under 40 seconds, each with a watchdog, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. Two more runs of the same bench, ``+test=history`` on lanes 0 and 3 and ``+test=history +case=history_mid`` on lanes 1 and 2, take about 40 seconds each; the top's sign-off runs them as an extra bench, which counts for coverage and mutants but not at a release. The second was added because a mutant in partition 1's slope compare survived the first. The partition is signed off by a testbench of its own, described under Partition testbench, whose history run fits within its 40 seconds.
+The top-level testbench ``tb/trk_top_tb.sv`` is self-checking and is written from the plan and the interface note. Measurement records are checked bit for bit against the reference model in ``model/``. The bench runs in Verilator, in twelve runs, each with a watchdog, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. A run may name several tests (``+test=axi_reset,axi +seed=7,12``), which then follow one another in one simulation, each from its own power-on and with its own seed and checks; and the history run may name several cases on different lanes (``+case=history,history_mid``), which then run at once. The history run needs 33 ms of tracking and takes about 44 seconds, the other eleven about 27 together (Run times, below), so the bench no longer keeps under 40 seconds; it has no extra bench. The partition is signed off by a testbench of its own, described under Partition testbench.
 
 Runs
 ----
@@ -30,9 +30,9 @@ Runs
    * - ``+test=core_reset``
      - Core reset alone in mid-traffic at its minimum length, AXI accesses in flight answered SLVERR, an access in the first cycle after it ends, every channel disabled until configured
      - DR-06, DR-11, case 6
-   * - ``+test=axi_reset``
-     - AXI reset alone at its minimum length in each cycle of a write and a read, an access in the first cycle after it ends
-     - DR-06
+   * - ``+test=axi_reset,axi +seed=7,12``
+     - First ``axi_reset`` (seed 7): AXI reset alone at its minimum length in each cycle of a write and a read, an access in the first cycle after it ends. Then, from a power-on of its own, ``axi`` (seed 12): address decode, SLVERR and DECERR, write strobes, misaligned addresses, read-only registers, write and read ordering, data before address; band and pilot of every channel kept through control writes to the others. Until release 1.2 these were two runs, ``+test=axi_reset +seed=7`` and ``+test=axi +seed=12``; each keeps its checks and seed
+     - DR-06, register rules
    * - ``+test=all_resets``
      - All resets together at their minimum lengths from a random start state, and in each cycle of a lane-to-core transfer
      - DR-05, DR-06
@@ -45,15 +45,11 @@ Runs
    * - ``+test=backpressure``
      - ``meas_ready`` held low until the buffer fills, records dropped whole and counted, the rest in order; aiding words meeting partition reads of the same entries
      - aiding and collector rules
-   * - ``+test=axi``
-     - Address decode, SLVERR and DECERR, write strobes, misaligned addresses, read-only registers, write and read ordering, data before address; band and pilot of every channel kept through control writes to the others
-     - register rules
-   * - ``+test=history`` (extra bench)
-     - Lanes 0 and 3 alone, 16 channels each on their eight satellites with ``HIST_SPACING`` and ``MEAS_INTERVAL`` of 1, for 33 dumps of 1 ms, with the lane signals repeated from their start every 5 ms; the slope sums of the 32nd and 33rd dumps over the history SRAM, with ``SLOPE_THRESHOLD`` at 0x100000 and 0xC0000, so that some slopes restart the window and others do not; every record against the model
-     - smoother rules
-   * - ``+test=history +case=history_mid`` (extra bench)
-     - The same on lanes 1 and 2, with ``SLOPE_THRESHOLD`` at 0x200000 and 0x180000; the case generator checks that inverting bit 21 of either threshold changes at least one restart decision of a negative and of a positive slope
-     - smoother rules
+   * - ``+test=history +case=history,history_mid +seed=13``
+     - All four lanes, 16 channels each on their lane's eight satellites with ``HIST_SPACING`` and ``MEAS_INTERVAL`` of 1, for 33 dumps of 1 ms, with the lane signals repeated from their start every 5 ms; the slope sums of the 32nd and 33rd dumps over the history SRAM, so that in every partition some slopes restart the window and others do not; every record against the model. Two cases at once: ``history`` on lanes 0 and 3 with ``SLOPE_THRESHOLD`` at 0x100000 and 0xC0000, and ``history_mid`` on lanes 1 and 2 at 0x200000 and 0x180000, for which the case generator checks that inverting bit 21 of either threshold turns at least one restart decision of a negative and of a positive slope. Until release 1.2 these were the extra bench's two runs, ``+test=history +seed=13`` and ``+test=history +case=history_mid +seed=13``, with the same seed, cases and checks
+     - smoother rules, RV-01
+
+Every run also checks the interface's rules for outputs outside their valid cycles in every cycle (the interface note, Measurement records and AXI4-Lite registers): ``tb/axi_checker.sv`` holds ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` to 0, OKAY and OKAY in an AXI reset, lets them change only in the cycle in which a response's valid rises, and then requires both codes to agree and ``s_axi_rdata`` to be 0 for a write or error response; ``tb/record_checker.sv`` holds ``meas_data`` to 0 in a core reset and, while ``meas_valid`` is low, to the last beat offered since the core reset (RV-02).
 
 The four deskew runs (``+test=deskew`` at 0 and +100 ppm, ``+test=deskew_return`` and ``+test=lane_reset``) also run on the final netlist with ``make deskew-netlist`` (``tests/final_netlist``): the routed top with the routed partition in all four places, cells from the typical Liberty without delays, the kit's SRAM models, and ``scan_en`` and ``test_mode`` at 0, with the sign-off plusargs and core period. Every run must end with ``BENCH PASS`` within its time limit. Its self-test swaps two bits of one partition's ``lane_phase`` and ties one partition's ``dsk_load`` low, each in a copy of the top netlist, and each faulty run must fail. The ``+test=deskew`` runs alone do not see a tied ``dsk_load``, because the lane base and fraction are registers of the top; ``deskew_return`` and ``lane_reset`` do.
 
@@ -134,7 +130,7 @@ Out of the runs' reach
 
 Some logic acts only where the runs cannot take the block, or changes nothing at the ports:
 
-- The history slope sum, with the history SRAM reads that feed it, acts only once a channel holds 32 history entries. An entry takes a dump, a dump at least one code period, and after the first loop update the code rate stays within 2% of nominal, so the first slope needs over 31 ms of tracking, more than the top bench's twelve runs may take. The top's extra run ``+test=history`` reaches it, as do the partition bench's history run and the loop update's unit bench in ``tests/unit/loop``, which feeds dump events directly.
+- The history slope sum, with the history SRAM reads that feed it, acts only once a channel holds 32 history entries. An entry takes a dump, a dump at least one code period, and after the first loop update the code rate stays within 2% of nominal, so the first slope needs over 31 ms of tracking. The top bench's history run reaches it in every partition, with 33 dumps, as do the partition bench's history run and the loop update's unit bench in ``tests/unit/loop``, which feeds dump events directly.
 - A strobe during a running lane position measurement restarts it. A measurement takes 1,024 sample changes, 2,943 core cycles, and ``EPOCH_PERIOD`` cannot be below 4,096, so strobes never come that close at the top. The partition bench's deskew run sends such strobes.
 - At the top a deskew load to a lane always follows the lane reset that clears its word assembly, so the load's own clearing of it cannot show. The partition bench's deskew run loads in the middle of a word.
 - The southernmost column stage has nothing to its south; how soon it takes its partition's next record changes only the timing of records, which the interface leaves free.

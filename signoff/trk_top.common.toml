@@ -109,12 +109,3 @@ what = "unread_input"
 names = ["aid_data[32]", "aid_data[33]", "aid_data[34]", "aid_data[35]", "aid_data[36]", "aid_data[37]", "aid_data[38]", "aid_data[39]", "aid_data[40]", "aid_data[41]", "aid_data[42]", "aid_data[43]", "aid_data[44]", "aid_data[45]", "aid_data[46]", "aid_data[47]", "aid_data[48]", "aid_data[49]", "aid_data[50]", "aid_data[51]", "aid_data[52]", "aid_data[53]", "aid_data[54]", "aid_data[55]", "aid_data[56]", "aid_data[57]"]
 reason = "bits 57 to 32 of an aiding word are ignored by the interface, which carries the rate in 31 to 0 and the channel in 63 to 58"
 
-
-# BENCHES
-# The history slope needs 33 ms of tracking, more than the main bench's runs may take together; the
-# second case tracks lanes 1 and 2, so that every partition's slope compare is reached in some run
-[[extra_bench]]
-top = "trk_top_tb"
-files = ["tb/trk_tb_pkg.sv", "tb/front_end_model.sv", "tb/axi_master.sv", "tb/axi_checker.sv", "tb/aid_driver.sv", "tb/record_checker.sv", "tb/trk_top_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=history +seed=13", "+test=history +case=history_mid +seed=13"]

@@ -38,6 +38,12 @@ module axi_checker (
   logic last_rready;
   logic [31:0] last_rdata;
   logic [1:0] last_rresp;
+  bit held_known;                          // the values below are from a sample since the first reset
+  logic held_rvalid;
+  logic held_bvalid;
+  logic [31:0] held_rdata;
+  logic [1:0] held_rresp;
+  logic [1:0] held_bresp;
 
   initial begin
     errors = 0;
@@ -53,6 +59,7 @@ module axi_checker (
     last_rready = 1'b0;
     last_rdata = 32'h0;
     last_rresp = 2'b00;
+    held_known = 1'b0;
   end
 
   function automatic void clear_counts();
@@ -155,6 +162,37 @@ module axi_checker (
         fail("RVALID without an accepted read");
       end
     end
+
+    // OUTPUTS BETWEEN RESPONSES
+    // An AXI reset sets RDATA, RRESP and BRESP to 0, OKAY and OKAY through the same synchronizer as the
+    // ready outputs. Each response, read or write, sets all three in the cycle in which its valid rises:
+    // both codes to its code, and RDATA to the value read, 0 for a write response or an error. Otherwise
+    // all three hold.
+    if (reset_seen && !axi_rst_n && axi_low_cycles >= RESET_GRACE_CYCLES) begin
+      if ({rdata, rresp, bresp} !== 36'h0) begin
+        fail($sformatf("RDATA 0x%08h, RRESP %0d, BRESP %0d in AXI reset, not 0, OKAY, OKAY", rdata, rresp,
+                       bresp));
+      end
+    end else if (reset_seen && held_known) begin
+      if ((rvalid === 1'b1 && held_rvalid !== 1'b1) || (bvalid === 1'b1 && held_bvalid !== 1'b1)) begin
+        if (rresp !== bresp) begin
+          fail($sformatf("%s response begins with RRESP %0d and BRESP %0d, not the same code",
+                         bvalid ? "write" : "read", rresp, bresp));
+        end
+        if ((bvalid || rresp !== 2'b00) && rdata !== 32'h0) begin
+          fail($sformatf("%s response begins with RDATA 0x%08h, not 0", bvalid ? "write" : "error", rdata));
+        end
+      end else if ({rdata, rresp, bresp} !== {held_rdata, held_rresp, held_bresp}) begin
+        fail($sformatf("RDATA, RRESP or BRESP changed between responses: 0x%08h %0d %0d, was 0x%08h %0d %0d",
+                       rdata, rresp, bresp, held_rdata, held_rresp, held_bresp));
+      end
+    end
+    held_known = reset_seen;
+    held_rvalid = rvalid;
+    held_bvalid = bvalid;
+    held_rdata = rdata;
+    held_rresp = rresp;
+    held_bresp = bresp;
 
     last_bvalid = bvalid && axi_rst_n;
     last_bready = bready;

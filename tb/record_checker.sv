@@ -39,6 +39,8 @@ module record_checker (
   logic last_valid;
   logic last_ready;
   logic [63:0] last_data;
+  logic [63:0] offered;                    // the last beat offered since the core reset
+  bit offered_seen;
   int reset_cycles;
   bit reset_seen;
   bit allow_drops;                         // a dropped record leaves a gap in its channel's sequence
@@ -63,6 +65,8 @@ module record_checker (
     last_valid = 1'b0;
     last_ready = 1'b0;
     last_data = 64'h0;
+    offered = 64'h0;
+    offered_seen = 1'b0;
     reset_cycles = 0;
     reset_seen = 1'b0;
     allow_drops = 1'b0;
@@ -97,13 +101,25 @@ module record_checker (
       if (meas_valid) begin
         fail("meas_valid high during core reset");
       end
+      if (meas_data !== 64'h0) begin
+        fail($sformatf("meas_data 0x%016h during core reset, not 0", meas_data));
+      end
       beat = 0;
+      offered_seen = 1'b0;
     end else if (core_rst_n && reset_seen) begin
       if (($isunknown(meas_valid) || (meas_valid && $isunknown(meas_data)))) begin
         fail("meas_valid or meas_data unknown");
       end
       if (last_valid && !last_ready && (!meas_valid || meas_data != last_data)) begin
         fail("meas_valid or meas_data changed before the beat was taken");
+      end
+      // Outside its valid cycles meas_data holds the last beat offered since the core reset
+      if (meas_valid === 1'b1) begin
+        offered = meas_data;
+        offered_seen = 1'b1;
+      end else if (offered_seen && meas_data !== offered) begin
+        fail($sformatf("meas_data 0x%016h while meas_valid is low, not the last beat offered 0x%016h", meas_data,
+                       offered));
       end
       if (meas_valid && meas_ready) begin
         assembling[255 - 64 * beat -: 64] = meas_data;

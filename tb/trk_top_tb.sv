@@ -152,6 +152,10 @@ module trk_top_tb;
   // RUN SETTINGS
   string test_name;
   int seed;
+  string test_list;                        // +test: one test, or several separated by commas
+  string seed_list;                        // +seed: one seed for each test
+  string tests [$];
+  string seeds [$];
   real ppm;
   real core_period_ns;
   int block_cycles;                        // core cycles in a block at +100 ppm
@@ -218,8 +222,8 @@ module trk_top_tb;
       $display("ERROR: lane data ran out %0d times", u_front_ends.exhausted);
       total++;
     end
-    $display("SUMMARY test=%s seed=%0d time_us=%0.1f bench_errors=%0d axi_errors=%0d record_errors=%0d aid_errors=%0d records=%0d",
-             test_name, seed, $realtime / 1000.0, errors, u_axi_checker.errors, u_records.errors, u_aid.errors,
+    $display("SUMMARY test=%s seed=%s time_us=%0.1f bench_errors=%0d axi_errors=%0d record_errors=%0d aid_errors=%0d records=%0d",
+             test_list, seed_list, $realtime / 1000.0, errors, u_axi_checker.errors, u_records.errors, u_aid.errors,
              u_records.received.size());
     if (total == 0) begin
       $display("BENCH PASS");
@@ -535,6 +539,21 @@ module trk_top_tb;
     return 1'b1;
   endfunction
 
+  // Splits a comma-separated plusargs value into its items.
+  function automatic void split_list(input string text, output string items [$]);
+    int first;
+    items.delete();
+    first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (i > first) begin
+          items.push_back(text.substr(first, i - 1));
+        end
+        first = i + 1;
+      end
+    end
+  endfunction
+
   function automatic int parse_number(input string text);
     int value;
     value = 0;
@@ -616,17 +635,32 @@ module trk_top_tb;
   endtask
 
   // Loads tests/cases/NAME and the lane signals common to all cases; a missing or short file fails the run.
-  task automatic load_case(input string name);
+  // NAME may list several cases, separated by commas, that run at once: they must bring up different
+  // lanes and share their start, last and repeat blocks, and their set-ups, aiding words and records
+  // are taken together.
+  task automatic load_case(input string names);
     string files [4];
+    string cases [$];
     int lines;
     int count;
     bit ok;
     longint needed_words;
-    case_path = {"tests/cases/", name, "/"};
-    files = '{"setup.hex", "aiding.hex", "records.hex", "run.txt"};
-    foreach (files[i]) begin
-      if (!file_exists({case_path, files[i]})) begin
-        fail($sformatf("case file %s%s is missing", case_path, files[i]));
+    int first_start_block;
+    int first_last_block;
+    int first_lane_blocks;
+    bit [3:0] lanes;
+    int records;
+    split_list(names, cases);
+    if (cases.size() == 0) begin
+      fail("no case named");
+      finish_run();
+    end
+    foreach (cases[c]) begin
+      files = '{"setup.hex", "aiding.hex", "records.hex", "run.txt"};
+      foreach (files[i]) begin
+        if (!file_exists({"tests/cases/", cases[c], "/", files[i]})) begin
+          fail($sformatf("case file tests/cases/%s/%s is missing", cases[c], files[i]));
+        end
       end
     end
     for (int lane = 0; lane < 4; lane++) begin
@@ -637,10 +671,50 @@ module trk_top_tb;
     if (errors > 0) begin
       finish_run();
     end
-    read_run_file({case_path, "run.txt"}, ok);
-    if (!ok) begin
-      fail($sformatf("%srun.txt lacks start_block, last_block or records", case_path));
-      finish_run();
+    lanes = 4'h0;
+    records = 0;
+    setup_address.delete();
+    setup_data.delete();
+    aiding_words.delete();
+    aid_change_words.delete();
+    foreach (cases[c]) begin
+      case_path = {"tests/cases/", cases[c], "/"};
+      read_run_file({case_path, "run.txt"}, ok);
+      if (!ok) begin
+        fail($sformatf("%srun.txt lacks start_block, last_block or records", case_path));
+        finish_run();
+      end
+      if (c == 0) begin
+        first_start_block = case_start_block;
+        first_last_block = case_last_block;
+        first_lane_blocks = case_lane_blocks;
+      end else if (case_start_block != first_start_block || case_last_block != first_last_block
+                   || case_lane_blocks != first_lane_blocks || (lanes & case_lanes) != 4'h0
+                   || aid_change_block >= 0) begin
+        fail($sformatf("case %s cannot run beside %s: other blocks, a shared lane or an aiding change", cases[c],
+                       cases[0]));
+        finish_run();
+      end
+      lanes = lanes | case_lanes;
+      records = records + case_records;
+      u_records.load({case_path, "records.hex"}, count);
+      if (count != case_records) begin
+        fail($sformatf("%srecords.hex holds %0d records, run.txt says %0d", case_path, count, case_records));
+      end
+      read_setup({case_path, "setup.hex"}, count);
+      if (count == 0) begin
+        fail($sformatf("%ssetup.hex holds no register writes", case_path));
+      end
+      read_aiding({case_path, "aiding.hex"}, aiding_words);
+    end
+    case_lanes = lanes;
+    case_records = records;
+    if (cases.size() > 1) begin
+      foreach (setup_address[i]) begin
+        if (setup_address[i] == TIMED_WRITE) begin
+          fail("cases that run at once cannot hold timed writes");
+        end
+      end
     end
     needed_words = (longint'(case_last_block) + 2) * 128;
     if (case_lane_blocks > 0) begin
@@ -654,15 +728,6 @@ module trk_top_tb;
         fail($sformatf("lane%0d.hex holds %0d words, the case needs %0d", lane, lines, needed_words));
       end
     end
-    u_records.load({case_path, "records.hex"}, count);
-    if (count != case_records) begin
-      fail($sformatf("records.hex holds %0d records, run.txt says %0d", count, case_records));
-    end
-    read_setup({case_path, "setup.hex"}, count);
-    if (count == 0) begin
-      fail("setup.hex holds no register writes");
-    end
-    read_aiding({case_path, "aiding.hex"}, aiding_words);
     if (aid_change_block >= 0) begin
       if (!file_exists({case_path, "aid_change.hex"})) begin
         fail($sformatf("case file %said_change.hex is missing", case_path));
@@ -675,8 +740,9 @@ module trk_top_tb;
     end
     u_records.case_end_time = 32'((case_last_block + 1) * BLOCK_SAMPLES);
     case_end_block = case_last_block;
-    $display("CASE %s start block %0d last block %0d records %0d setup writes %0d aiding words %0d", name,
-             case_start_block, case_last_block, case_records, setup_address.size(), aiding_words.size());
+    $display("CASE %s lanes 0x%0h start block %0d last block %0d records %0d setup writes %0d aiding words %0d",
+             names, case_lanes, case_start_block, case_last_block, case_records, setup_address.size(),
+             aiding_words.size());
     if (errors > 0) begin
       finish_run();
     end
@@ -1000,6 +1066,7 @@ module trk_top_tb;
   endtask
 
   // HISTORY SLOPE
+  // +case may name several history cases on different lanes, which then run at once.
   task automatic run_history();
     string case_name;
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -1929,37 +1996,50 @@ module trk_top_tb;
     reference_ns = 0.0;
     worst_fraction_error = 0.0;
     deskew_checks = 0;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
     end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+    if (!$value$plusargs("seed=%s", seed_list)) begin
+      seed_list = "1";
     end
     if (!$value$plusargs("ppm=%f", ppm)) begin
       ppm = 100.0;
     end
     take_grade();
-    random_state = 64'(seed) * 64'h9E37_79B9_7F4A_7C15 + 64'd1;
+    split_list(test_list, tests);
+    split_list(seed_list, seeds);
+    if (tests.size() == 0 || seeds.size() != tests.size()) begin
+      fail($sformatf("+test=%s and +seed=%s do not name one seed for each test", test_list, seed_list));
+      finish_run();
+    end
     #(1.0);
-    u_records.seed(64'(seed));
-    u_aid.seed(64'(seed));
-    $display("RUN test=%s seed=%0d ppm=%0.1f core period %0.3f ns, block %0d cycles, EPOCH_PERIOD reset %0d",
-             test_name, seed, ppm, core_period_ns, block_cycles, epoch_period_reset);
-    case (test_name)
-      "workload": run_workload();
-      "deskew": run_deskew();
-      "deskew_return": run_deskew_return();
-      "lane_reset": run_lane_reset();
-      "core_reset": run_core_reset();
-      "axi_reset": run_axi_reset();
-      "all_resets": run_all_resets();
-      "tracking": run_tracking();
-      "history": run_history();
-      "start": run_start();
-      "backpressure": run_backpressure();
-      "axi": run_axi();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // The tests of a combined run follow one another, each with its own seed, from a power-on of its own
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      seed = parse_number(seeds[i]);
+      random_state = 64'(seed) * 64'h9E37_79B9_7F4A_7C15 + 64'd1;
+      u_records.seed(64'(seed));
+      u_aid.seed(64'(seed));
+      $display("RUN test=%s seed=%0d ppm=%0.1f core period %0.3f ns, block %0d cycles, EPOCH_PERIOD reset %0d",
+               test_name, seed, ppm, core_period_ns, block_cycles, epoch_period_reset);
+      case (test_name)
+        "workload": run_workload();
+        "deskew": run_deskew();
+        "deskew_return": run_deskew_return();
+        "lane_reset": run_lane_reset();
+        "core_reset": run_core_reset();
+        "axi_reset": run_axi_reset();
+        "all_resets": run_all_resets();
+        "tracking": run_tracking();
+        "history": run_history();
+        "start": run_start();
+        "backpressure": run_backpressure();
+        "axi": run_axi();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      $display("DONE test=%s seed=%0d at %0.1f us, %0d bench errors so far", test_name, seed, $realtime / 1000.0,
+               errors);
+    end
     finish_run();
   end
 
