@@ -55,6 +55,18 @@ The four deskew runs (``+test=deskew`` at 0 and +100 ppm, ``+test=deskew_return`
 
 The lane latency and the same-cycle write need internal visibility, so they are measured by ``tests/lane_latency``, a test of its own that reaches into the partitions. Its output is the lane-latency report. The 18-cycle limit holds from each lane's own pin: the test judges the largest latency of every lane, as well as that from the last lane of each word, and fails if a lane has no figure. ``make lane-latency-self-test`` runs it at a limit of 13 cycles, which every last lane meets (11.87), and sees it fail on a lane's own pin (13.48 in lane 2).
 
+Outputs outside their valid cycles
+----------------------------------
+
+The mutant check counts an output in every cycle, valid or not, so the interface note states what the block holds outside valid cycles, and the top bench checks it in every cycle of every run, on both products:
+
+- ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` (``tb/axi_checker.sv``): 0, OKAY and OKAY from the third ``axi_clk`` sample of an AXI reset on (the reset reaches them through a two-stage synchronizer, as it does the ready outputs); a change only in the cycle in which ``s_axi_rvalid`` or ``s_axi_bvalid`` rises, with both codes equal there and ``s_axi_rdata`` 0 for a write response or an error; otherwise no change.
+- ``meas_data`` (``tb/record_checker.sv``): 0 in a core reset, and while ``meas_valid`` is low the last beat offered since the core reset. After a core reset it is not checked until the first beat.
+
+Each rule was seen to fail on a faulty copy of the RTL, built with the bench outside the project (the copies are not kept): with the collector's output register cleared whenever ``meas_valid`` falls, ``+test=workload`` failed with 40 errors, the first ``meas_data 0x0000000000000000 while meas_valid is low, not the last beat offered``; with a top register write sent through the grade's read state (``request_write`` taken as 0 in the condition of ``top_regs`` line 136, the top's failing case of the survivor proofs), ``+test=axi_reset,axi +seed=7,12`` at 7.5 ns failed in its ``axi`` part at the two top register writes, the first with ``write response begins with RDATA 0x00030d40, not 0``, the value of the written register.
+
+What the interface leaves free stays unchecked: the cycle in which a record leaves, its order against other partitions' records, and the values of ``aid_ready``, ``meas_valid`` and the ready outputs beyond their handshake rules, which the bench already checks.
+
 Clock pin window and ECO 1
 --------------------------
 
@@ -217,6 +229,41 @@ The mutant check names the net of survivor 12 ``u_column0.request_write``. That 
 The script compares every output in every cycle, so it cannot limit a comparison to the cycles in which ``RVALID`` or ``BVALID`` is high. ``lane_lost_without_up`` is the top's other failing case, as in the product.
 
 With ``--jobs 2 --threads 2`` and 2,400 s a proof, every case on the grade's whole top ended without an answer (exit 2): ``deskew_load_slot`` after 1,765 s, ``cfg_write_cleared`` after 1,841 s, and the two failing cases ``lane_lost_without_up`` and ``top_write_through_read`` after 2,411 s and 1,770 s, with the checker finding no relation for 875 registers. ``cfg_write_cleared_at_top_regs`` came out different in 2 s. Survivors 12 and 19 of the grade are therefore listed misses, and so is the top's own failing case at two threads. ``make survivors`` runs both case files side by side at four threads a case; the release record gives its answers.
+
+Survivors of the tops
+~~~~~~~~~~~~~~~~~~~~~
+
+With the history run in the top's own bench, every survivor of release 1.2 that a history run caught is caught at a release too: product survivor 16, grade survivors 15 and 36, and control mutants 94 and 95 of every top (seen first with the new bench on release 1.2's mutated design, each mutant selected alone: every one fails ``+test=history +case=history,history_mid +seed=13`` on its records). The survivors left, by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Survivor
+     - Class
+   * - ``trk_top``, ``trk_top_eco1``
+     - 9 (``close_wiped`` without reset), 14 (code advance held between steps)
+     - proved equivalent by ``make survivors``; the check's own proof, under its 20 s limit, answers for neither
+   * - ``trk_top``, ``trk_top_eco1``
+     - 1 (the sample feed's last cycle), 20 (the deskew load's clearing of the word slot)
+     - undecided: no answer from the check's proof nor, after three attempts, from ``make survivors``; the reasoning is under Out of the runs' reach
+   * - ``trk_top``, ``trk_top_eco1``
+     - 12 (the southernmost column stage)
+     - a behaviour that the interface leaves free: the cycle in which a record leaves
+   * - ``trk_top_g133``
+     - 8 (the product's 9)
+     - proved equivalent by ``make survivors`` (the product's case; the unit is unchanged by ``GRADE_133``)
+   * - ``trk_top_g133``
+     - 1 (the product's 1), 19 (the product's 20)
+     - undecided, as in the product
+   * - ``trk_top_g133``
+     - 12 (``cfg_write`` cleared outside IDLE)
+     - undecided: the column stages carry ``cfg_write`` beside ``cfg_valid`` and ``part_regs`` takes it only with the valid, so no output should change, and the proof needs the whole top, where it had no answer
+   * - ``trk_top_g133``
+     - 11 (the product's 12)
+     - a behaviour that the interface leaves free
+
+Grade survivor 12 is not a top register write that passes through the read state: the mutant check names the net ``u_column0.request_write``, which is ``cfg_write`` of ``top_regs``, and stuck at 0 in the logic that holds it, so ``cfg_write`` falls a cycle after ``cfg_valid``. With the mutant selected alone on release 1.2's mutated design, ``+test=axi_reset,axi +seed=7,12``, ``+test=workload`` and ``+test=core_reset +seed=6`` all pass with the rules of the previous section in force. So the grade's top stands at 25 of 30 by its own bench, like the product's tops, and not at the 26 that answering this survivor by an interface rule would have given.
 
 Model cases
 -----------
