@@ -41,6 +41,7 @@ module record_checker (
   logic [63:0] last_data;
   logic [63:0] offered;                    // the last beat offered since the core reset
   bit offered_seen;
+  bit check_idle_data;                     // the top's rule for meas_data outside valid beats, set by its bench
   int reset_cycles;
   bit reset_seen;
   bit allow_drops;                         // a dropped record leaves a gap in its channel's sequence
@@ -67,6 +68,7 @@ module record_checker (
     last_data = 64'h0;
     offered = 64'h0;
     offered_seen = 1'b0;
+    check_idle_data = 1'b0;
     reset_cycles = 0;
     reset_seen = 1'b0;
     allow_drops = 1'b0;
@@ -101,7 +103,7 @@ module record_checker (
       if (meas_valid) begin
         fail("meas_valid high during core reset");
       end
-      if (meas_data !== 64'h0) begin
+      if (check_idle_data && meas_data !== 64'h0) begin
         fail($sformatf("meas_data 0x%016h during core reset, not 0", meas_data));
       end
       beat = 0;
@@ -113,11 +115,11 @@ module record_checker (
       if (last_valid && !last_ready && (!meas_valid || meas_data != last_data)) begin
         fail("meas_valid or meas_data changed before the beat was taken");
       end
-      // Outside its valid cycles meas_data holds the last beat offered since the core reset
+      // Outside its valid cycles the top's meas_data holds the last beat offered since the core reset
       if (meas_valid === 1'b1) begin
         offered = meas_data;
         offered_seen = 1'b1;
-      end else if (offered_seen && meas_data !== offered) begin
+      end else if (check_idle_data && offered_seen && meas_data !== offered) begin
         fail($sformatf("meas_data 0x%016h while meas_valid is low, not the last beat offered 0x%016h", meas_data,
                        offered));
       end

@@ -2013,6 +2013,7 @@ module trk_top_tb;
       finish_run();
     end
     #(1.0);
+    u_records.check_idle_data = 1'b1;
     // The tests of a combined run follow one another, each with its own seed, from a power-on of its own
     foreach (tests[i]) begin
       test_name = tests[i];
