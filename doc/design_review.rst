@@ -152,14 +152,14 @@ Release 1.2's records were read against its release verdicts, survivor by surviv
      - The history runs, the only top runs that reach the slope sum over the history SRAM, stood in the top's extra bench, which sign-off does not count at a release. Product survivor 16, grade survivors 15 and 36, and control mutants 94 and 95 of every top were caught only by them, so each top missed the mutant bar at a release by its own bench.
      - serious
      - The two history cases run at once, on all four lanes, in one run of the top's own bench (``+test=history +case=history,history_mid +seed=13``); the AXI reset and register runs share one line (``+test=axi_reset,axi +seed=7,12``), so the bench keeps twelve runs. The extra bench is gone. The run takes about 44 s in Verilator: the time is the four partitions' core-clock logic over 33 ms of tracking, not the lanes (the same run with two lanes up took as long), and 32 dumps of 1 ms are the least that fill the history.
-     - ``+test=history +case=history,history_mid +seed=13`` in the sign-off of every top configuration, gate-level runs included (``runs/release_1.3.rst``)
+     - ``+test=history +case=history,history_mid +seed=13`` in the sign-off of every top configuration, gate-level runs included: at release 1.3 it catches product survivor 16, grade survivors 15 and 36 and control 94 and 95, and passes on both netlists in up to 275 s (``runs/release_1.3.rst``). Combining the AXI runs lost control mutant 104, an open weakness
    * - RV-02
      - Sign-off counts an output in every cycle, valid or not, but no run looked at ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_bresp`` or ``meas_data`` outside their valid cycles. A top register write that passed through the read state would leave the register's value on ``s_axi_rdata`` with the write response, and no run would fail.
      - moderate
      - The interface note states what those outputs hold outside their valid cycles, and the top bench checks the rules in every cycle of every run (the test plan, Runs). Record timing stays free, so product survivor 12 stays a survivor. Grade survivor 12 is not such a write: it clears ``cfg_write`` a cycle after ``cfg_valid``, which no output shows, and it stays a survivor (the test plan, Survivors of the tops).
-     - Every run of the top bench, on both products; each rule seen to fail on a faulty copy of the RTL (the test plan, Outputs outside their valid cycles)
+     - Every run of the top bench, on both products, at release 1.3; each rule seen to fail on a faulty copy of the RTL (the test plan, Outputs outside their valid cycles)
    * - RV-03
      - A top's sign-off takes its partition as a black box in DRC only once that partition's own run has passed. Release 1.2's first release runs of the product's tops started before the partition's, took the partition flat, and failed DRC inside the kit's 512x32 SRAM.
      - moderate
      - Release runs go in dependency order: each partition's release run first, and its tops' runs only after it has passed.
-     - Release 1.3's release runs, in that order (``runs/release_1.3.rst``)
+     - Release 1.3's release runs, in that order: both partitions passed, then their tops ran, and every top's DRC passed with its partition as a black box (``runs/release_1.3.rst``)

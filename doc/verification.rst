@@ -1,7 +1,7 @@
 Butternut-TRK verification plan
 ===============================
 
-The top-level testbench ``tb/trk_top_tb.sv`` is self-checking and is written from the plan and the interface note. Measurement records are checked bit for bit against the reference model in ``model/``. The bench runs in Verilator, in twelve runs, each with a watchdog, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. A run may name several tests (``+test=axi_reset,axi +seed=7,12``), which then follow one another in one simulation, each from its own power-on and with its own seed and checks; and the history run may name several cases on different lanes (``+case=history,history_mid``), which then run at once. The history run needs 33 ms of tracking and takes about 44 seconds, the other eleven about 27 together (Run times, below), so the bench no longer keeps under 40 seconds; it has no extra bench. The partition is signed off by a testbench of its own, described under Partition testbench.
+The top-level testbench ``tb/trk_top_tb.sv`` is self-checking and is written from the plan and the interface note. Measurement records are checked bit for bit against the reference model in ``model/``. The bench runs in Verilator, in twelve runs, each with a watchdog, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. A run may name several tests (``+test=axi_reset,axi +seed=7,12``), which then follow one another in one simulation, each from its own power-on and with its own seed and checks; and the history run may name several cases on different lanes (``+case=history,history_mid``), which then run at once. The history run needs 33 ms of tracking and took 43.8 seconds (45.3 at 7.5 ns) on a lightly loaded machine, the other eleven 27 together, and its gate-level runs up to 275 s in release 1.3 (``runs/release_1.3.rst``, Bench times), so the bench no longer keeps under 40 seconds; it has no extra bench. The partition is signed off by a testbench of its own, described under Partition testbench.
 
 Runs
 ----
@@ -31,7 +31,7 @@ Runs
      - Core reset alone in mid-traffic at its minimum length, AXI accesses in flight answered SLVERR, an access in the first cycle after it ends, every channel disabled until configured
      - DR-06, DR-11, case 6
    * - ``+test=axi_reset,axi +seed=7,12``
-     - First ``axi_reset`` (seed 7): AXI reset alone at its minimum length in each cycle of a write and a read, an access in the first cycle after it ends. Then, from a power-on of its own, ``axi`` (seed 12): address decode, SLVERR and DECERR, write strobes, misaligned addresses, read-only registers, write and read ordering, data before address; band and pilot of every channel kept through control writes to the others. Until release 1.2 these were two runs, ``+test=axi_reset +seed=7`` and ``+test=axi +seed=12``; each keeps its checks and seed
+     - First ``axi_reset`` (seed 7): AXI reset alone at its minimum length in each cycle of a write and a read, an access in the first cycle after it ends. Then, from a power-on of its own, ``axi`` (seed 12): address decode, SLVERR and DECERR, write strobes, misaligned addresses, read-only registers, write and read ordering, data before address; band and pilot of every channel kept through control writes to the others. Until release 1.2 these were two runs, ``+test=axi_reset +seed=7`` and ``+test=axi +seed=12``; each keeps its checks and seed. The combination lost one catch: control mutant 104 (bit 13 of partition 1's block count), which ``axi`` caught when it started from time zero, survives it (``runs/release_1.3.rst``); the other order catches it but stops the simulator in the product's ``axi_reset`` part, so this stays an open weakness
      - DR-06, register rules
    * - ``+test=all_resets``
      - All resets together at their minimum lengths from a random start state, and in each cycle of a lane-to-core transfer
@@ -264,6 +264,8 @@ With the history run in the top's own bench, every survivor of release 1.2 that 
      - a behaviour that the interface leaves free
 
 Grade survivor 12 is not a top register write that passes through the read state: the mutant check names the net ``u_column0.request_write``, which is ``cfg_write`` of ``top_regs``, and stuck at 0 in the logic that holds it, so ``cfg_write`` falls a cycle after ``cfg_valid``. With the mutant selected alone on release 1.2's mutated design, ``+test=axi_reset,axi +seed=7,12``, ``+test=workload`` and ``+test=core_reset +seed=6`` all pass with the rules of the previous section in force. So the grade's top stands at 25 of 30 by its own bench, like the product's tops, and not at the 26 that answering this survivor by an interface rule would have given.
+
+Release 1.3 (``runs/release_1.3.rst``) confirms it: every top catches 25 of 30 by its own bench at a release, with control 19 of 20, the control survivor being 104 of the combined AXI run (Runs, above).
 
 Model cases
 -----------
