@@ -143,5 +143,5 @@ Failed, not run, or left out
 - Survivor proofs: ``make survivors`` fails on the product's two undecided survivors and on the grade's four undecided cases.
 - The lock check found nothing to compare in the clone and reads N/A there; it passes in the working checkout.
 - Sign-off's DRC left the kit's extra rules out where a release is over 10,000 cells and did not check density; the SRAMs and, at the top, the partitions are black boxes in its DRC and LVS.
-- The lane unit bench's run at the grade's worst pair of lane phases fails its own limit (``make periods``, not part of ``make signoff``, not run for this release).
+- The lane unit bench's run at the grade's worst pair of lane phases fails its own limit, 0.01013 against 0.01 sample: ``make periods`` (not part of ``make signoff``), run on the working checkout of f3f2134 in 301 s, failed on that listed miss alone; the model tests, the other unit benches, lane latency, four-state runs and the grade-values case passed at both periods.
 - CI_LINE
