@@ -144,4 +144,4 @@ Failed, not run, or left out
 - The lock check found nothing to compare in the clone and reads N/A there; it passes in the working checkout.
 - Sign-off's DRC left the kit's extra rules out where a release is over 10,000 cells and did not check density; the SRAMs and, at the top, the partitions are black boxes in its DRC and LVS.
 - The lane unit bench's run at the grade's worst pair of lane phases fails its own limit, 0.01013 against 0.01 sample: ``make periods`` (not part of ``make signoff``), run on the working checkout of f3f2134 in 301 s, failed on that listed miss alone; the model tests, the other unit benches, lane latency, four-state runs and the grade-values case passed at both periods.
-- CI_LINE
+- Continuous integration (``.ci/run`` from a fresh clone of fc25da2, a bare environment and an empty home folder) passed in 33 min 17 s (1,997 s): the function lane ran the four configurations' benches, coverage and mutants side by side at three threads each, beside the layout lane at two. The machine was idle but for the last release run (``trk_top_g133``, three threads), which ended 8 minutes in, and ``make periods``, from 9 to 14 minutes in. The aim of about 20 minutes is not met: the lane ends with the tops' mutant checks (``trk_top`` 1,725 s, ``trk_top_g133`` 1,996 s), each of which runs the twelve runs, the history run's 50 s or more among them, for every mutant that the shorter runs do not catch; the partitions' checks took 560 s and 599 s. Later commits change records only.
