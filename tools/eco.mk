@@ -61,3 +61,94 @@ layout-eco1: gds-eco1 flat-eco1
 # with the clock pin window. TOP_FINAL=$(TOP) judges 1.0's top instead.
 TOP_FINAL ?= $(ECO)
 TOP_WINDOW ?= $(ECO_WINDOW)
+
+# ECO 2
+# Spare groups on the product's routed partition and on its top after ECO 1:
+# fillers give way to the groups, every start cell stays locked and only the
+# tie nets are routed, on Metal1 and Metal2. The top's ECO 2 takes the new
+# partition's routed views and GDS.
+PART_ECO2 := $(BUILD)/trk_part_eco2
+TOP_ECO2 := $(BUILD)/trk_top_eco2
+PART_ECO2_VIEWS := $(PART_ECO2)/views
+PART_ECO2_ENV = LEVEL=trk_part STAGE_DIR=$(PART_ECO2) SDC=$(PART_SDC) MACROS="$(PART_MACROS)" BLOCKS=
+TOP_ECO2_ENV = LEVEL=trk_top STAGE_DIR=$(TOP_ECO2) SDC=$(TOP_SDC) WINDOW_SDC="$(ECO_WINDOW)" MACROS="$(TOP_MACROS)" BLOCKS=trk_part BLOCK_DIR=$(PART_ECO2_VIEWS)
+
+.PHONY: eco2 eco2-part eco2-top
+
+eco2: eco2-part eco2-top
+
+eco2-part: $(PART_ECO2)/final.gds $(foreach corner,$(VIEW_CORNERS),$(PART_ECO2_VIEWS)/trk_part_$(corner).lib)
+	@cat $(PART_ECO2)/6_route.report.txt
+
+eco2-top: $(TOP_ECO2)/final.gds $(TOP_ECO2)/flat.report.txt
+	@cat $(TOP_ECO2)/6_route.report.txt
+
+# The tie nets are routed in a scratch session from the DEF in which every
+# other net is held as special wiring, and spliced back (held_route).
+HELD_ROUTE_SCRIPTS := scripts/def_hold.py flow/hold_route.tcl flow/eco_wires.tcl
+TECH_LEF := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# $(1) stage folder, $(2) its environment, $(3) the edit's name, $(4) layers
+define held_route
+$(call run_logged,python3 scripts/def_hold.py scratch --def $(1)/6_$(3)_place.def --nets $(1)/6_$(3).nets --lef $(TECH_LEF) --out $(1)/6_$(3)_scratch.def,$(1)/logs/6_$(3)_scratch.log)
+$(call run_logged,env $(2) SCRATCH_DEF=$(1)/6_$(3)_scratch.def ROUTE_NETS=$(1)/6_$(3).nets ROUTE_LAYERS=$(4) ROUTED_DEF=$(1)/6_$(3)_routed.def $(LAYPNR) flow/hold_route.tcl,$(1)/logs/6_$(3)_route.log)
+$(call run_logged,python3 scripts/def_hold.py splice --def $(1)/6_$(3)_place.def --routed $(1)/6_$(3)_routed.def --nets $(1)/6_$(3).nets --require-routed --out $(1)/6_$(3)_spliced.def,$(1)/logs/6_$(3)_splice.log)
+$(call run_logged,env $(2) ROUTE_DEF=$(1)/6_$(3)_spliced.def $(LAYPNR) flow/eco_wires.tcl,$(1)/logs/6_$(3)_wires.log)
+endef
+
+$(PART_ECO2)/6_route.digest: $(PART)/final.odb FORCE
+	$(call digest,$(PART)/final.odb $(PART_SDC) $(FLOW_SCRIPTS) flow/trk_part.tcl flow/eco2.tcl flow/trk_part.spares.tcl $(HELD_ROUTE_SCRIPTS),$(PART_MACROS))
+
+$(PART_ECO2)/6_route.odb: $(PART_ECO2)/6_route.digest
+	$(call run_logged,python3 scripts/def_hold.py covered --def $(PART)/final.def --lef $(CELL_LEFS) --layer Metal1 --out $(PART_ECO2)/6_eco2.covered,$(PART_ECO2)/logs/6_eco2_covered.log)
+	$(call run_logged,env $(PART_ECO2_ENV) CORNERS="slow fast" START_DIR=$(PART) SPARES=flow/trk_part.spares.tcl COVERED_FILLERS=$(PART_ECO2)/6_eco2.covered $(LAYPNR) flow/eco2.tcl,$(PART_ECO2)/logs/6_eco2.log)
+
+$(PART_ECO2)/final.digest: $(PART_ECO2)/6_route.odb FORCE
+	$(call digest,$(PART_ECO2)/6_route.odb $(PART_SDC) $(EXTRACTION_RULES) $(call LAYOUT_SCRIPTS,trk_part) flow/final.tcl,$(PART_MACROS))
+
+$(PART_ECO2)/final.odb: $(PART_ECO2)/final.digest
+	$(call run_logged,env $(PART_ECO2_ENV) CORNERS="slow fast" $(LAYPNR) flow/final.tcl,$(PART_ECO2)/logs/7_final.log)
+
+$(PART_ECO2)/gds.digest: $(PART_ECO2)/final.odb FORCE
+	$(call digest,$(PART_ECO2)/final.def flow/gds.py $(GDS_MAP) $(filter-out --%,$(PART_GDS_INPUTS)),$(PART_MACROS))
+
+$(PART_ECO2)/final.gds: $(PART_ECO2)/gds.digest
+	$(call run_logged,python3 flow/gds.py --def $(PART_ECO2)/final.def --map $(GDS_MAP) $(PART_GDS_INPUTS) --out $@,$(PART_ECO2)/logs/8_gds.log)
+	@tail -n 1 $(PART_ECO2)/logs/8_gds.log
+
+$(PART_ECO2_VIEWS)/views.digest: $(PART_ECO2)/final.odb FORCE
+	$(call digest,$(PART_ECO2)/final.odb $(PART_ECO2)/final.spef $(PART_SDC) $(FLOW_SCRIPTS) flow/abstract.tcl,$(PART_MACROS))
+
+.NOTPARALLEL: eco2-part
+$(PART_ECO2_VIEWS)/trk_part_%.lib: $(PART_ECO2_VIEWS)/views.digest
+	$(call run_logged,env $(PART_ECO2_ENV) CORNER=$* SOURCE_STAGE=final VIEW_DIR=$(PART_ECO2_VIEWS) $(LAYPNR) flow/abstract.tcl,$(PART_ECO2)/logs/9_views_$*.log)
+
+$(PART_ECO2_VIEWS)/trk_part.lef: $(PART_ECO2_VIEWS)/trk_part_slow.lib
+
+$(TOP_ECO2)/6_route.digest: $(ECO)/final.odb $(foreach corner,$(VIEW_CORNERS),$(PART_ECO2_VIEWS)/trk_part_$(corner).lib) FORCE
+	$(call digest,$(ECO)/final.odb $(foreach corner,$(VIEW_CORNERS),$(PART_ECO2_VIEWS)/trk_part_$(corner).lib) $(PART_ECO2_VIEWS)/trk_part.lef $(TOP_SDC) $(ECO_WINDOW) $(FLOW_SCRIPTS) flow/trk_top.tcl flow/eco2.tcl flow/trk_top.spares.tcl $(HELD_ROUTE_SCRIPTS),$(TOP_MACROS))
+
+$(TOP_ECO2)/6_route.odb: $(TOP_ECO2)/6_route.digest
+	$(call run_logged,python3 scripts/def_hold.py covered --def $(ECO)/final.def --lef $(CELL_LEFS) --layer Metal1 --out $(TOP_ECO2)/6_eco2.covered,$(TOP_ECO2)/logs/6_eco2_covered.log)
+	$(call run_logged,env $(TOP_ECO2_ENV) CORNERS="slow fast" START_DIR=$(ECO) SPARES=flow/trk_top.spares.tcl COVERED_FILLERS=$(TOP_ECO2)/6_eco2.covered $(LAYPNR) flow/eco2.tcl,$(TOP_ECO2)/logs/6_eco2.log)
+
+$(TOP_ECO2)/final.digest: $(TOP_ECO2)/6_route.odb FORCE
+	$(call digest,$(TOP_ECO2)/6_route.odb $(TOP_SDC) $(ECO_WINDOW) $(EXTRACTION_RULES) $(call LAYOUT_SCRIPTS,trk_top) flow/final.tcl,$(TOP_MACROS))
+
+$(TOP_ECO2)/final.odb: $(TOP_ECO2)/final.digest
+	$(call run_logged,env $(TOP_ECO2_ENV) CORNERS="slow fast" $(LAYPNR) flow/final.tcl,$(TOP_ECO2)/logs/7_final.log)
+
+TOP_ECO2_GDS_INPUTS = --lef $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(PART_ECO2_VIEWS)/trk_part.lef --gds $(CELL_GDS) $(call macro_gds,$(TOP_MACROS)) $(PART_ECO2)/final.gds
+
+$(TOP_ECO2)/gds.digest: $(TOP_ECO2)/final.odb $(PART_ECO2)/final.gds FORCE
+	$(call digest,$(TOP_ECO2)/final.def flow/gds.py $(GDS_MAP) $(filter-out --%,$(TOP_ECO2_GDS_INPUTS)),$(TOP_MACROS))
+
+$(TOP_ECO2)/final.gds: $(TOP_ECO2)/gds.digest
+	$(call run_logged,python3 flow/gds.py --def $(TOP_ECO2)/final.def --map $(GDS_MAP) $(TOP_ECO2_GDS_INPUTS) --out $@,$(TOP_ECO2)/logs/8_gds.log)
+	@tail -n 1 $(TOP_ECO2)/logs/8_gds.log
+
+$(TOP_ECO2)/flat.digest: $(TOP_ECO2)/final.odb $(PART_ECO2)/final.odb FORCE
+	$(call digest,$(TOP_ECO2)/final.v $(TOP_ECO2)/final.spef $(PART_ECO2_VIEWS)/trk_part.v $(PART_ECO2)/final.spef $(TOP_SDC) $(FLOW_SCRIPTS) flow/trk_top.tcl flow/arrivals.tcl flow/flat.tcl,$(TOP_MACROS) $(PART_MACROS))
+
+$(TOP_ECO2)/flat.report.txt: $(TOP_ECO2)/flat.digest $(PART_ECO2_VIEWS)/trk_part_slow.lib
+	$(call run_logged,env $(TOP_ECO2_ENV) CORNERS="slow fast" MACROS="$(TOP_MACROS) $(filter-out $(TOP_MACROS),$(PART_MACROS))" BLOCKS= PART_NETLIST=$(PART_ECO2_VIEWS)/trk_part.v PART_SPEF=$(PART_ECO2)/final.spef $(LAYPNR) flow/flat.tcl,$(TOP_ECO2)/logs/10_flat.log)
