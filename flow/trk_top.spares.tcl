@@ -1,0 +1,17 @@
+# SPARE GROUPS OF THE TOP
+# 25 groups of 18 cells (450, about 3% of the routed cells) along the east
+# column and the north strip. Four lie beside each of the register decode, the
+# core-side register file's handshake and the collector's level counters,
+# where revision B's patch goes; offsets in um from the unit's centre, or
+# from the origin for the strip.
+set spare_targets {
+  axi_regs {u_axi_regs.write_address* u_axi_regs.write_strobe* u_axi_regs.phase*} {{0 0} {0 40} {0 -40} {0 80}}
+  top_regs {u_top_regs.state* u_top_regs.read_data*} {{0 0} {0 40} {0 -40} {0 80}}
+  meas_collector {u_meas_collector.level*} {{0 0} {0 40} {0 -40} {0 80}}
+  deskew_ctrl {u_deskew_ctrl.*} {{0 0} {0 60} {0 -60}}
+  column_stage_0 {u_column0.*} {{0 0}}
+  column_stage_1 {u_column1.*} {{0 0}}
+  column_stage_2 {u_column2.*} {{0 0}}
+  column_stage_3 {u_column3.*} {{0 0}}
+  north_strip {} {{250 3770} {550 3770} {850 3770} {1150 3770} {1450 3770} {1700 3770}}
+}
