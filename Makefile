@@ -98,6 +98,7 @@ ci-layout:
 	python3 -m unittest discover -s tests/model
 	python3 tests/cases/generate.py --check
 	python3 -m unittest tests/floorplan/test_check_floorplan.py
+	python3 -m unittest discover -s tests/spares -p "test_*.py"
 	python3 -m unittest discover -s tests/grade_values -p "test_*.py"
 	python3 tests/grade_values/deskew_budget.py --jobs 2
 	$(MAKE) --no-print-directory ci-layout-level
