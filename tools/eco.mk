@@ -152,3 +152,38 @@ $(TOP_ECO2)/flat.digest: $(TOP_ECO2)/final.odb $(PART_ECO2)/final.odb FORCE
 
 $(TOP_ECO2)/flat.report.txt: $(TOP_ECO2)/flat.digest $(PART_ECO2_VIEWS)/trk_part_slow.lib
 	$(call run_logged,env $(TOP_ECO2_ENV) CORNERS="slow fast" MACROS="$(TOP_MACROS) $(filter-out $(TOP_MACROS),$(PART_MACROS))" BLOCKS= PART_NETLIST=$(PART_ECO2_VIEWS)/trk_part.v PART_SPEF=$(PART_ECO2)/final.spef $(LAYPNR) flow/flat.tcl,$(TOP_ECO2)/logs/10_flat.log)
+
+# REVISION B
+# A copy of rtl/ and tb/ with the patches of eco/ applied; the partition's
+# files in it stay as released, and designs/trk_top_eco3.json names the copy
+# for the top's own files and the bench. Its synthesized top is the netlist
+# that ECO 3's layout is proved against.
+REVB := $(BUILD)/revision_b
+REVB_JSON := designs/trk_top_eco3.json
+ECO3 := $(BUILD)/trk_top_eco3
+REVB_PATCHES := $(wildcard eco/revision_b.*.patch)
+
+.PHONY: revision-b synth-revision-b
+
+revision-b: $(REVB)/copy.done
+
+$(REVB)/copy.digest: FORCE
+	$(call digest,$(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(REVB_PATCHES),)
+
+$(REVB)/copy.done: $(REVB)/copy.digest
+	@rm -rf $(REVB)/rtl $(REVB)/tb && mkdir -p $(REVB)
+	@cp -r rtl tb $(REVB)/
+	@for patch in $(REVB_PATCHES); do patch -s -p1 -d $(REVB) < $$patch || exit 1; done
+	@for file in $$(python3 -c 'import json; print(" ".join(json.load(open("designs/trk_part.json"))["files"]))'); do \
+	  cmp -s $$file $(REVB)/$$file || { echo "failed: the patches change $$file, which the partition elaborates"; exit 1; }; done
+	@touch $@
+
+synth-revision-b: $(ECO3)/synth.v
+	@cat $(ECO3)/synth.counts
+
+$(ECO3)/synth.digest: $(REVB)/copy.done FORCE
+	$(call digest,$(REVB_JSON) $(call sources,$(REVB_JSON)) $(TOP_SDC) tools/synth.tcl,$(TOP_MACROS) trk_part)
+
+$(ECO3)/synth.v: $(ECO3)/synth.digest
+	@printf '%s\n' $(call sources,$(REVB_JSON)) > $(ECO3)/synth.files
+	$(call run_logged,env TOP=trk_top SOURCES=$(ECO3)/synth.files DEFINES="$(call defines,$(REVB_JSON))" BLACKBOXES=trk_part SDC=$(TOP_SDC) WINDOW_SDC= MACROS="$(TOP_MACROS)" OUT_DIR=$(ECO3) THREADS=$(THREADS) $(GATESYN) tools/synth.tcl,$(ECO3)/logs/1_synth.log)
