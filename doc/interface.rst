@@ -260,6 +260,37 @@ Top registers
      - 0
      - [8:0] beats held in the measurement buffer now, [24:16] the most held since reset
 
+Revision B
+~~~~~~~~~~
+
+Revision B is the product's top after its first metal change (ECO 3). Ports, timing and every other register are as above. Three registers differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Revision A
+     - Revision B
+   * - 0x000
+     - ``ID``
+     - 0x54524B01
+     - 0x54524B02
+   * - 0x004
+     - ``EPOCH_PERIOD``
+     - Loaded by any top write that the decode accepts, which is only this one
+     - Loaded only by a write to 0x004
+   * - 0x058
+     - ``MEAS_LEVEL``
+     - RO, a write is answered with SLVERR
+     - A write is answered with OKAY and sets the most-held field to the beats held at that moment
+
+A write to ``MEAS_LEVEL`` needs all four strobes, like any other write; its data is ignored. It sets [24:16] to the value that [8:0] holds in the ``core_clk`` cycle in which the core domain takes the write, and changes neither [8:0] nor any other register. From the next cycle on the field again follows the peak, so the processor can measure the buffer's peak over an interval of its choice by writing at the start and reading at the end. The B response follows the write's effect, so a read issued after the response sees it.
+
+- A beat written into the buffer or sent on the east port in the same cycle as the write is not yet counted: the field takes the level before that beat. A beat written then raises the field one cycle later, if the level then exceeds it.
+- A write with the buffer empty sets the field to 0.
+- A write accepted while the core domain is in reset, or before a core reset that comes ahead of its service, is answered with SLVERR and has no effect. A core reset clears the field to 0.
+
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
