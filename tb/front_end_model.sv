@@ -88,6 +88,11 @@ module front_end_model (
       wait (running[lane]);
       forever begin
         #(next_rise_ns[lane] - $realtime);
+        // A restart can move the rise later while the lane waits for the earlier one. The 1 ps margin
+        // covers the rounding of a delay to the time step.
+        while (next_rise_ns[lane] - $realtime > 0.001) begin
+          #(next_rise_ns[lane] - $realtime);
+        end
         clock[lane] = 1'b1;
         rising_edges[lane]++;
         last_rise_ns[lane] = $realtime;
@@ -218,9 +223,16 @@ module front_end_model (
     sky = 1'b1;
   endtask
 
+  // A running lane is restarted no earlier than the rise it already waits for. That rise also lies past
+  // any launch in progress, so the lane never needs a delay that ends before the present time.
   task automatic start_clock(input int lane, input real first_rise_ns);
-    next_rise_ns[lane] = first_rise_ns;
-    anchor_ns[lane] = first_rise_ns;
+    real rise_ns;
+    rise_ns = first_rise_ns;
+    if (running[lane] && rise_ns < next_rise_ns[lane]) begin
+      rise_ns = next_rise_ns[lane];
+    end
+    next_rise_ns[lane] = rise_ns;
+    anchor_ns[lane] = rise_ns;
     anchor_edges[lane] = rising_edges[lane] + 1;
     running[lane] = 1'b1;
   endtask
