@@ -120,7 +120,7 @@ $(TOP)/synth.v: $(TOP)/synth.digest
 FINAL_VIEWS := $(PART)/views
 TOP_LAYOUT_GOALS := cts-top global-route-top route-top final-top gds-top layout-top flat-top runs-layout \
 	signoff reports reports-gray reports-flat reports-clock-tree reports-floorplan reports-ir lane-latency \
-	reports-paths deskew-netlist handoff handoff-% eco1 final-eco1 gds-eco1 flat-eco1 layout-eco1 scan-shift four-state lane-latency-self-test window-self-test reports-eco1 eco2 eco2-top signoff-eco2 reports-eco2
+	reports-paths deskew-netlist handoff handoff-% eco1 final-eco1 gds-eco1 flat-eco1 layout-eco1 scan-shift four-state lane-latency-self-test window-self-test reports-eco1 eco2 eco2-top eco3 revision-b-proof signoff-eco2 reports-eco2
 ifneq ($(filter $(TOP_LAYOUT_GOALS) $(BUILD)/reports/%,$(MAKECMDGOALS)),)
 TOP_VIEWS ?= $(FINAL_VIEWS)
 endif
