@@ -14,7 +14,7 @@ set drc_file [open $stage_dir/6_route.drc.txt]
 set drc_count [regexp -all -line {^violation type} [read $drc_file]]
 close $drc_file
 set antenna_violations [check_antennas -report_file $stage_dir/6_route.antenna.txt]
-set wiring_faults [check_wiring]
+set wiring_faults [check_wiring -verbose]
 
 set report [open $stage_dir/6_route.report.txt w]
 puts $report "router checker violations $drc_count"

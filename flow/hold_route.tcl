@@ -1,9 +1,9 @@
 # ROUTE A FEW NETS WITH THE REST HELD
-# Reads a scratch DEF in which every other net is special wiring, routes the
-# listed nets within ROUTE_LAYERS and writes the result. The router's antenna
-# cure stays off; check_antennas judges the spliced layout.
+# Reads a scratch DEF in which every other net is special wiring, routes its
+# regular nets within ROUTE_LAYERS and writes the result. The router's
+# antenna cure stays off; check_antennas judges the spliced layout.
 source flow/setup.tcl
-foreach name {SCRATCH_DEF ROUTE_NETS ROUTE_LAYERS ROUTED_DEF} {
+foreach name {SCRATCH_DEF ROUTE_LAYERS ROUTED_DEF} {
   if {![info exists ::env($name)]} {
     error "hold_route: $name is not set"
   }
@@ -13,10 +13,18 @@ source flow/layout.tcl
 source flow/$level.tcl
 apply_routing_layers
 
-set net_file [open $::env(ROUTE_NETS)]
-set route_nets [read $net_file]
-close $net_file
+set route_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} {
+    lappend route_nets [$net getName]
+  }
+}
+puts "hold_route: [llength $route_nets] nets to route"
 set_net_routing -layers $::env(ROUTE_LAYERS) [get_nets $route_nets]
 global_route
-detailed_route -output_drc $::env(ROUTED_DEF).drc.txt -skip_antennas
+set seed 0
+if {[info exists ::env(ROUTE_SEED)]} {
+  set seed $::env(ROUTE_SEED)
+}
+detailed_route -output_drc $::env(ROUTED_DEF).drc.txt -skip_antennas -or_seed $seed
 write_def $::env(ROUTED_DEF)
