@@ -91,13 +91,13 @@ TECH_LEF := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 # $(1) stage folder, $(2) its environment, $(3) the edit's name, $(4) layers,
 # $(5) the edited DEF whose listed nets are routed
 define held_route
-$(call run_logged,python3 scripts/def_hold.py scratch --def $(5) --start $(6) --nets $(1)/6_$(3).nets --lef $(CELL_LEFS) --out $(1)/6_$(3)_scratch.def,$(1)/logs/6_$(3)_scratch.log)
+$(call run_logged,python3 scripts/def_hold.py scratch --def $(5) --joints $(5).joints --start $(6) --nets $(1)/6_$(3).nets --lef $(CELL_LEFS) --out $(1)/6_$(3)_scratch.def,$(1)/logs/6_$(3)_scratch.log)
 $(call run_logged,env $(2) SCRATCH_DEF=$(1)/6_$(3)_scratch.def ROUTE_LAYERS=$(4) ROUTED_DEF=$(1)/6_$(3)_routed.def $(LAYPNR) flow/hold_route.tcl,$(1)/logs/6_$(3)_route.log)
 $(call run_logged,python3 scripts/def_hold.py splice --def $(5) --routed $(1)/6_$(3)_routed.def --nets $(1)/6_$(3).nets --require-routed --out $(1)/6_$(3)_spliced.def,$(1)/logs/6_$(3)_splice.log)
 endef
 
 $(PART_ECO2)/6_route.digest: $(PART)/final.odb FORCE
-	$(call digest,$(PART)/final.odb $(PART_SDC) $(FLOW_SCRIPTS) flow/trk_part.tcl flow/eco2.tcl flow/trk_part.spares.tcl $(HELD_ROUTE_SCRIPTS),$(PART_MACROS))
+	$(call digest,$(PART)/final.odb $(PART_SDC) $(FLOW_SCRIPTS) flow/trk_part.tcl flow/eco2.tcl flow/trk_part.spares.tcl scripts/def_hold.py,$(PART_MACROS))
 
 $(PART_ECO2)/6_route.odb: $(PART_ECO2)/6_route.digest
 	$(call run_logged,python3 scripts/def_hold.py covered --def $(PART)/final.def --lef $(CELL_LEFS) --layer Metal1 --out $(PART_ECO2)/6_eco2.covered,$(PART_ECO2)/logs/6_eco2_covered.log)
@@ -126,7 +126,7 @@ $(PART_ECO2_VIEWS)/trk_part_%.lib: $(PART_ECO2_VIEWS)/views.digest
 $(PART_ECO2_VIEWS)/trk_part.lef: $(PART_ECO2_VIEWS)/trk_part_slow.lib
 
 $(TOP_ECO2)/6_route.digest: $(ECO)/final.odb $(foreach corner,$(VIEW_CORNERS),$(PART_ECO2_VIEWS)/trk_part_$(corner).lib) FORCE
-	$(call digest,$(ECO)/final.odb $(foreach corner,$(VIEW_CORNERS),$(PART_ECO2_VIEWS)/trk_part_$(corner).lib) $(PART_ECO2_VIEWS)/trk_part.lef $(TOP_SDC) $(ECO_WINDOW) $(FLOW_SCRIPTS) flow/trk_top.tcl flow/eco2.tcl flow/trk_top.spares.tcl $(HELD_ROUTE_SCRIPTS),$(TOP_MACROS))
+	$(call digest,$(ECO)/final.odb $(foreach corner,$(VIEW_CORNERS),$(PART_ECO2_VIEWS)/trk_part_$(corner).lib) $(PART_ECO2_VIEWS)/trk_part.lef $(TOP_SDC) $(ECO_WINDOW) $(FLOW_SCRIPTS) flow/trk_top.tcl flow/eco2.tcl flow/trk_top.spares.tcl scripts/def_hold.py,$(TOP_MACROS))
 
 $(TOP_ECO2)/6_route.odb: $(TOP_ECO2)/6_route.digest
 	$(call run_logged,python3 scripts/def_hold.py covered --def $(ECO)/final.def --lef $(CELL_LEFS) --layer Metal1 --out $(TOP_ECO2)/6_eco2.covered,$(TOP_ECO2)/logs/6_eco2_covered.log)
@@ -194,8 +194,10 @@ $(ECO3)/synth.v: $(ECO3)/synth.digest
 # the new branches routed with every other net held as special wiring, and
 # the result spliced in and compared with the start, net by net.
 ECO3_PATCH := eco/revision_b.patch.json
-# Nets of the patch that take a spare diode against the antenna rule
+# Nets of the patch that take a spare diode against the antenna rule, and
+# spares that the mapping leaves alone, each with its reason
 ECO3_DIODES := eco/revision_b.diodes
+ECO3_AVOID := eco/revision_b.avoid
 ECO3_ENV = LEVEL=trk_top STAGE_DIR=$(ECO3) SDC=$(TOP_SDC) WINDOW_SDC="$(ECO_WINDOW)" MACROS="$(TOP_MACROS)" BLOCKS=trk_part BLOCK_DIR=$(PART_ECO2_VIEWS)
 ECO3_LAYERS := Metal1-Metal3
 
@@ -205,10 +207,10 @@ eco3: $(ECO3)/final.gds $(ECO3)/flat.report.txt
 	@cat $(ECO3)/eco3.report.txt $(ECO3)/eco3.timing.txt $(ECO3)/6_route.report.txt
 
 $(ECO3)/6_route.digest: $(TOP_ECO2)/final.odb FORCE
-	$(call digest,$(TOP_ECO2)/final.odb $(TOP_ECO2)/final.def $(TOP_ECO2)/final.spef $(ECO3_PATCH) $(ECO3_DIODES) $(foreach corner,$(VIEW_CORNERS),$(PART_ECO2_VIEWS)/trk_part_$(corner).lib) $(TOP_SDC) $(ECO_WINDOW) $(FLOW_SCRIPTS) flow/trk_top.tcl flow/eco3.tcl scripts/eco3_map.py $(HELD_ROUTE_SCRIPTS),$(TOP_MACROS) $(ECO3_LAYERS))
+	$(call digest,$(TOP_ECO2)/final.odb $(TOP_ECO2)/final.def $(TOP_ECO2)/final.spef $(ECO3_PATCH) $(ECO3_DIODES) $(ECO3_AVOID) $(foreach corner,$(VIEW_CORNERS),$(PART_ECO2_VIEWS)/trk_part_$(corner).lib) $(TOP_SDC) $(ECO_WINDOW) $(FLOW_SCRIPTS) flow/trk_top.tcl flow/eco3.tcl scripts/eco3_map.py $(HELD_ROUTE_SCRIPTS),$(TOP_MACROS) $(ECO3_LAYERS))
 
 $(ECO3)/6_route.odb: $(ECO3)/6_route.digest
-	$(call run_logged,python3 scripts/eco3_map.py --patch $(ECO3_PATCH) --diodes $(ECO3_DIODES) --def $(TOP_ECO2)/final.def --lef $(CELL_LEFS) --edits $(ECO3)/6_eco3.edits.tcl --nets $(ECO3)/6_eco3.nets --moves $(ECO3)/6_eco3.moves --reroute $(ECO3)/6_eco3.reroute --report $(ECO3)/eco3.report.txt,$(ECO3)/logs/6_eco3_map.log)
+	$(call run_logged,python3 scripts/eco3_map.py --patch $(ECO3_PATCH) --diodes $(ECO3_DIODES) --avoid $(ECO3_AVOID) --def $(TOP_ECO2)/final.def --lef $(CELL_LEFS) --edits $(ECO3)/6_eco3.edits.tcl --nets $(ECO3)/6_eco3.nets --moves $(ECO3)/6_eco3.moves --reroute $(ECO3)/6_eco3.reroute --report $(ECO3)/eco3.report.txt,$(ECO3)/logs/6_eco3_map.log)
 	$(call run_logged,env $(ECO3_ENV) CORNERS="slow fast" START_DIR=$(TOP_ECO2) EDITS=$(ECO3)/6_eco3.edits.tcl ROUTE_NETS=$(ECO3)/6_eco3.nets $(LAYPNR) flow/eco3.tcl,$(ECO3)/logs/6_eco3.log)
 	$(call run_logged,python3 scripts/def_hold.py cut --def $(ECO3)/6_eco3_place.def --moves $(ECO3)/6_eco3.moves --reroute $(ECO3)/6_eco3.reroute --lef $(CELL_LEFS) --out $(ECO3)/6_eco3_cut.def,$(ECO3)/logs/6_eco3_cut.log)
 	$(call held_route,$(ECO3),$(ECO3_ENV),eco3,$(ECO3_LAYERS),$(ECO3)/6_eco3_cut.def,$(TOP_ECO2)/final.def)
@@ -216,6 +218,8 @@ $(ECO3)/6_route.odb: $(ECO3)/6_route.digest
 	$(call run_logged,python3 scripts/def_hold.py compare --start $(TOP_ECO2)/final.def --def $(ECO3)/6_eco3_spliced.def --cut $(ECO3)/6_eco3_cut.def --reroute $(ECO3)/6_eco3.reroute --nets $(ECO3)/6_eco3.changed --lef $(CELL_LEFS),$(ECO3)/logs/6_eco3_compare.log)
 	@cp $(ECO3)/logs/6_eco3_compare.log $(ECO3)/eco3.nets.txt
 	$(call run_logged,env $(ECO3_ENV) ROUTE_DEF=$(ECO3)/6_eco3_spliced.def $(LAYPNR) flow/eco_wires.tcl,$(ECO3)/logs/6_eco3_wires.log)
+	@if grep -E '^[A-Z][A-Za-z]+ [^ ]+ (Metal|Via|TopMetal|TopVia)' $(ECO3)/logs/6_eco3_wires.log | grep -v '^Loop '; then \
+	  echo "failed: wiring faults other than loops, see $(ECO3)/logs/6_eco3_wires.log"; rm -f $@; exit 1; fi
 
 $(ECO3)/final.digest: $(ECO3)/6_route.odb FORCE
 	$(call digest,$(ECO3)/6_route.odb $(TOP_SDC) $(ECO_WINDOW) $(EXTRACTION_RULES) $(call LAYOUT_SCRIPTS,trk_top) flow/final.tcl,$(TOP_MACROS))

@@ -118,9 +118,13 @@ $(TOP)/synth.v: $(TOP)/synth.digest
 # the top's floorplan and placement read those views too; otherwise the placed
 # views, as in CI.
 FINAL_VIEWS := $(PART)/views
+# The routed partition that the own checks and the hand-off read: the
+# product's by default, PART_FINAL=build/trk_part_eco2 for ECO 2's.
+PART_FINAL ?= $(PART)
+PART_FINAL_VIEWS ?= $(PART_FINAL)/views
 TOP_LAYOUT_GOALS := cts-top global-route-top route-top final-top gds-top layout-top flat-top runs-layout \
 	signoff reports reports-gray reports-flat reports-clock-tree reports-floorplan reports-ir lane-latency \
-	reports-paths deskew-netlist handoff handoff-% eco1 final-eco1 gds-eco1 flat-eco1 layout-eco1 scan-shift four-state lane-latency-self-test window-self-test reports-eco1 eco2 eco2-top eco3 revision-b-proof signoff-eco2 reports-eco2
+	reports-paths deskew-netlist handoff handoff-% eco1 final-eco1 gds-eco1 flat-eco1 layout-eco1 scan-shift four-state lane-latency-self-test window-self-test reports-eco1 eco2 eco2-top eco3 revision-b-proof spares-check own-checks-eco2 own-checks-eco3
 ifneq ($(filter $(TOP_LAYOUT_GOALS) $(BUILD)/reports/%,$(MAKECMDGOALS)),)
 TOP_VIEWS ?= $(FINAL_VIEWS)
 endif

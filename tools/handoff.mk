@@ -35,7 +35,7 @@ handoff-files: $(HANDOFF_FILES) handoff-pins-compare
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --expect $(HANDOFF_FILES) --out $(HANDOFF)/MANIFEST.txt
 
 # LAYOUT AND NETLISTS
-$(HANDOFF_PART)/trk_part.gds: $(PART)/final.gds scripts/handoff_gds.py
+$(HANDOFF_PART)/trk_part.gds: $(PART_FINAL)/final.gds scripts/handoff_gds.py
 	@mkdir -p $(dir $@)
 	python3 scripts/handoff_gds.py --gds $< --top trk_part --out $@
 
@@ -43,17 +43,17 @@ $(HANDOFF_TOP)/trk_top.gds: $(TOP_FINAL)/final.gds scripts/handoff_gds.py
 	@mkdir -p $(dir $@)
 	python3 scripts/handoff_gds.py --gds $< --top trk_top --partition trk_part --instances 4 --out $@
 
-$(HANDOFF_PART)/trk_part.v: $(PART)/final.odb
+$(HANDOFF_PART)/trk_part.v: $(PART_FINAL)/final.odb
 	@mkdir -p $(dir $@)
-	cp $(PART)/final.v $@
+	cp $(PART_FINAL)/final.v $@
 
-$(HANDOFF_TOP)/trk_top.v: $(TOP_FINAL)/final.odb $(PART)/final.odb scripts/handoff_netlist.py
+$(HANDOFF_TOP)/trk_top.v: $(TOP_FINAL)/final.odb $(PART_FINAL)/final.odb scripts/handoff_netlist.py
 	@mkdir -p $(dir $@)
-	python3 scripts/handoff_netlist.py --top $(TOP_FINAL)/final.v --partition $(PART)/final.v --instances 4 --out $@
+	python3 scripts/handoff_netlist.py --top $(TOP_FINAL)/final.v --partition $(PART_FINAL)/final.v --instances 4 --out $@
 
 # PARASITICS
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART)/trk_part_$(corner).spef) &: $(PART)/final.odb scripts/handoff_spef.py
-	python3 scripts/handoff_spef.py --spef $(PART)/final.spef --level trk_part --out $(HANDOFF_PART)
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART)/trk_part_$(corner).spef) &: $(PART_FINAL)/final.odb scripts/handoff_spef.py
+	python3 scripts/handoff_spef.py --spef $(PART_FINAL)/final.spef --level trk_part --out $(HANDOFF_PART)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/trk_top_$(corner).spef) &: $(TOP_FINAL)/final.odb scripts/handoff_spef.py
 	python3 scripts/handoff_spef.py --spef $(TOP_FINAL)/final.spef --level trk_top --out $(HANDOFF_TOP)
@@ -61,8 +61,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/trk_top_$(corner).spef) &: $(
 # LEF AND LIBERTY
 # One corner a session, each on its own corner's parasitics; the LEF comes
 # with the slow one.
-$(HANDOFF_PART)/trk_part_%.lib: $(HANDOFF_PART)/trk_part_%.spef $(PART)/final.odb $(PART_SDC) $(FLOW_SCRIPTS) flow/handoff_views.tcl
-	$(call run_logged,env $(PART_ENV) CORNER=$* SPEF=$< OUT_DIR=$(HANDOFF_PART) WORK_DIR=$(HANDOFF_WORK)/views $(HANDOFF_LAYPNR) flow/handoff_views.tcl,$(HANDOFF_WORK)/logs/views_trk_part_$*.log)
+$(HANDOFF_PART)/trk_part_%.lib: $(HANDOFF_PART)/trk_part_%.spef $(PART_FINAL)/final.odb $(PART_SDC) $(FLOW_SCRIPTS) flow/handoff_views.tcl
+	$(call run_logged,env $(PART_ENV) STAGE_DIR=$(PART_FINAL) CORNER=$* SPEF=$< OUT_DIR=$(HANDOFF_PART) WORK_DIR=$(HANDOFF_WORK)/views $(HANDOFF_LAYPNR) flow/handoff_views.tcl,$(HANDOFF_WORK)/logs/views_trk_part_$*.log)
 
 $(HANDOFF_PART)/trk_part.lef: $(HANDOFF_PART)/trk_part_slow.lib
 
@@ -90,7 +90,7 @@ $(HANDOFF_TOP)/trk_top.%.sdc: constraints/trk_top.%.sdc $(TOP_WINDOW) $(HANDOFF_
 HANDOFF_REPORT_RUNS := $(HANDOFF_WORK)/reports/gray_part_slow.txt $(HANDOFF_WORK)/reports/gray_part_fast.txt \
   $(HANDOFF_WORK)/reports/flat_func_slow.txt $(HANDOFF_WORK)/reports/flat_func_fast.txt
 
-$(foreach report,$(HANDOFF_REPORTS),$(HANDOFF)/reports/$(report).txt) &: $(PART)/final.odb $(TOP_FINAL)/final.odb
+$(foreach report,$(HANDOFF_REPORTS),$(HANDOFF)/reports/$(report).txt) &: $(PART_FINAL)/final.odb $(TOP_FINAL)/final.odb
 	$(MAKE) --no-print-directory REPORTS=$(HANDOFF_WORK)/reports $(HANDOFF_REPORT_RUNS)
 	$(MAKE) --no-print-directory lane-latency
 	@mkdir -p $(HANDOFF)/reports

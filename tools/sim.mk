@@ -8,21 +8,21 @@ SIMULATE = poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --t
 
 # Every chain of the routed partition, then of the routed top that the own
 # checks judge, with the partition netlist in all four places.
-scan-shift: $(PART)/final.odb $(TOP_FINAL)/final.odb
-	python3 tests/scan_shift/run.py --simulator '$(SIMULATE)' --level part --part-dir $(PART) --part-netlist $(PART)/final.v
-	python3 tests/scan_shift/run.py --simulator '$(SIMULATE)' --level top --part-dir $(PART) --top-dir $(TOP) --part-netlist $(PART)/final.v --top-netlist $(TOP_FINAL)/final.v
+scan-shift: $(PART_FINAL)/final.odb $(TOP_FINAL)/final.odb
+	python3 tests/scan_shift/run.py --simulator '$(SIMULATE)' --level part --part-dir $(PART) --part-netlist $(PART_FINAL)/final.v
+	python3 tests/scan_shift/run.py --simulator '$(SIMULATE)' --level top --part-dir $(PART) --top-dir $(TOP) --part-netlist $(PART_FINAL)/final.v --top-netlist $(TOP_FINAL)/final.v
 
 # The top from its RTL, the routed partition, and the routed top with the
 # partition netlist.
-four-state: $(PART)/final.odb $(TOP_FINAL)/final.odb
+four-state: $(PART_FINAL)/final.odb $(TOP_FINAL)/final.odb
 	python3 tests/four_state/run.py --simulator '$(SIMULATE)' --level top --design $(TOP_JSON)
-	python3 tests/four_state/run.py --simulator '$(SIMULATE)' --level part --design $(TOP_JSON) --netlist $(PART)/final.v
-	python3 tests/four_state/run.py --simulator '$(SIMULATE)' --level top --design $(TOP_JSON) --netlist $(PART)/final.v --top-netlist $(TOP_FINAL)/final.v
+	python3 tests/four_state/run.py --simulator '$(SIMULATE)' --level part --design $(TOP_JSON) --netlist $(PART_FINAL)/final.v
+	python3 tests/four_state/run.py --simulator '$(SIMULATE)' --level top --design $(TOP_JSON) --netlist $(PART_FINAL)/final.v --top-netlist $(TOP_FINAL)/final.v
 
 # Deskew runs of the top bench on the routed top that the own checks judge, with the routed partition in
 # all four places.
 SIMULATE_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top {top} {files} {plusargs}
 
 .PHONY: deskew-netlist
-deskew-netlist: $(PART)/final.odb $(TOP_FINAL)/final.odb
-	python3 tests/final_netlist/run.py --simulator '$(SIMULATE_NETLIST)' --design $(TOP_JSON) --top-netlist $(TOP_FINAL)/final.v --part-netlist $(PART)/final.v --build $(CHECKS)/final_netlist
+deskew-netlist: $(PART_FINAL)/final.odb $(TOP_FINAL)/final.odb
+	python3 tests/final_netlist/run.py --simulator '$(SIMULATE_NETLIST)' --design $(TOP_JSON) --top-netlist $(TOP_FINAL)/final.v --part-netlist $(PART_FINAL)/final.v --build $(CHECKS)/final_netlist
