@@ -119,11 +119,11 @@ ci-layout-level:
 REPORTS ?= $(CHECKS)/reports
 STA := sta -no_init -no_splash -threads 4 -exit
 ALL_MACROS := $(TOP_MACROS) $(filter-out $(TOP_MACROS),$(PART_MACROS))
-ROUTED := $(PART)/final.odb $(TOP_FINAL)/final.odb
+ROUTED := $(PART_FINAL)/final.odb $(TOP_FINAL)/final.odb
 # The flat timing reads the window after the top's constraints, and holds the
 # top's own hold paths to OWN_HOLD_MIN at every corner.
 OWN_HOLD_MIN ?= 0.1
-FLAT_ENV = TOP_NETLIST=$(TOP_FINAL)/final.v TOP_SPEF=$(TOP_FINAL)/final.spef PART_NETLIST=$(PART)/final.v PART_SPEF=$(PART)/final.spef MACROS="$(ALL_MACROS)" WINDOW_SDC="$(TOP_WINDOW)" OWN_HOLD_MIN=$(OWN_HOLD_MIN)
+FLAT_ENV = TOP_NETLIST=$(TOP_FINAL)/final.v TOP_SPEF=$(TOP_FINAL)/final.spef PART_NETLIST=$(PART_FINAL)/final.v PART_SPEF=$(PART_FINAL)/final.spef MACROS="$(ALL_MACROS)" WINDOW_SDC="$(TOP_WINDOW)" OWN_HOLD_MIN=$(OWN_HOLD_MIN)
 mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 # The functional sessions also measure the Gray buses of every partition.
@@ -137,8 +137,8 @@ reports: reports-gray reports-flat reports-clock-tree reports-floorplan reports-
 # Gray buses of the partition alone.
 reports-gray: $(REPORTS)/gray_part_slow.txt $(REPORTS)/gray_part_fast.txt
 
-$(REPORTS)/gray_part_%.txt: $(PART)/final.odb FORCE
-	$(call run_logged,env CORNER=$* MACROS="$(PART_MACROS)" NETLIST=$(PART)/final.v SPEF=$(PART)/final.spef SDC=$(PART_SDC) GRAY_REPORT=$@ $(STA) scripts/gray_bus.tcl,$(REPORTS)/logs/gray_part_$*.log)
+$(REPORTS)/gray_part_%.txt: $(PART_FINAL)/final.odb FORCE
+	$(call run_logged,env CORNER=$* MACROS="$(PART_MACROS)" NETLIST=$(PART_FINAL)/final.v SPEF=$(PART_FINAL)/final.spef SDC=$(PART_SDC) GRAY_REPORT=$@ $(STA) scripts/gray_bus.tcl,$(REPORTS)/logs/gray_part_$*.log)
 	@cat $@
 
 reports-flat: $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/flat_$(mode)_$(corner).txt))
@@ -156,12 +156,12 @@ reports-clock-tree: $(TOP_FINAL)/flat.report.txt
 	@cat $(REPORTS)/clock_trees.txt
 
 reports-floorplan: $(ROUTED)
-	$(call run_logged,python3 scripts/targets.py floorplan --part-def $(PART)/final.def --part-start $(PART)/2_floorplan.def --top-def $(TOP_FINAL)/final.def --lef $(FINAL_VIEWS)/trk_part.lef,$(REPORTS)/floorplan.txt)
+	$(call run_logged,python3 scripts/targets.py floorplan --part-def $(PART_FINAL)/final.def --part-start $(PART)/2_floorplan.def --top-def $(TOP_FINAL)/final.def --lef $(PART_FINAL_VIEWS)/trk_part.lef,$(REPORTS)/floorplan.txt)
 	@cat $(REPORTS)/floorplan.txt
 
 # Sign-off's figures where its runs hold them, else sessions of its own.
-reports-ir: $(ROUTED) $(FINAL_VIEWS)/trk_part_typ.lib
-	$(call run_logged,python3 scripts/ir_share.py --build $(BUILD) --part $(notdir $(PART)) --top $(notdir $(TOP_FINAL)) --top-run $(if $(GRADE),trk_top$(grade_suffix),$(notdir $(TOP_FINAL))) --signoff $(BUILD)/signoff --out $(REPORTS)/ir,$(REPORTS)/ir.txt)
+reports-ir: $(ROUTED) $(PART_FINAL_VIEWS)/trk_part_typ.lib
+	$(call run_logged,python3 scripts/ir_share.py --build $(BUILD) --part $(notdir $(PART_FINAL)) --top $(notdir $(TOP_FINAL)) --top-run $(if $(GRADE),trk_top$(grade_suffix),$(notdir $(TOP_FINAL))) --signoff $(BUILD)/signoff --out $(REPORTS)/ir,$(REPORTS)/ir.txt)
 	@cat $(REPORTS)/ir.txt
 
 # WORST PATHS
@@ -179,8 +179,8 @@ PATH_REPORTS := $(foreach level,trk_part trk_top,$(foreach mode,func shift,$(for
 reports-paths: $(PATH_REPORTS)
 	python3 scripts/worst_paths.py --reports $(PATHS_REPORTS) --notes $(PATHS_NOTES) --out $(PATHS_RECORD)
 
-$(PATHS_REPORTS)/trk_part_%.txt: $(PART)/final.odb FORCE
-	$(call run_logged,env LEVEL=trk_part MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) MACROS="$(PART_MACROS)" PART_NETLIST=$(PART)/final.v PART_SPEF=$(PART)/final.spef PART_SDC=constraints/trk_part.$(call mode_of,$*).sdc REPORT=$@ $(STA) scripts/worst_paths.tcl,$(PATHS_REPORTS)/logs/trk_part_$*.log)
+$(PATHS_REPORTS)/trk_part_%.txt: $(PART_FINAL)/final.odb FORCE
+	$(call run_logged,env LEVEL=trk_part MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) MACROS="$(PART_MACROS)" PART_NETLIST=$(PART_FINAL)/final.v PART_SPEF=$(PART_FINAL)/final.spef PART_SDC=constraints/trk_part.$(call mode_of,$*).sdc REPORT=$@ $(STA) scripts/worst_paths.tcl,$(PATHS_REPORTS)/logs/trk_part_$*.log)
 
 $(PATHS_REPORTS)/trk_top_%.txt: $(ROUTED) FORCE
 	$(call run_logged,env LEVEL=trk_top MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) $(FLAT_ENV) TOP_SDC=constraints/trk_top.$(call mode_of,$*).sdc PART_SDC=constraints/trk_part.$(call mode_of,$*).sdc REPORT=$@ $(STA) scripts/worst_paths.tcl,$(PATHS_REPORTS)/logs/trk_top_$*.log)
@@ -224,6 +224,26 @@ OWN_CHECKS := reports-gray reports-flat reports-clock-tree reports-floorplan rep
   lane-latency lane-latency-self-test window-self-test deskew-netlist handoff handoff-sdc-check
 # The window self-test and the ECO's paths judge release 1.0's top alone.
 GRADE_OWN_CHECKS := $(filter-out reports-eco1 window-self-test,$(OWN_CHECKS))
+# ECO 2 and revision B: the same checks on their layouts, each into a folder
+# of its own (build/eco2, build/eco3), with the spare groups' check on both
+# levels after ECO 2 and revision B's hand-off.
+ECO_OWN_CHECKS := reports-gray reports-flat reports-clock-tree reports-floorplan scan-shift four-state lane-latency deskew-netlist
+ECO2_MAKE = $(MAKE) --no-print-directory -k PART_FINAL=$(BUILD)/trk_part_eco2 TOP_FINAL=$(BUILD)/trk_top_eco2 CHECKS=$(BUILD)/eco2
+ECO3_MAKE = $(MAKE) --no-print-directory -k PART_FINAL=$(BUILD)/trk_part_eco2 TOP_FINAL=$(BUILD)/trk_top_eco3 CHECKS=$(BUILD)/eco3 TOP_JSON=designs/trk_top_eco3.json
+.PHONY: own-checks-eco2 own-checks-eco3 spares-check
+
+own-checks-eco2: spares-check
+	$(ECO2_MAKE) $(ECO_OWN_CHECKS)
+
+own-checks-eco3:
+	$(ECO3_MAKE) reports-flat reports-clock-tree scan-shift four-state deskew-netlist handoff handoff-sdc-check
+
+spares-check: $(BUILD)/trk_part_eco2/final.odb $(BUILD)/trk_top_eco2/final.odb
+	@mkdir -p $(BUILD)/eco2/reports
+	python3 scripts/spare_groups.py trk_part --def $(BUILD)/trk_part_eco2/final.def --out $(BUILD)/eco2/reports/spares_trk_part.txt > /dev/null
+	python3 scripts/spare_groups.py trk_top --def $(BUILD)/trk_top_eco2/final.def --lef $(BUILD)/trk_part_eco2/views/trk_part.lef --out $(BUILD)/eco2/reports/spares_trk_top.txt > /dev/null
+	@tail -n 1 $(BUILD)/eco2/reports/spares_trk_part.txt $(BUILD)/eco2/reports/spares_trk_top.txt
+
 SIGNOFF_LOGS := $(CHECKS)/logs/signoff
 SIGNOFF_THREADS ?= 4
 PRODUCT_CONFIGS := trk_part trk_top trk_top_eco1
@@ -283,11 +303,11 @@ window-self-test: $(PART)/final.odb $(TOP)/final.odb
 # The latency from each lane's own pin is judged, not only from the last lane
 # of a word. With the limit at 13 cycles, which every last lane meets, the
 # runs must fail on a lane's own pin.
-lane-latency: $(PART)/final.odb $(TOP_FINAL)/final.odb
-	python3 tests/lane_latency/run.py --netlist $(TOP_FINAL)/final.v --netlist $(PART)/final.v --design $(TOP_JSON) --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(CHECKS)/lane_latency --report $(CHECKS)/lane_latency/report.txt
+lane-latency: $(PART_FINAL)/final.odb $(TOP_FINAL)/final.odb
+	python3 tests/lane_latency/run.py --netlist $(TOP_FINAL)/final.v --netlist $(PART_FINAL)/final.v --design $(TOP_JSON) --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(CHECKS)/lane_latency --report $(CHECKS)/lane_latency/report.txt
 
-lane-latency-self-test: $(PART)/final.odb $(TOP_FINAL)/final.odb
-	@if python3 tests/lane_latency/run.py --netlist $(TOP_FINAL)/final.v --netlist $(PART)/final.v --design $(TOP_JSON) --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(CHECKS)/lane_latency_self_test --limit 13 --report $(CHECKS)/lane_latency_self_test/report.txt > /dev/null; then \
+lane-latency-self-test: $(PART_FINAL)/final.odb $(TOP_FINAL)/final.odb
+	@if python3 tests/lane_latency/run.py --netlist $(TOP_FINAL)/final.v --netlist $(PART_FINAL)/final.v --design $(TOP_JSON) --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(CHECKS)/lane_latency_self_test --limit 13 --report $(CHECKS)/lane_latency_self_test/report.txt > /dev/null; then \
 	  echo "failed: the lane latency passed at a limit of 13 cycles"; exit 1; fi
 	@grep -q "ERROR: .* latency from lane [0-3]'s pin .* over the limit of 13" $(CHECKS)/lane_latency_self_test/report.txt || \
 	  { echo "failed: the lane latency failed at 13 cycles, but not on a lane's own pin"; exit 1; }
