@@ -25,12 +25,21 @@
       "note": "Low for a read of offset 0x000 from idle. _01383_ is idle, read, address[11:4] zero and bit 3 clear. _01381_ adds bit 2 clear but also fires for lane 2 with reference_lane[1] set (ID bit 9), which _01383_ removes."
     },
     {
-      "name": "id_bit0",
-      "kind": "mux2_1",
+      "name": "id_bit0_in_n",
+      "kind": "inv_1",
       "inputs": {
-        "A0": "HIGH",
-        "A1": "_01106_",
-        "S": "revb_id_select_n"
+        "A": "_01106_"
+      },
+      "output": "revb_id_bit0_in_n",
+      "near": "u_top_regs",
+      "note": "Complement of read_data[0]'s inverted read value."
+    },
+    {
+      "name": "id_bit0",
+      "kind": "nand2_1",
+      "inputs": {
+        "A": "revb_id_select_n",
+        "B": "revb_id_bit0_in_n"
       },
       "output": "revb_id_bit0_n",
       "near": "u_top_regs",
@@ -38,39 +47,66 @@
     },
     {
       "name": "id_bit1",
-      "kind": "mux2_1",
+      "kind": "nand2_1",
       "inputs": {
-        "A0": "LOW",
-        "A1": "net3777",
-        "S": "revb_id_select_n"
+        "A": "revb_id_select_n",
+        "B": "net3777"
+      },
+      "output": "revb_id_bit1",
+      "near": "u_top_regs",
+      "note": "Read value of read_data[1] outside an ID read. Tapped where net3777 runs north past the groups to _08696_."
+    },
+    {
+      "name": "id_bit1_n",
+      "kind": "inv_1",
+      "inputs": {
+        "A": "revb_id_bit1"
       },
       "output": "revb_id_bit1_n",
       "near": "u_top_regs",
-      "note": "Inverted read value of read_data[1], held low on an ID read, so ID bit 1 reads 1. Tapped where net3777 runs north past the groups to _08696_."
+      "note": "Inverted read value of read_data[1], held low on an ID read, so ID bit 1 reads 1."
+    },
+    {
+      "name": "epoch_enable",
+      "kind": "nor2_1",
+      "inputs": {
+        "A": "revb_top_write_n",
+        "B": "net5503"
+      },
+      "output": "revb_epoch_enable",
+      "near": "u_top_regs",
+      "note": "Load of the 24 EPOCH_PERIOD flops: the top write while request_address[6] is 0. net5503 is the copy of request_address[6] that rebuffer5506 drives from (1867, 3402) to (1895, 2775) um."
     },
     {
       "name": "epoch_enable_n",
-      "kind": "mux2_1",
+      "kind": "inv_1",
       "inputs": {
-        "A0": "revb_top_write_n",
-        "A1": "HIGH",
-        "S": "net5503"
+        "A": "revb_epoch_enable"
       },
       "output": "_02377_",
       "near": "u_top_regs",
-      "note": "Active-low load of the 24 EPOCH_PERIOD flops: the top write, blocked while request_address[6] is 1. net5503 is the copy of request_address[6] that rebuffer5506 drives from (1867, 3402) to (1895, 2775) um."
+      "note": "Active-low load, on the net that the NAND3 drove before."
+    },
+    {
+      "name": "top_write",
+      "kind": "inv_1",
+      "inputs": {
+        "A": "revb_top_write_n"
+      },
+      "output": "revb_top_write",
+      "near": "u_top_regs",
+      "note": "The top write, active high."
     },
     {
       "name": "most_write_n",
-      "kind": "mux2_1",
+      "kind": "nand2_1",
       "inputs": {
-        "A0": "HIGH",
-        "A1": "revb_top_write_n",
-        "S": "net5503"
+        "A": "net5503",
+        "B": "revb_top_write"
       },
       "output": "revb_most_write_n",
       "near": "u_top_regs",
-      "note": "Low for a top write with request_address[6] set. Drives the run of about 250 um to the collector, where the mux's output stage is the buffer."
+      "note": "Low for a top write with request_address[6] set; drives the run of about 250 um to the collector."
     },
     {
       "name": "take_level_old_n",

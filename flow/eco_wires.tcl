@@ -23,6 +23,8 @@ puts $report "wiring faults $wiring_faults"
 close $report
 write_db $stage_dir/6_route.odb
 write_def $stage_dir/6_route.def
-if {$drc_count > 0 || $antenna_violations > 0 || $wiring_faults > 0} {
-  error "eco_wires: $drc_count router, $antenna_violations antenna and $wiring_faults wiring faults, see $stage_dir"
+# Loops of wire are listed but join nothing new; any other wiring fault fails
+# the stage in the make rule, which reads the list in the log.
+if {$drc_count > 0 || $antenna_violations > 0} {
+  error "eco_wires: $drc_count router and $antenna_violations antenna violations, see $stage_dir"
 }

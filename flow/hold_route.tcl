@@ -21,10 +21,18 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "hold_route: [llength $route_nets] nets to route"
 set_net_routing -layers $::env(ROUTE_LAYERS) [get_nets $route_nets]
+# Spare groups' tie nets keep to Metal1 and Metal2, as ECO 2 routed them,
+# which leaves Metal3 above the group to the patch's own nets.
+set tie_nets [lsearch -all -inline -regexp $route_nets {^spare_[0-9]+_(low|high)$}]
+if {$tie_nets ne {}} {
+  set_net_routing -layers Metal1-Metal2 [get_nets $tie_nets]
+}
 global_route
 set seed 0
 if {[info exists ::env(ROUTE_SEED)]} {
   set seed $::env(ROUTE_SEED)
 }
-detailed_route -output_drc $::env(ROUTED_DEF).drc.txt -skip_antennas -or_seed $seed
+# The patch's own nets go first and the tie nets give way.
+set signal_nets [lsearch -all -inline -not -regexp $route_nets {^spare_[0-9]+_(low|high)$}]
+detailed_route -output_drc $::env(ROUTED_DEF).drc.txt -skip_antennas -or_seed $seed -first_nets $signal_nets
 write_def $::env(ROUTED_DEF)

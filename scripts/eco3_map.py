@@ -89,6 +89,7 @@ def main():
     parser.add_argument("--moves", required=True, help="pins that leave a net: instance pin old net")
     parser.add_argument("--reroute", required=True, help="tie nets of the groups used, routed anew")
     parser.add_argument("--diodes", help="net and patch cell: the spare diode of the cell's group goes on the net")
+    parser.add_argument("--avoid", help="spares not to take, one a line, each with its reason after it")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -206,8 +207,13 @@ def main():
     def group_of(spare):
         return SPARE.match(spare).group(1)
 
+    avoided = {line[0] for line in def_hold.read_list(args.avoid)} if args.avoid else set()
+    for name in avoided:
+        if name not in placed:
+            fail(f"avoid: no spare {name}")
+
     def best_spare(cell, mapping):
-        taken = set(mapping.values())
+        taken = set(mapping.values()) | avoided
         shared = {}
         for spare in taken:
             shared[group_of(spare)] = shared.get(group_of(spare), 0) + 1
