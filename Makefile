@@ -53,16 +53,17 @@ help:
 
 # CONTINUOUS INTEGRATION
 # Two lanes side by side. The function lane runs the benches, coverage and
-# mutants of all four configurations at once, CI_THREADS each; the layout lane
-# runs on two threads the model, the deskew budget, and each product's
-# partition through placement with its equivalence, both placed levels' early
-# sign-off and the floorplan checks. Four times CI_THREADS and two fit the
-# machine's 15 cores. Each log is shown at the end, and CI fails if any failed.
-CI_THREADS ?= 3
+# mutants of all five configurations at once, three threads for each top and
+# two for each partition; the layout lane runs on two threads the model, the
+# deskew budget, the spare groups' self-test, and each product's partition
+# through placement with its equivalence, both placed levels' early sign-off
+# and the floorplan checks. The 13 and 2 threads fit the machine's 15 cores.
+# Each log is shown at the end, and CI fails if any failed.
 CI_LOGS := $(BUILD)/logs/ci
-# configuration:checks of the function lane, each into build/signoff/ci_<configuration>
-CI_FUNCTION := trk_top:lock,design,bench,coverage,mutants trk_top_g133:lock,design,bench,coverage,mutants \
-  trk_part:design,bench,coverage,mutants trk_part_g133:lock,design,bench,coverage,mutants
+# configuration:checks:threads of the function lane, each into build/signoff/ci_<configuration>
+CI_FUNCTION := trk_top:lock,design,bench,coverage,mutants:3 trk_top_g133:lock,design,bench,coverage,mutants:3 \
+  trk_top_eco3:lock,design,bench,coverage,mutants:3 \
+  trk_part:design,bench,coverage,mutants:2 trk_part_g133:lock,design,bench,coverage,mutants:2
 .PHONY: ci ci-function ci-layout ci-layout-level
 
 ci:
@@ -76,12 +77,13 @@ ci:
 	done; \
 	exit $$failed
 
-ci-function:
+# Revision B's configuration reads the patched copy of rtl/ and tb/.
+ci-function: revision-b
 	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/function_*.rc; \
 	for entry in $(CI_FUNCTION); do \
-	  config=$${entry%%:*}; checks=$${entry#*:}; \
+	  config=$${entry%%:*}; rest=$${entry#*:}; checks=$${rest%%:*}; threads=$${rest#*:}; \
 	  ( start=$$(date +%s); \
-	    signoff run signoff/$$config.toml --only $$checks -j $(CI_THREADS) --out build/signoff/ci_$$config \
+	    signoff run signoff/$$config.toml --only $$checks -j $$threads --out build/signoff/ci_$$config \
 	      > $(CI_LOGS)/function_$$config.log 2>&1; status=$$?; \
 	    echo "$$config: $$(( $$(date +%s) - start )) s" >> $(CI_LOGS)/function_$$config.log; \
 	    echo $$status > $(CI_LOGS)/function_$$config.rc ) & \
