@@ -45,9 +45,14 @@ def stitched_lengths(log, expected):
 
 
 def scan_flops(netlist):
+    """Scan flops of a netlist, less the spare groups' flops, whose clock is tied low until an ECO takes one."""
     if not netlist.is_file():
         raise Failure(f"no netlist {netlist}")
-    return len(re.findall(r"^\s*sg13g2_sdfrbpq_\d+\s", netlist.read_text(), re.MULTILINE))
+    names = re.findall(r"^\s*sg13g2_sdfrbpq_\d+\s+(\S+)", netlist.read_text(), re.MULTILINE)
+    spares = [name for name in names if name.lstrip("\\").startswith("spare_")]
+    if spares:
+        print(f"spare flops left out: {len(spares)}")
+    return len(names) - len(spares)
 
 
 def simulate(template, bench, files, plusargs, timeout):
