@@ -163,3 +163,68 @@ Release 1.2's records were read against its release verdicts, survivor by surviv
      - moderate
      - Release runs go in dependency order: each partition's release run first, and its tops' runs only after it has passed.
      - Release 1.3's release runs, in that order: both partitions passed, then their tops ran, and every top's DRC passed with its partition as a black box (``runs/release_1.3.rst``)
+
+Read of release 1.3
+-------------------
+
+Release 1.3's records were read, and two faults were found, numbered RV-04 and RV-05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-04
+     - Merged as ``+test=axi_reset,axi``, the ``axi`` part no longer caught control mutant 104 (bit 13 of partition 1's block count), which the separate ``axi`` run caught from a start at time zero. The other order stopped the simulator in the product's ``axi_reset`` part with "process resumed at an earlier simulation time".
+     - moderate
+     - The crash was the bench's: ``power_on`` restarted a running lane clock with its first rise set before the end of a launch in progress, so the lane's loop asked for a negative delay, which Verilator takes as a huge unsigned one. A running lane is now restarted no earlier than the rise it already waits for, and the lane loop waits again if a restart moves that rise later. The combined run takes the order ``+test=axi,axi_reset +seed=12,7``. Mutant 104 flips its bit on every core edge, so what a read sees depends on the parity of core cycles since reset; the ``axi`` part again starts at time zero.
+     - Both orders pass with no mutant on both products; on release 1.2's mutated tops the new order catches every mutant that either separate run caught (16 on the product, 14 on the grade, control 104 among them), with the fixed bench; every run of both top benches and the partition bench passes (the test plan, Runs)
+   * - RV-05
+     - Neither level held spare cells, so any functional change after tape-out needed new masks for every layer.
+     - serious
+     - ECO 2 adds spare groups to both levels' routed databases in an all-layer ECO; ECO 3 makes revision B in Metal1 to Metal3 alone (the plan, Spare cells and revision B).
+     - Sign-off of ``trk_part_eco2``, ``trk_top_eco2`` and ``trk_top_eco3`` with their frozen checks (``runs/eco2.rst``, ``runs/eco3.rst``)
+
+Review of spare cells and revision B
+------------------------------------
+
+The plan's section on spare cells and revision B was reviewed by working cases through it, with five faults found, DR-25 to DR-29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-25
+     - ``top_regs`` loads ``EPOCH_PERIOD`` on any top write that reaches it. With 0x058 writable, a write of 0 to ``MEAS_LEVEL`` would set the epoch period to 0, which acts as 4,096 cycles.
+     - serious
+     - Revision B loads ``EPOCH_PERIOD`` only on a top write with address bit 6 clear (0x004; the AXI decode passes only 0x004 and 0x058 as top writes), in the RTL patch and in ECO 3.
+     - The patched bench's ``axi`` part, whose EPOCH_PERIOD check follows a full-strobe ``MEAS_LEVEL`` write, and the ``revision_b`` test; both fail on a copy of the patched RTL that loads the epoch period on the ``MEAS_LEVEL`` write
+   * - DR-26
+     - Patching every register whose next state differs (61 in ``axi_regs``, nine most-held flops, 24 of ``EPOCH_PERIOD``) needs far more cells than the spares hold.
+     - serious
+     - The patch is chosen by hand at nets of the routed top after ECO 2 and counted in spare cells: 13 cells (five ``inv_1``, five ``nand2_1``, one ``nor2_1``, two ``mux2_1``) and six moved pins. ``make revision-b-proof`` proves the patched netlist equal to revision B's synthesized netlist and checks that the 18 groups within 100 um of ``axi_regs``, ``top_regs`` and ``meas_collector`` hold twice the count of each kind.
+     - ``make revision-b-proof`` (EQUIVALENT; reserve: 36 of 10 ``inv_1``, 36 of 10 ``nand2_1``, 36 of 2 ``nor2_1``, 18 of 4 ``mux2_1``); ``equiv`` of ``trk_top_eco3``
+   * - DR-27
+     - Changed nets routed whole, and tie nets routed freely, would change the held layers; the router moves neighbours' wires.
+     - serious
+     - ECO 2 routes the tie nets on Metal1 and Metal2 (``set_net_routing``); ECO 3 cuts moved pins off their old nets back to the nearest joint, keeps every other shape of a changed net, and routes only new branches, from those joints, in a scratch session from the DEF in which every other net is special wiring; the result is spliced in and compared net by net with the start.
+     - The spare-group check (tie nets on Metal1, Via1 and Metal2 only); ECO 3's net comparison (no shape lost, new wiring on Metal1 to Metal3 only); ``frozen`` of ``trk_top_eco3`` with Via3 and every layer above held
+   * - DR-28
+     - The new identity in ``trk_pkg`` would change a file that the partition elaborates, and ECO 2's top keeps the tops' mutant miss.
+     - serious
+     - ``ID`` is set in ``top_regs``; ``make revision-b`` fails if the patches change any file that the partition elaborates. ``trk_top_eco2`` keeps the tops' pending mutant row.
+     - ``levels`` of ``trk_top_eco3``; ``signoff/pending``
+   * - DR-29
+     - A new 11-literal decode on the ``axi_clk`` to ``core_clk`` crossing could not meet setup.
+     - serious
+     - The patch reuses terms that the netlist holds (the NAND3 of the top write, a repeated copy of address bit 6 near ``top_regs``, the read multiplexer's ID terms, the AXI decode's offset terms), so each new path adds one or two cells. Each is timed before routing on ECO 2's extracted database at both corners with the window; the worst new path keeps +1.342 ns of setup at the slow corner and +0.227 ns of hold at the fast corner, so no spare flop is needed and the write acts in the cycle in which the core takes it.
+     - ECO 3's pre-route timing (``build/trk_top_eco3/eco3.timing.txt``); ``slack`` of ``trk_top_eco3``; the flat timing with the window on revision B (``runs/eco3.rst``)

@@ -1,7 +1,7 @@
 Butternut-TRK verification plan
 ===============================
 
-The top-level testbench ``tb/trk_top_tb.sv`` is self-checking and is written from the plan and the interface note. Measurement records are checked bit for bit against the reference model in ``model/``. The bench runs in Verilator, in twelve runs, each with a watchdog, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. A run may name several tests (``+test=axi_reset,axi +seed=7,12``), which then follow one another in one simulation, each from its own power-on and with its own seed and checks; and the history run may name several cases on different lanes (``+case=history,history_mid``), which then run at once. The history run needs 33 ms of tracking and took 43.8 seconds (45.3 at 7.5 ns) on a lightly loaded machine, the other eleven 27 together, and its gate-level runs up to 275 s in release 1.3 (``runs/release_1.3.rst``, Bench times), so the bench no longer keeps under 40 seconds; it has no extra bench. The partition is signed off by a testbench of its own, described under Partition testbench.
+The top-level testbench ``tb/trk_top_tb.sv`` is self-checking and is written from the plan and the interface note. Measurement records are checked bit for bit against the reference model in ``model/``. The bench runs in Verilator, in twelve runs, each with a watchdog, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. A run may name several tests (``+test=axi,axi_reset +seed=12,7``), which then follow one another in one simulation, each from its own power-on and with its own seed and checks; and the history run may name several cases on different lanes (``+case=history,history_mid``), which then run at once. The history run needs 33 ms of tracking and took 43.8 seconds (45.3 at 7.5 ns) on a lightly loaded machine, the other eleven 27 together, and its gate-level runs up to 275 s in release 1.3 (``runs/release_1.3.rst``, Bench times), so the bench no longer keeps under 40 seconds; it has no extra bench. The partition is signed off by a testbench of its own, described under Partition testbench.
 
 Runs
 ----
@@ -30,8 +30,8 @@ Runs
    * - ``+test=core_reset``
      - Core reset alone in mid-traffic at its minimum length, AXI accesses in flight answered SLVERR, an access in the first cycle after it ends, every channel disabled until configured
      - DR-06, DR-11, case 6
-   * - ``+test=axi_reset,axi +seed=7,12``
-     - First ``axi_reset`` (seed 7): AXI reset alone at its minimum length in each cycle of a write and a read, an access in the first cycle after it ends. Then, from a power-on of its own, ``axi`` (seed 12): address decode, SLVERR and DECERR, write strobes, misaligned addresses, read-only registers, write and read ordering, data before address; band and pilot of every channel kept through control writes to the others. Until release 1.2 these were two runs, ``+test=axi_reset +seed=7`` and ``+test=axi +seed=12``; each keeps its checks and seed. The combination lost one catch: control mutant 104 (bit 13 of partition 1's block count), which ``axi`` caught when it started from time zero, survives it (``runs/release_1.3.rst``); the other order catches it but stops the simulator in the product's ``axi_reset`` part, so this stays an open weakness
+   * - ``+test=axi,axi_reset +seed=12,7``
+     - First ``axi`` (seed 12): address decode, SLVERR and DECERR, write strobes, misaligned addresses, read-only registers, write and read ordering, data before address; band and pilot of every channel kept through control writes to the others. Then, from a power-on of its own, ``axi_reset`` (seed 7): AXI reset alone at its minimum length in each cycle of a write and a read, an access in the first cycle after it ends. Until release 1.2 these were two runs; each keeps its checks and seed. In release 1.3 they ran the other way round, and control mutant 104 (bit 13 of partition 1's block count, which flips on every core edge) survived, because the ``axi`` part's reads then met the other parity of core cycles since reset; ``axi`` first starts at time zero again and catches it. This order used to stop the simulator in the product's ``axi_reset`` part ("process resumed at an earlier simulation time"): the second power-on restarted a running lane clock with a first rise before the end of a launch in progress, and the lane's loop asked for a negative delay. The front-end model now restarts a running lane no earlier than the rise it waits for. On release 1.2's mutated tops, with the fixed bench, this run catches every mutant that either separate run caught (16 on the product, 14 on the grade, control 104 among them); both orders pass with no mutant on both products. Revision B's bench adds ``revision_b`` (seed 14) to this run (Revision B, below)
      - DR-06, register rules
    * - ``+test=all_resets``
      - All resets together at their minimum lengths from a random start state, and in each cycle of a lane-to-core transfer
@@ -63,7 +63,7 @@ The mutant check counts an output in every cycle, valid or not, so the interface
 - ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` (``tb/axi_checker.sv``): 0, OKAY and OKAY from the third ``axi_clk`` sample of an AXI reset on (the reset reaches them through a two-stage synchronizer, as it does the ready outputs); a change only in the cycle in which ``s_axi_rvalid`` or ``s_axi_bvalid`` rises, with both codes equal there and ``s_axi_rdata`` 0 for a write response or an error; otherwise no change.
 - ``meas_data`` (``tb/record_checker.sv``): 0 in a core reset, and while ``meas_valid`` is low the last beat offered since the core reset. After a core reset it is not checked until the first beat.
 
-Each rule was seen to fail on a faulty copy of the RTL, built with the bench outside the project (the copies are not kept): with the collector's output register cleared whenever ``meas_valid`` falls, ``+test=workload`` failed with 40 errors, the first ``meas_data 0x0000000000000000 while meas_valid is low, not the last beat offered``; with a top register write sent through the grade's read state (``request_write`` taken as 0 in the condition of ``top_regs`` line 136, the top's failing case of the survivor proofs), ``+test=axi_reset,axi +seed=7,12`` at 7.5 ns failed in its ``axi`` part at the two top register writes, the first with ``write response begins with RDATA 0x00030d40, not 0``, the value of the written register.
+Each rule was seen to fail on a faulty copy of the RTL, built with the bench outside the project (the copies are not kept): with the collector's output register cleared whenever ``meas_valid`` falls, ``+test=workload`` failed with 40 errors, the first ``meas_data 0x0000000000000000 while meas_valid is low, not the last beat offered``; with a top register write sent through the grade's read state (``request_write`` taken as 0 in the condition of ``top_regs`` line 136, the top's failing case of the survivor proofs), ``+test=axi_reset,axi +seed=7,12`` at 7.5 ns (the order of release 1.3) failed in its ``axi`` part at the two top register writes, the first with ``write response begins with RDATA 0x00030d40, not 0``, the value of the written register.
 
 What the interface leaves free stays unchecked: the cycle in which a record leaves, its order against other partitions' records, and the values of ``aid_ready``, ``meas_valid`` and the ready outputs beyond their handshake rules, which the bench already checks.
 
@@ -84,6 +84,19 @@ The review's failing case for the grade's values (DR-18) is in ``+test=deskew +p
 At 7.5 ns and +100 ppm a sample is 3.2581 core cycles, close to 101/31, so the sample edges fall on only about 31 core-clock phases and the lane position's error spreads wider: a standard deviation of 0.0033 sample against 0.0003 at 8.503 ns, and lane-to-lane errors of -0.0072 to +0.0092 sample in the unit bench's random runs. ``tests/grade_values/deskew_budget.py`` sweeps the model from -100 to +100 ppm over every lane phase at both periods and sets the worst lane-to-lane error (0.0103 sample at 7.5 ns, 0.0050 at 8.503 ns) with the skew against the tie band (the plan, Deskew error budget). It fails when the total leaves the band, and was seen to fail with the band narrowed to 0.035 sample. It runs in CI with its unit tests.
 
 The lane unit bench at 7.5 ns has one more run, ``+ppm=100 +lane0_phase_ns=1.935984 +lane1_phase_ns=24.432234``, which puts the two lanes at the model's worst pair of phases for the first nine strobes. It measures 0.01013 sample between the lanes, against the model's 0.010131, and misses the bench's own lane-to-lane limit of 0.01 by 0.0003 sample. The run stays in as a listed miss, so ``make periods`` fails on it; the limit is tighter than the budget, which the grade keeps with its measured skew.
+
+Revision B
+----------
+
+Revision B's bench is ``tb/`` with ``eco/revision_b.tb.patch`` applied (``make revision-b`` builds the copy in ``build/revision_b``), and ``designs/trk_top_eco3.json`` runs it on the patched RTL. Only ``tb/trk_top_tb.sv`` changes. The existing checks take revision B's values (``ID`` 0x54524B02; a full-strobe write to ``MEAS_LEVEL`` is answered OKAY, and the EPOCH_PERIOD check that follows it in ``axi`` then also catches an epoch period loaded by that write), and every other check stays. The new test ``revision_b`` (seed 14) runs after ``axi`` and ``axi_reset`` in the AXI run, from the ports only, since the same bench runs on the gate-level netlists. It uses the backpressure case, whose two bursts of records leave gaps in which only the bench moves the buffer's level:
+
+- ``ID``; ``EPOCH_PERIOD`` unchanged by ``MEAS_LEVEL`` writes of random data and still loaded by writes to 0x004.
+- The most-held field after a write while draining one beat at a time (exact), while filling (between the levels read before and after, below the old peak), with the buffer full (256) and empty (0), and while draining with ``meas_ready`` random; every record of both bursts arrives.
+- Partial strobes (0x0, 0x1, 0x7, 0x8, 0xE) are answered with SLVERR and change nothing.
+- A write in the same cycle as a beat: 15 writes, each with one beat sent at another offset; a beat before the write's handshake must give the level after it, a beat after the response the level before it, either in between, and both results must occur (4 and 11, with 5 between).
+- Eight writes caught in flight by a core reset (at least one SLVERR) and one presented during a core reset (SLVERR if accepted inside it, OKAY after).
+
+Every run of the patched bench passes at 8.503 ns on the patched RTL (the AXI run with ``revision_b`` in 3.2 s, ``revision_b`` alone in 2.5 s). The new test fails on revision A's RTL (50 errors: ``ID``, the SLVERR answers, the field) and on faulty copies of the patched RTL that load ``EPOCH_PERIOD`` on the ``MEAS_LEVEL`` write, drop the write before the buffer, or accept a partial strobe at 0x058. Two faults pass it: the field set one cycle late, and the field taking the level after a beat of the same cycle. Both move the sweep's split (4/11 to 5/10), but both results still fall between the write's handshake and its response, and the interface note ties the timing to the cycle in which the core takes the write, which no port shows. This is a listed weakness: only a unit bench of the collector, or a check inside the design, could see it. Nor can the ports show whether a write during a core reset had an effect, since the reset clears the field anyway; the test checks the response and ``EPOCH_PERIOD`` there.
 
 Partition testbench
 -------------------
