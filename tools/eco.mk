@@ -261,3 +261,12 @@ revision-b-proof: $(ECO3)/synth.v $(TOP_ECO2)/final.odb $(ECO3_PATCH) scripts/re
 	@grep -o "Verdict: [A-Z-]*" $(REVB_PROOF)/eqcheck.log | head -1
 	python3 scripts/spare_groups.py trk_top --def $(TOP_ECO2)/final.def --lef $(PART_ECO2_VIEWS)/trk_part.lef --patch $(REVB_PROOF)/count.json --out $(REVB_PROOF)/spare_reserve.txt > /dev/null
 	@grep "reserve\|spare groups:" $(REVB_PROOF)/spare_reserve.txt
+
+# Every path through a net of revision B's change, on its routed and
+# extracted top, in both modes, slow and fast, with the clock pin window.
+.PHONY: reports-eco3
+reports-eco3: $(foreach mode,func shift,$(CHECKS)/reports/eco3_paths_$(mode).txt)
+
+$(CHECKS)/reports/eco3_paths_%.txt: $(ECO3)/final.odb scripts/new_paths.tcl
+	$(call run_logged,env $(ECO3_ENV) CORNERS="slow fast" MODE_SDC="constraints/trk_top.$*.sdc $(ECO_WINDOW)" NETS=$(ECO3)/6_eco3.nets REPORT=$@ $(LAYPNR) scripts/new_paths.tcl,$(CHECKS)/reports/logs/eco3_paths_$*.log)
+	@tail -n 1 $@
