@@ -238,7 +238,7 @@ own-checks-eco2: spares-check
 	$(ECO2_MAKE) $(ECO_OWN_CHECKS)
 
 own-checks-eco3:
-	$(ECO3_MAKE) reports-flat reports-clock-tree scan-shift four-state deskew-netlist handoff handoff-sdc-check
+	$(ECO3_MAKE) reports-eco3 reports-flat reports-clock-tree scan-shift four-state deskew-netlist handoff handoff-sdc-check
 
 spares-check: $(BUILD)/trk_part_eco2/final.odb $(BUILD)/trk_top_eco2/final.odb
 	@mkdir -p $(BUILD)/eco2/reports
