@@ -249,21 +249,24 @@ spares-check: $(BUILD)/trk_part_eco2/final.odb $(BUILD)/trk_top_eco2/final.odb
 SIGNOFF_LOGS := $(CHECKS)/logs/signoff
 SIGNOFF_THREADS ?= 4
 PRODUCT_CONFIGS := trk_part trk_top trk_top_eco1
+SPARE_CONFIGS := trk_part_eco2 trk_top_eco2 trk_top_eco3
 GRADE_CONFIGS := trk_part_g133 trk_top_g133
 
 .PHONY: signoff lane-latency lane-latency-self-test window-self-test
 signoff:
-	$(MAKE) --no-print-directory layout-part layout-top layout-eco1
+	$(MAKE) --no-print-directory layout-part layout-top layout-eco1 eco2 eco3 revision-b
 	$(MAKE) --no-print-directory GRADE=g133 layout-part layout-top layout-eco1
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.rc; failed=0; \
 	echo "[own checks and hand-off, product] $(SIGNOFF_LOGS)/own_checks.log"; \
 	( $(MAKE) -k $(OWN_CHECKS) > $(SIGNOFF_LOGS)/own_checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own_checks.rc ) & \
 	echo "[own checks and hand-off, grade g133] $(SIGNOFF_LOGS)/own_checks_g133.log"; \
 	( $(MAKE) -k GRADE=g133 $(GRADE_OWN_CHECKS) > $(SIGNOFF_LOGS)/own_checks_g133.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own_checks_g133.rc ) & \
+	echo "[own checks of ECO 2 and revision B, hand-off of revision B, patch proof] $(SIGNOFF_LOGS)/own_checks_spares.log"; \
+	( { $(MAKE) -k own-checks-eco2 && $(MAKE) -k own-checks-eco3 && $(MAKE) revision-b-proof; } > $(SIGNOFF_LOGS)/own_checks_spares.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own_checks_spares.rc ) & \
 	echo "[survivor proofs] $(SIGNOFF_LOGS)/survivors.log"; \
 	( $(MAKE) survivors > $(SIGNOFF_LOGS)/survivors.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/survivors.rc ) & \
-	for chain in product grade; do \
-	  if [ $$chain = product ]; then configs="$(PRODUCT_CONFIGS)"; else configs="$(GRADE_CONFIGS)"; fi; \
+	for chain in product spares grade; do \
+	  case $$chain in product) configs="$(PRODUCT_CONFIGS)";; spares) configs="$(SPARE_CONFIGS)";; *) configs="$(GRADE_CONFIGS)";; esac; \
 	  echo "[sign-off, $$configs] $(SIGNOFF_LOGS)/signoff_$$chain.log"; \
 	  ( status=0; part=$${configs%% *}; tops=$${configs#* }; \
 	    { signoff run signoff/$$part.toml -j $(SIGNOFF_THREADS) $(RECORD) || status=1; \
@@ -278,12 +281,13 @@ signoff:
 	wait; \
 	$(MAKE) reports-ir || failed=1; \
 	$(MAKE) GRADE=g133 reports-ir || failed=1; \
-	for part in signoff_product signoff_grade own_checks own_checks_g133 survivors; do \
+	$(ECO2_MAKE) reports-ir || failed=1; \
+	for part in signoff_product signoff_spares signoff_grade own_checks own_checks_g133 own_checks_spares survivors; do \
 	  echo "[$$part] end of $(SIGNOFF_LOGS)/$$part.log"; tail -n 40 $(SIGNOFF_LOGS)/$$part.log; \
 	  test "$$(cat $(SIGNOFF_LOGS)/$$part.rc 2>/dev/null)" = 0 || { echo "failed: $$part"; failed=1; }; \
 	done; \
 	if [ -n "$(RECORD)" ]; then \
-	  for config in $(PRODUCT_CONFIGS) $(GRADE_CONFIGS); do \
+	  for config in $(PRODUCT_CONFIGS) $(SPARE_CONFIGS) $(GRADE_CONFIGS); do \
 	    grep -q "^$$config," runs/signoff.csv || { echo "failed: runs/signoff.csv has no row of $$config"; failed=1; }; \
 	  done; \
 	fi; \
