@@ -122,6 +122,9 @@ FINAL_VIEWS := $(PART)/views
 # product's by default, PART_FINAL=build/trk_part_eco2 for ECO 2's.
 PART_FINAL ?= $(PART)
 PART_FINAL_VIEWS ?= $(PART_FINAL)/views
+# The design description whose RTL and bench the own checks' simulations
+# read; revision B's checks name its own. TOP_JSON itself stays the build's.
+CHECK_JSON ?= $(TOP_JSON)
 TOP_LAYOUT_GOALS := cts-top global-route-top route-top final-top gds-top layout-top flat-top runs-layout \
 	signoff reports reports-gray reports-flat reports-clock-tree reports-floorplan reports-ir lane-latency \
 	reports-paths deskew-netlist handoff handoff-% eco1 final-eco1 gds-eco1 flat-eco1 layout-eco1 scan-shift four-state lane-latency-self-test window-self-test reports-eco1 eco2 eco2-top eco3 revision-b-proof spares-check own-checks-eco2 own-checks-eco3 reports-eco3

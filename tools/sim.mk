@@ -15,9 +15,9 @@ scan-shift: $(PART_FINAL)/final.odb $(TOP_FINAL)/final.odb
 # The top from its RTL, the routed partition, and the routed top with the
 # partition netlist.
 four-state: $(PART_FINAL)/final.odb $(TOP_FINAL)/final.odb
-	python3 tests/four_state/run.py --simulator '$(SIMULATE)' --level top --design $(TOP_JSON)
-	python3 tests/four_state/run.py --simulator '$(SIMULATE)' --level part --design $(TOP_JSON) --netlist $(PART_FINAL)/final.v
-	python3 tests/four_state/run.py --simulator '$(SIMULATE)' --level top --design $(TOP_JSON) --netlist $(PART_FINAL)/final.v --top-netlist $(TOP_FINAL)/final.v
+	python3 tests/four_state/run.py --simulator '$(SIMULATE)' --level top --design $(CHECK_JSON)
+	python3 tests/four_state/run.py --simulator '$(SIMULATE)' --level part --design $(CHECK_JSON) --netlist $(PART_FINAL)/final.v
+	python3 tests/four_state/run.py --simulator '$(SIMULATE)' --level top --design $(CHECK_JSON) --netlist $(PART_FINAL)/final.v --top-netlist $(TOP_FINAL)/final.v
 
 # Deskew runs of the top bench on the routed top that the own checks judge, with the routed partition in
 # all four places.
@@ -25,4 +25,4 @@ SIMULATE_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THRE
 
 .PHONY: deskew-netlist
 deskew-netlist: $(PART_FINAL)/final.odb $(TOP_FINAL)/final.odb
-	python3 tests/final_netlist/run.py --simulator '$(SIMULATE_NETLIST)' --design $(TOP_JSON) --top-netlist $(TOP_FINAL)/final.v --part-netlist $(PART_FINAL)/final.v --build $(CHECKS)/final_netlist
+	python3 tests/final_netlist/run.py --simulator '$(SIMULATE_NETLIST)' --design $(CHECK_JSON) --top-netlist $(TOP_FINAL)/final.v --part-netlist $(PART_FINAL)/final.v --build $(CHECKS)/final_netlist
