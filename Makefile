@@ -231,7 +231,7 @@ GRADE_OWN_CHECKS := $(filter-out reports-eco1 window-self-test,$(OWN_CHECKS))
 # levels after ECO 2 and revision B's hand-off.
 ECO_OWN_CHECKS := reports-gray reports-flat reports-clock-tree reports-floorplan scan-shift four-state lane-latency deskew-netlist
 ECO2_MAKE = $(MAKE) --no-print-directory -k PART_FINAL=$(BUILD)/trk_part_eco2 TOP_FINAL=$(BUILD)/trk_top_eco2 CHECKS=$(BUILD)/eco2
-ECO3_MAKE = $(MAKE) --no-print-directory -k PART_FINAL=$(BUILD)/trk_part_eco2 TOP_FINAL=$(BUILD)/trk_top_eco3 CHECKS=$(BUILD)/eco3 TOP_JSON=designs/trk_top_eco3.json
+ECO3_MAKE = $(MAKE) --no-print-directory -k PART_FINAL=$(BUILD)/trk_part_eco2 TOP_FINAL=$(BUILD)/trk_top_eco3 CHECKS=$(BUILD)/eco3 CHECK_JSON=designs/trk_top_eco3.json
 .PHONY: own-checks-eco2 own-checks-eco3 spares-check
 
 own-checks-eco2: spares-check
@@ -310,10 +310,10 @@ window-self-test: $(PART)/final.odb $(TOP)/final.odb
 # of a word. With the limit at 13 cycles, which every last lane meets, the
 # runs must fail on a lane's own pin.
 lane-latency: $(PART_FINAL)/final.odb $(TOP_FINAL)/final.odb
-	python3 tests/lane_latency/run.py --netlist $(TOP_FINAL)/final.v --netlist $(PART_FINAL)/final.v --design $(TOP_JSON) --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(CHECKS)/lane_latency --report $(CHECKS)/lane_latency/report.txt
+	python3 tests/lane_latency/run.py --netlist $(TOP_FINAL)/final.v --netlist $(PART_FINAL)/final.v --design $(CHECK_JSON) --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(CHECKS)/lane_latency --report $(CHECKS)/lane_latency/report.txt
 
 lane-latency-self-test: $(PART_FINAL)/final.odb $(TOP_FINAL)/final.odb
-	@if python3 tests/lane_latency/run.py --netlist $(TOP_FINAL)/final.v --netlist $(PART_FINAL)/final.v --design $(TOP_JSON) --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(CHECKS)/lane_latency_self_test --limit 13 --report $(CHECKS)/lane_latency_self_test/report.txt > /dev/null; then \
+	@if python3 tests/lane_latency/run.py --netlist $(TOP_FINAL)/final.v --netlist $(PART_FINAL)/final.v --design $(CHECK_JSON) --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --build $(CHECKS)/lane_latency_self_test --limit 13 --report $(CHECKS)/lane_latency_self_test/report.txt > /dev/null; then \
 	  echo "failed: the lane latency passed at a limit of 13 cycles"; exit 1; fi
 	@grep -q "ERROR: .* latency from lane [0-3]'s pin .* over the limit of 13" $(CHECKS)/lane_latency_self_test/report.txt || \
 	  { echo "failed: the lane latency failed at 13 cycles, but not on a lane's own pin"; exit 1; }
