@@ -34,12 +34,15 @@ def main():
     parser.add_argument("--lef", action="extend", nargs="+", default=[])
     parser.add_argument("--used", help="spare instances taken by a patch, one a line")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--area", type=float, nargs=4, help="window x0 y0 x1 y1 in um, the whole die if left out")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     text = open(args.defin).read()
     context = def_hold.context_of(text, args.lef)
     die = [int(value) for value in re.search(r"DIEAREA\s*\(\s*(\d+)\s+(\d+)\s*\)\s*\(\s*(\d+)\s+(\d+)\s*\)", text).groups()]
+    if args.area:
+        die = [round(value * context["dbu"]) for value in args.area]
     scale = args.width / (die[2] - die[0])
     width = args.width
     height = max(1, round((die[3] - die[1]) * scale))
@@ -47,6 +50,8 @@ def main():
     used = set(open(args.used).read().split()) if args.used else set()
 
     def fill(x0, y0, x1, y1, colour, grow=0):
+        if x1 < die[0] or x0 > die[2] or y1 < die[1] or y0 > die[3]:
+            return
         px0 = max(0, int((x0 - die[0]) * scale) - grow)
         px1 = min(width - 1, int((x1 - die[0]) * scale) + grow)
         py0 = max(0, height - 1 - int((y1 - die[1]) * scale) - grow)
