@@ -13,6 +13,20 @@ trk_part,setup_slack_ns,1.10689
 trk_part,synth_cells,30417
 trk_part,timed_endpoints,23742
 trk_part,wire_length_um,1.89894e+06
+trk_part_eco2,bench_block_cycles,2891
+trk_part_eco2,cell_area_um2,586530
+trk_part_eco2,core_area_um2,1.56496e+06
+trk_part_eco2,die_area_um2,1.60035e+06
+trk_part_eco2,excepted_endpoints,206
+trk_part_eco2,exceptions,29
+trk_part_eco2,hold_slack_ns,0.073529
+trk_part_eco2,max_delays_ns,8.5
+trk_part_eco2,period_ns,8.503
+trk_part_eco2,power_mw,21.6374
+trk_part_eco2,setup_slack_ns,1.1069
+trk_part_eco2,synth_cells,30417
+trk_part_eco2,timed_endpoints,23742
+trk_part_eco2,wire_length_um,1.90171e+06
 trk_part_g133,bench_block_cycles,2891
 trk_part_g133,cell_area_um2,581938
 trk_part_g133,core_area_um2,1.56496e+06
@@ -55,6 +69,34 @@ trk_top_eco1,setup_slack_ns,0.672519
 trk_top_eco1,synth_cells,10352
 trk_top_eco1,timed_endpoints,15834
 trk_top_eco1,wire_length_um,2.33218e+06
+trk_top_eco2,bench_block_cycles,2891
+trk_top_eco2,cell_area_um2,309802
+trk_top_eco2,core_area_um2,8.24871e+06
+trk_top_eco2,die_area_um2,8.31833e+06
+trk_top_eco2,excepted_endpoints,72
+trk_top_eco2,exceptions,11
+trk_top_eco2,hold_slack_ns,0.11299
+trk_top_eco2,max_delays_ns,8.5
+trk_top_eco2,period_ns,8.503
+trk_top_eco2,power_mw,109.588
+trk_top_eco2,setup_slack_ns,0.679369
+trk_top_eco2,synth_cells,10352
+trk_top_eco2,timed_endpoints,15834
+trk_top_eco2,wire_length_um,2.33427e+06
+trk_top_eco3,bench_block_cycles,2891
+trk_top_eco3,cell_area_um2,309802
+trk_top_eco3,core_area_um2,8.24871e+06
+trk_top_eco3,die_area_um2,8.31833e+06
+trk_top_eco3,excepted_endpoints,72
+trk_top_eco3,exceptions,11
+trk_top_eco3,hold_slack_ns,0.112992
+trk_top_eco3,max_delays_ns,8.5
+trk_top_eco3,period_ns,8.503
+trk_top_eco3,power_mw,109.589
+trk_top_eco3,setup_slack_ns,0.631858
+trk_top_eco3,synth_cells,10343
+trk_top_eco3,timed_endpoints,15834
+trk_top_eco3,wire_length_um,2.3371e+06
 trk_top_g133,bench_block_cycles,2891
 trk_top_g133,cell_area_um2,316929
 trk_top_g133,core_area_um2,8.24871e+06
