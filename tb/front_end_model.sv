@@ -83,15 +83,22 @@ module front_end_model (
   // clock edge inside that window, so that a lane period adds only one time step to the simulation.
   // Only rising edges carry samples.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    real waited_from_ns;
+
     initial begin
       #0;
       wait (running[lane]);
       forever begin
         #(next_rise_ns[lane] - $realtime);
-        // A restart can move the rise later while the lane waits for the earlier one. The 1 ps margin
-        // covers the rounding of a delay to the time step.
+        // A restart can move the rise later while the lane waits for the earlier one. A delay shorter
+        // than the time step (10 ps where the cell models' timescale comes first) does not move time,
+        // so the wait ends there.
         while (next_rise_ns[lane] - $realtime > 0.001) begin
+          waited_from_ns = $realtime;
           #(next_rise_ns[lane] - $realtime);
+          if ($realtime == waited_from_ns) begin
+            break;
+          end
         end
         clock[lane] = 1'b1;
         rising_edges[lane]++;
