@@ -269,3 +269,13 @@ The 133.3 MHz grade is a drop-in for the block above: the same ports, pin shapes
 - Views. The grade's hand-off comes from ``make GRADE=g133 handoff`` into ``build/g133/handoff``, with the same files and manifest as the product's. Its Liberty views are timed at 7.5 and 15.0 ns, and its stand-alone SDC of each mode carries 7.5 and 15.0 ns and the clock pin window. The grade's views must not be mixed with the product's: a grade top with the product's partition views would be timed against 8.503 ns paths.
 - Function. A top register read answers one ``core_clk`` cycle later than in the product, and the measurement port has a skid stage, so a record may leave one cycle later after ``meas_ready`` rises. Neither changes the AXI or the measurement port's rules (the plan, Speed grade 133).
 - Open items. The grade's top, like the product's, stands at SIGNOFF OPEN on the mutant check (``signoff/pending``). The lane latency from a lane's own pin is 14.06 core cycles at worst (limit 18), 105 ns, against 13.48 cycles (115 ns) in the product.
+
+Revision B
+----------
+
+Revision B is the top after ECO 2 with its first functional change made in metal (``runs/eco3.rst``). The chip team takes its views from ``make own-checks-eco3`` (or ``make handoff`` with ``PART_FINAL=build/trk_part_eco2 TOP_FINAL=build/trk_top_eco3 CHECKS=build/eco3``) in ``build/eco3/handoff``, with the same files and manifest as the product's, beside the product's ``build/handoff``.
+
+- Function. ``ID`` reads 0x54524B02; a write of any value with all four strobes to ``MEAS_LEVEL`` is answered OKAY and sets the most-held field [24:16] to the beats held; ``EPOCH_PERIOD`` is loaded only by a write to 0x004 (the interface note, Revision B). Every port, pin, pin order and timing rule is revision A's.
+- Masks. Only Metal1, Via1, Metal2, Via2 and Metal3 differ from the top after ECO 2: the same cells stand in the same places, fill included, and the wires, vias and fill of Via3 and every layer above are unchanged (sign-off's ``frozen`` check of ``trk_top_eco3``). The partition is ECO 2's, which differs from release 1.1's on every layer, since ECO 2 added its spare groups in an all-layer change; ECO 2 changed the top on every layer too.
+- Spares. The partition holds 35 spare groups and the top 25, each of 18 cells (``runs/eco2.rst``); revision B takes 13 cells and two diodes of eight top groups. The spare flops' clock pins are tied low, so they are no clock sinks, and the scan chains are unchanged.
+- Timing. The flat timing with the window is as the product's within 3 ps (setup +0.646 ns, hold +0.078 ns at worst); every path through a changed net keeps +1.055 ns of setup and +0.244 ns of hold. ``make handoff-sdc-check`` on revision B's views: every compared slack agrees within 1 ps, and the top's own hold keeps +0.1095 ns at the fast corner. Lane latency is 13.48 core cycles from a lane's own pin and 11.87 from the last lane, as in the product.

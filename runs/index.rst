@@ -355,6 +355,33 @@ Runs
      - 0 router violations
      - 0 (kit deck)
      - 316,929
+   * - ECO 2, spare groups on the routed partition (``eco2.rst``)
+     - ``trk_part_eco2``
+     - sign-off: PASS
+     - +1.107
+     - 0
+     - +0.074
+     - 0 router violations
+     - 0 (kit deck)
+     - 586,530
+   * - ECO 2, spare groups on the top after ECO 1 (``eco2.rst``)
+     - ``trk_top_eco2``
+     - sign-off: FAIL (mutants, 25 of 30)
+     - +0.679
+     - 0
+     - +0.113
+     - 0 router violations
+     - 0 (kit deck)
+     - 309,802
+   * - ECO 3, revision B in Metal1 to Metal3 (``eco3.rst``)
+     - ``trk_top_eco3``
+     - sign-off: PASS
+     - +0.632
+     - 0
+     - +0.113
+     - 0 router violations
+     - 0 (kit deck)
+     - 309,802
    * - Continuous integration, fc25da2 (``release_1.3.rst``)
      - both products
      - placement, early sign-off, benches, coverage, mutants
@@ -365,6 +392,6 @@ Runs
      - not run
      - passed in 33 min 17 s
 
-WNS and TNS are setup at the slow corner; hold is the fast corner's. The placed rows are core_clk with ideal clocks, the routed rows every path group with extracted parasitics; DRC is the router's checker. Records: ``sizing.rst`` (correlator width), ``early_signoff.rst`` (constraints), ``flow/`` (placed pictures and summaries), ``layout.rst`` and ``layout/`` (clock trees, routing, sign-off and routed pictures), ``reports.rst`` (the project's own checks), ``scan_shift_four_state.rst``, ``signoff_trk_part.rst`` and ``signoff_trk_top.rst`` (the first whole sign-off runs), ``make_signoff.rst`` (every level and check from a clean checkout, with ``signoff.csv``, the sign-off record that it wrote), ``survivor_proofs.rst`` (the top's mutant survivors and the own proofs that stand in for the check's), ``worst_paths.rst`` (five worst setup and hold paths of each level, mode and corner), ``final_netlist_deskew.rst`` (the deskew runs on the routed netlist), ``handoff.rst`` (the hand-off views and their constraint check), ``release_1.0.rst`` (release 1.0), ``eco1.rst`` and ``eco1_paths.rst`` (ECO 1: the clock pin window and hold repair on the routed top, and every endpoint it repaired), ``release_1.1.rst`` (release 1.1), ``grade133_trial.rst`` and ``grade133/`` (the 133.3 MHz grade's values, benches and trial placement, with its placed and routed pictures), ``grade133.rst`` (the grade's closure and sign-off at 7.5 ns), ``worst_paths_g133.rst`` (the grade's worst paths), ``release_1.2.rst`` (release 1.2, both products), ``release_1.3.rst`` (release 1.3: the top's own bench with its history run and the rules for outputs outside their valid cycles).
+WNS and TNS are setup at the slow corner; hold is the fast corner's. The placed rows are core_clk with ideal clocks, the routed rows every path group with extracted parasitics; DRC is the router's checker. Records: ``sizing.rst`` (correlator width), ``early_signoff.rst`` (constraints), ``flow/`` (placed pictures and summaries), ``layout.rst`` and ``layout/`` (clock trees, routing, sign-off and routed pictures), ``reports.rst`` (the project's own checks), ``scan_shift_four_state.rst``, ``signoff_trk_part.rst`` and ``signoff_trk_top.rst`` (the first whole sign-off runs), ``make_signoff.rst`` (every level and check from a clean checkout, with ``signoff.csv``, the sign-off record that it wrote), ``survivor_proofs.rst`` (the top's mutant survivors and the own proofs that stand in for the check's), ``worst_paths.rst`` (five worst setup and hold paths of each level, mode and corner), ``final_netlist_deskew.rst`` (the deskew runs on the routed netlist), ``handoff.rst`` (the hand-off views and their constraint check), ``release_1.0.rst`` (release 1.0), ``eco1.rst`` and ``eco1_paths.rst`` (ECO 1: the clock pin window and hold repair on the routed top, and every endpoint it repaired), ``release_1.1.rst`` (release 1.1), ``grade133_trial.rst`` and ``grade133/`` (the 133.3 MHz grade's values, benches and trial placement, with its placed and routed pictures), ``grade133.rst`` (the grade's closure and sign-off at 7.5 ns), ``worst_paths_g133.rst`` (the grade's worst paths), ``release_1.2.rst`` (release 1.2, both products), ``release_1.3.rst`` (release 1.3: the top's own bench with its history run and the rules for outputs outside their valid cycles), ``eco2.rst`` and ``eco2/`` (spare cells at both levels), ``eco3.rst`` and ``eco3/`` (revision B in Metal1 to Metal3), ``release_1.4.rst`` (what of release 1.4 has run).
 
 The RTL was frozen at commit 3d97fe7, after the first whole sign-off runs of both levels; every run from the routed rows on is built on it. The speed grade's rows add the grade-only changes selected by ``GRADE_133``.
