@@ -118,7 +118,7 @@ Before and after, slow and fast corners, functional mode with the clock pin wind
      - 0.321 / 0.160 ns
      - 0.321 / 0.160 ns
 
-The ``axi_clk`` setup figure moves by 0.315 ns on a path whose wires the router moved; it keeps 3.5 ns. Gray buses, clock trees, floorplan, four-state runs and lane latency pass on ECO 2's layouts as on release 1.1's (``build/logs/own_checks_eco2.log``).
+The ``axi_clk`` setup figure moves by 0.315 ns on a path whose wires the router moved; it keeps 3.5 ns. Gray buses, clock trees, floorplan, four-state runs, scan shift (all 23 chains of the top) and lane latency (13.48 core cycles from a lane's own pin, 11.87 from the last lane) pass on ECO 2's layouts as on release 1.1's (``build/logs/own_checks_eco2.log``), and the static drop is 0.224% (``make reports-ir``). The deskew runs on ECO 2's final netlists pass all four (``FINAL NETLIST DESKEW PASS: 4 runs``, 54 to 183 s a run), after the front-end model's fix below.
 
 Sign-off
 --------
@@ -129,4 +129,5 @@ What failed or was not run
 --------------------------
 
 - The own scan-shift check failed on ECO 2's partition at first: it counts every scan flop of the netlist against the chain lengths, and the 35 spare flops are on no chain. It now leaves out the spare groups' flops and says how many.
+- The deskew runs on ECO 2's final netlists first timed out, every run stalled at 28,963 ns. The cause was the bench, not the layout: the front-end model's wait for a moved rise (the AXI order's fix) looped at one time step under the cell models' 10 ps timescale, and release 1.1's netlists stalled the same way. With the loop ended there they pass.
 - No hand-off views of ECO 2's layouts were written; revision B's are (``runs/eco3.rst``).
