@@ -52,7 +52,7 @@ Netlists and DEFs against release 1.3
 Continuous integration
 ----------------------
 
-``.ci/run`` from a fresh clone of efe8af5, with an empty ``HOME`` and a bare environment: see the README for the time and verdict of the last run.
+``.ci/run`` from a fresh clone of efe8af5, with an empty ``HOME`` and a bare environment, passed in 40 min 42 s (2,442 s), with the five configurations of the function lane and the layout lane; revision B's mutant check caught 26 of 30 there as in its sign-off run, with survivor 9 proved by the check. The commits after efe8af5 change the front-end model's wait (no change at 1 ps) and records.
 
 What failed or was not run
 --------------------------
