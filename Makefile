@@ -237,7 +237,8 @@ ECO3_MAKE = $(MAKE) --no-print-directory -k PART_FINAL=$(BUILD)/trk_part_eco2 TO
 own-checks-eco2: spares-check
 	$(ECO2_MAKE) $(ECO_OWN_CHECKS)
 
-own-checks-eco3:
+# The revision B copy of tb/ is made first, since its simulations read it.
+own-checks-eco3: revision-b
 	$(ECO3_MAKE) reports-eco3 reports-flat reports-clock-tree scan-shift four-state deskew-netlist handoff handoff-sdc-check
 
 spares-check: $(BUILD)/trk_part_eco2/final.odb $(BUILD)/trk_top_eco2/final.odb
