@@ -107,7 +107,7 @@ Sign-off and own checks
 
 ``signoff run signoff/trk_top_eco3.toml --record`` on the working checkout: ``SIGNOFF PASS trk_top_eco3: 31 passed``. Its ``frozen`` check found no change in ports, pins, pin order, outline, base layers and clock tree, and none on Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2; the goals held 0 cells added, removed, resized and moved; ``equiv`` proved the final netlist against revision B's synthesized netlist and ``rtl`` against the patched RTL; ``levels`` passed on ``trk_part_eco2``'s run; every run of the patched bench passed on the RTL and on both netlists (``gatesim`` 24 of 24); mutants 26 of 30 and control 20 of 20 over the patched RTL (``release_1.4.rst`` for how survivor 9 was settled); setup +0.632 ns and hold +0.113 ns.
 
-``make own-checks-eco3`` (``build/eco3``): flat timing with the window (setup +0.646 / +6.727 ns in ``func`` / ``shift``, hold +0.078 ns, the top's own hold +0.138 ns), clock trees (``core_clk`` skew 0.321 / 0.160 ns), Gray buses, scan shift (23 chains at the top, the spare flops left out), four-state, lane latency (13.48 core cycles from a lane's own pin) and the hand-off pass; ``make handoff-sdc-check`` on revision B's views: every compared slack agrees within 1 ps, and the top's own hold keeps +0.1095 ns. The hand-off views are in ``build/eco3/handoff`` with their manifest.
+``make own-checks-eco3`` (``build/eco3``): flat timing with the window (setup +0.646 / +6.727 ns in ``func`` / ``shift``, hold +0.078 ns, the top's own hold +0.138 ns), clock trees (``core_clk`` skew 0.321 / 0.160 ns), Gray buses, scan shift (23 chains at the top, the spare flops left out), four-state, lane latency (13.48 core cycles from a lane's own pin), the deskew runs on the final netlists with revision B's bench (``FINAL NETLIST DESKEW PASS: 4 runs``, 44 to 171 s a run, after the front-end model's fix of ``release_1.4.rst``) and the hand-off pass; ``make handoff-sdc-check`` on revision B's views: every compared slack agrees within 1 ps, and the top's own hold keeps +0.1095 ns. The hand-off views are in ``build/eco3/handoff`` with their manifest.
 
 What failed or was not run
 --------------------------

@@ -41,7 +41,7 @@ Own checks
 
 - ECO 2 (``make own-checks-eco2``, ``build/eco2``): spare groups, Gray buses, flat timing with the window, clock trees, floorplan, scan shift (after the spare flops were left out of its count), four-state and lane latency pass; static drop 0.224% (``make reports-ir``).
 - Revision B (``make own-checks-eco3``, ``build/eco3``): every path through a changed net (+1.055 ns setup, +0.244 ns hold at worst), flat timing with the window, clock trees, Gray buses, scan shift, four-state, lane latency and the hand-off pass; the hand-off's constraint check agrees within 1 ps and keeps the top's own hold at +0.1095 ns; static drop 0.224%.
-- The deskew runs on the final netlists stalled the simulator at 28,963 ns on every netlist, release 1.1's included: the front-end model's new wait for a moved rise looped at one time step once the cell models' 10 ps timescale rounded its delay to zero. With the loop ended there, release 1.1's netlists pass the four runs again (``tests/final_netlist/run.py``, by hand into a scratch folder); the runs on ECO 2's and revision B's netlists are in ``runs/eco2.rst`` and ``runs/eco3.rst``.
+- The deskew runs on the final netlists stalled the simulator at 28,963 ns on every netlist, release 1.1's included: the front-end model's new wait for a moved rise looped at one time step once the cell models' 10 ps timescale rounded its delay to zero. With the loop ended there, release 1.1's netlists pass the four runs again (``tests/final_netlist/run.py``, by hand into a scratch folder); ECO 2's and revision B's netlists pass them too (``runs/eco2.rst``, ``runs/eco3.rst``).
 - ``make revision-b-proof``: EQUIVALENT; spare reserve PASS.
 
 Netlists and DEFs against release 1.3
