@@ -382,6 +382,15 @@ Runs
      - 0 router violations
      - 0 (kit deck)
      - 309,802
+   * - Continuous integration, a05b17c (``release_1.4.rst``)
+     - both products and revision B
+     - placement, early sign-off, benches, coverage, mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - passed in 34 min 41 s
    * - Continuous integration, fc25da2 (``release_1.3.rst``)
      - both products
      - placement, early sign-off, benches, coverage, mutants

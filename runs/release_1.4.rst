@@ -52,7 +52,7 @@ Netlists and DEFs against release 1.3
 Continuous integration
 ----------------------
 
-``.ci/run`` from a fresh clone of efe8af5, with an empty ``HOME`` and a bare environment, passed in 40 min 42 s (2,442 s), with the five configurations of the function lane and the layout lane; revision B's mutant check caught 26 of 30 there as in its sign-off run, with survivor 9 proved by the check. The commits after efe8af5 change the front-end model's wait (no change at 1 ps) and records.
+``.ci/run`` from a fresh clone of efe8af5, with an empty ``HOME`` and a bare environment, passed in 40 min 42 s (2,442 s), with the five configurations of the function lane and the layout lane; revision B's mutant check caught 26 of 30 there as in its sign-off run, with survivor 9 proved by the check. From a fresh clone of a05b17c, with the front-end model's fix, it passed again in 34 min 41 s (2,081 s; the tops' function checks 1,851 to 2,081 s, the partitions' 907 and 976 s), revision B's mutant check again 26 of 30; later commits change records only.
 
 What failed or was not run
 --------------------------
