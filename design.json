@@ -126,7 +126,7 @@
       "+test=deskew_return +ppm=-100 +seed=4",
       "+test=lane_reset +seed=5",
       "+test=core_reset +seed=6",
-      "+test=axi,axi_reset +seed=12,7",
+      "+test=axi,axi_reset,revision_b +seed=12,7,14",
       "+test=all_resets +ppm=-100 +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=tracking +seed=9",
       "+test=start +seed=10",

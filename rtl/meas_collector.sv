@@ -10,7 +10,8 @@ module meas_collector (
   output logic [63:0] meas_data,
   output logic [31:0] meas_count,
   output logic [8:0]  level,
-  output logic [8:0]  level_most
+  output logic [8:0]  level_most,
+  input  logic        most_write     // sets level_most to level
 );
 
   localparam logic [8:0] CAPACITY = 9'd256;
@@ -55,7 +56,7 @@ module meas_collector (
     end else begin
       beat_ready <= level_next < CAPACITY;
       level <= level_next;
-      if (level > level_most) begin
+      if (most_write || level > level_most) begin
         level_most <= level;
       end
       if (write_now) begin

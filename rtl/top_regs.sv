@@ -14,6 +14,7 @@ module top_regs
   output logic             busy,
   output logic             done,
   output logic [31:0]      read_data,
+  output logic             most_write,      // MEAS_LEVEL written (revision B)
 
   // REGISTER CHAIN
   output logic             cfg_valid,
@@ -49,7 +50,15 @@ module top_regs
     DONE
   } state_t;
 
+`ifdef GRADE_133
+  localparam logic [31:0] REVISION_ID = BLOCK_ID;
+`else
+  // The 117.6 MHz product is revision B
+  localparam logic [31:0] REVISION_ID = 32'h54524B02;
+`endif
+
   state_t      state;
+  logic        top_write;
   logic        top_access;
   logic [31:0] top_read_data;
   logic [1:0]  lane;
@@ -75,7 +84,7 @@ module top_regs
 `endif
       8'h00: begin
         case (lane)
-          2'd0: top_read_data = BLOCK_ID;
+          2'd0: top_read_data = REVISION_ID;
           2'd1: top_read_data = {8'd0, epoch_period};
           2'd2: top_read_data = {21'd0, lane_aligned != 4'd0, reference_lane, lane_aligned, lane_up};
           default: top_read_data = block_time;
@@ -97,10 +106,18 @@ module top_regs
     endcase
   end
 
+  assign top_write = state == IDLE && request && top_access && request_write;
+`ifdef GRADE_133
+  assign most_write = 1'b0;
+`else
+  // The AXI side lets only 0x004 and 0x058 through as top writes, so address bit 6 tells them apart
+  assign most_write = top_write && request_address[6];
+`endif
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       epoch_period <= DEFAULT_EPOCH_PERIOD[23:0];
-    end else if (state == IDLE && request && top_access && request_write) begin
+    end else if (top_write && !request_address[6]) begin
       epoch_period <= request_data[23:0];
     end
   end

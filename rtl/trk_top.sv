@@ -78,6 +78,7 @@ module trk_top (
   logic [31:0]                 meas_count;
   logic [8:0]                  meas_level;
   logic [8:0]                  meas_level_most;
+  logic                        meas_most_write;
 
   // AXI TO CORE
   logic        request;
@@ -189,6 +190,7 @@ module trk_top (
     .busy                (core_busy),
     .done                (core_done),
     .read_data           (core_read_data),
+    .most_write          (meas_most_write),
     .cfg_valid           (cfg_valid[0]),
     .cfg_write           (cfg_write[0]),
     .cfg_partition       (cfg_partition[0]),
@@ -277,7 +279,8 @@ module trk_top (
     .meas_data  (meas_data),
     .meas_count (meas_count),
     .level      (meas_level),
-    .level_most (meas_level_most)
+    .level_most (meas_level_most),
+    .most_write (meas_most_write)
   );
 
   // PARTITION 0
