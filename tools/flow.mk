@@ -9,13 +9,13 @@ TOP_SDC ?= constraints/trk_top.func.sdc
 # SPEED GRADE
 # GRADE=g133 builds the 133.3 MHz grade from its own design descriptions into
 # folders of its own. Every tool gets GRADE, from which the constraints take
-# the core period, and the grade's top reads the clock pin window from its
-# first stage on.
+# the core period. The top of either product reads the clock pin window from
+# its first stage on.
 GRADE ?=
 grade_suffix := $(if $(GRADE),_$(GRADE))
 PART_JSON ?= designs/trk_part$(grade_suffix).json
 TOP_JSON ?= $(if $(GRADE),designs/trk_top$(grade_suffix).json,design.json)
-FLOW_WINDOW := $(if $(GRADE),constraints/trk_top.window.sdc)
+FLOW_WINDOW := constraints/trk_top.window.sdc
 # Timing sessions and scripts outside the flow read GRADE too. The grade's own
 # checks and hand-off go under build/GRADE, the product's stay in build.
 export GRADE
@@ -119,15 +119,15 @@ $(TOP)/synth.v: $(TOP)/synth.digest
 # views, as in CI.
 FINAL_VIEWS := $(PART)/views
 # The routed partition that the own checks and the hand-off read: the
-# product's by default, PART_FINAL=build/trk_part_eco2 for ECO 2's.
-PART_FINAL ?= $(PART)
+# product's with its spare groups, the grade's as routed.
+PART_FINAL ?= $(if $(GRADE),$(PART),$(BUILD)/trk_part_eco2)
 PART_FINAL_VIEWS ?= $(PART_FINAL)/views
 # The design description whose RTL and bench the own checks' simulations
-# read; revision B's checks name its own. TOP_JSON itself stays the build's.
+# read. TOP_JSON itself stays the build's.
 CHECK_JSON ?= $(TOP_JSON)
 TOP_LAYOUT_GOALS := cts-top global-route-top route-top final-top gds-top layout-top flat-top runs-layout \
 	signoff reports reports-gray reports-flat reports-clock-tree reports-floorplan reports-ir lane-latency \
-	reports-paths deskew-netlist handoff handoff-% eco1 final-eco1 gds-eco1 flat-eco1 layout-eco1 scan-shift four-state lane-latency-self-test window-self-test reports-eco1 eco2 eco2-top eco3 revision-b-proof spares-check own-checks-eco2 own-checks-eco3 reports-eco3
+	reports-paths deskew-netlist handoff handoff-% eco1 final-eco1 gds-eco1 flat-eco1 layout-eco1 scan-shift four-state lane-latency-self-test window-self-test reports-eco1 eco2 eco2-top spares-check
 ifneq ($(filter $(TOP_LAYOUT_GOALS) $(BUILD)/reports/%,$(MAKECMDGOALS)),)
 TOP_VIEWS ?= $(FINAL_VIEWS)
 endif
