@@ -53,16 +53,15 @@ help:
 
 # CONTINUOUS INTEGRATION
 # Two lanes side by side. The function lane runs the benches, coverage and
-# mutants of all five configurations at once, three threads for each top and
+# mutants of all four configurations at once, four threads for each top and
 # two for each partition; the layout lane runs on two threads the model, the
 # deskew budget, the spare groups' self-test, and each product's partition
 # through placement with its equivalence, both placed levels' early sign-off
-# and the floorplan checks. The 13 and 2 threads fit the machine's 15 cores.
+# and the floorplan checks. The 12 and 2 threads fit the machine's 15 cores.
 # Each log is shown at the end, and CI fails if any failed.
 CI_LOGS := $(BUILD)/logs/ci
 # configuration:checks:threads of the function lane, each into build/signoff/ci_<configuration>
-CI_FUNCTION := trk_top:lock,design,bench,coverage,mutants:3 trk_top_g133:lock,design,bench,coverage,mutants:3 \
-  trk_top_eco3:lock,design,bench,coverage,mutants:3 \
+CI_FUNCTION := trk_top:lock,design,bench,coverage,mutants:4 trk_top_g133:lock,design,bench,coverage,mutants:4 \
   trk_part:design,bench,coverage,mutants:2 trk_part_g133:lock,design,bench,coverage,mutants:2
 .PHONY: ci ci-function ci-layout ci-layout-level
 
@@ -77,8 +76,7 @@ ci:
 	done; \
 	exit $$failed
 
-# Revision B's configuration reads the patched copy of rtl/ and tb/.
-ci-function: revision-b
+ci-function:
 	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/function_*.rc; \
 	for entry in $(CI_FUNCTION); do \
 	  config=$${entry%%:*}; rest=$${entry#*:}; checks=$${rest%%:*}; threads=$${rest#*:}; \
@@ -163,7 +161,7 @@ reports-floorplan: $(ROUTED)
 
 # Sign-off's figures where its runs hold them, else sessions of its own.
 reports-ir: $(ROUTED) $(PART_FINAL_VIEWS)/trk_part_typ.lib
-	$(call run_logged,python3 scripts/ir_share.py --build $(BUILD) --part $(notdir $(PART_FINAL)) --top $(notdir $(TOP_FINAL)) --top-run $(if $(GRADE),trk_top$(grade_suffix),$(notdir $(TOP_FINAL))) --signoff $(BUILD)/signoff --out $(REPORTS)/ir,$(REPORTS)/ir.txt)
+	$(call run_logged,python3 scripts/ir_share.py --build $(BUILD) --part $(notdir $(PART_FINAL)) --part-run trk_part$(grade_suffix) --top $(notdir $(TOP_FINAL)) --top-run trk_top$(grade_suffix) --signoff $(BUILD)/signoff --out $(REPORTS)/ir,$(REPORTS)/ir.txt)
 	@cat $(REPORTS)/ir.txt
 
 # WORST PATHS
@@ -210,64 +208,48 @@ reports-self-test:
 
 # SIGN-OFF
 # Every level of both products from its sources to GDS: the 117.6 MHz
-# product's partition, release 1.0's top and ECO 1 on it, then the 133.3 MHz
-# grade's partition, top and the same hold ECO on its top. The sign-off command runs on each product's
-# partition first and then on its tops side by side, since a top's DRC takes
-# its partition as a black box only once the partition's run has passed; the
-# two products' chains run side by side;
-# beside those run the project's own checks and hand-off of each product (the
-# product's on the top after the ECO, the grade's on its routed top), and the
-# survivor proofs. The static drop of each product comes last, since it reads
-# the sign-off runs. Each step runs even when an earlier one fails, and the
-# target fails if any did.
+# product's partition with its spare groups, and its top with the hold stage
+# and the spare groups; the 133.3 MHz grade's partition, and its top with the
+# same hold stage. The sign-off command runs on each product's partition first
+# and then on its top, since a top's DRC takes its partition as a black box
+# only once the partition's run has passed; the two products' chains run side
+# by side, and beside those the project's own checks and hand-off of each
+# product and the survivor proofs. The static drop of each product comes last,
+# since it reads the sign-off runs. Each step runs even when an earlier one
+# fails, and the target fails if any did.
 # RECORD=--record renews runs/signoff.csv, runs/worst_paths.rst,
 # runs/worst_paths_g133.rst and runs/eco1_paths.rst from these runs.
 OWN_CHECKS := reports-gray reports-flat reports-clock-tree reports-floorplan reports-paths reports-eco1 scan-shift four-state \
-  lane-latency lane-latency-self-test window-self-test deskew-netlist handoff handoff-sdc-check
-# The window self-test and the ECO's paths judge release 1.0's top alone.
-GRADE_OWN_CHECKS := $(filter-out reports-eco1 window-self-test,$(OWN_CHECKS))
-# ECO 2 and revision B: the same checks on their layouts, each into a folder
-# of its own (build/eco2, build/eco3), with the spare groups' check on both
-# levels after ECO 2 and revision B's hand-off.
-ECO_OWN_CHECKS := reports-gray reports-flat reports-clock-tree reports-floorplan scan-shift four-state lane-latency deskew-netlist
-ECO2_MAKE = $(MAKE) --no-print-directory -k PART_FINAL=$(BUILD)/trk_part_eco2 TOP_FINAL=$(BUILD)/trk_top_eco2 CHECKS=$(BUILD)/eco2
-ECO3_MAKE = $(MAKE) --no-print-directory -k PART_FINAL=$(BUILD)/trk_part_eco2 TOP_FINAL=$(BUILD)/trk_top_eco3 CHECKS=$(BUILD)/eco3 CHECK_JSON=designs/trk_top_eco3.json
-.PHONY: own-checks-eco2 own-checks-eco3 spares-check
-
-own-checks-eco2: spares-check
-	$(ECO2_MAKE) $(ECO_OWN_CHECKS)
-
-# The revision B copy of tb/ is made first, since its simulations read it.
-own-checks-eco3: revision-b
-	$(ECO3_MAKE) reports-eco3 reports-flat reports-clock-tree scan-shift four-state deskew-netlist handoff handoff-sdc-check
+  lane-latency lane-latency-self-test window-self-test deskew-netlist handoff handoff-sdc-check spares-check
+# The window self-test and the hold stage's paths judge the product's top
+# before the hold stage; the grade has no spare groups.
+GRADE_OWN_CHECKS := $(filter-out reports-eco1 window-self-test spares-check,$(OWN_CHECKS))
+.PHONY: spares-check
 
 spares-check: $(BUILD)/trk_part_eco2/final.odb $(BUILD)/trk_top_eco2/final.odb
-	@mkdir -p $(BUILD)/eco2/reports
-	python3 scripts/spare_groups.py trk_part --def $(BUILD)/trk_part_eco2/final.def --out $(BUILD)/eco2/reports/spares_trk_part.txt > /dev/null
-	python3 scripts/spare_groups.py trk_top --def $(BUILD)/trk_top_eco2/final.def --lef $(BUILD)/trk_part_eco2/views/trk_part.lef --out $(BUILD)/eco2/reports/spares_trk_top.txt > /dev/null
-	@tail -n 1 $(BUILD)/eco2/reports/spares_trk_part.txt $(BUILD)/eco2/reports/spares_trk_top.txt
+	@mkdir -p $(REPORTS)
+	python3 scripts/spare_groups.py trk_part --def $(BUILD)/trk_part_eco2/final.def --out $(REPORTS)/spares_trk_part.txt > /dev/null
+	python3 scripts/spare_groups.py trk_top --def $(BUILD)/trk_top_eco2/final.def --lef $(BUILD)/trk_part_eco2/views/trk_part.lef --out $(REPORTS)/spares_trk_top.txt > /dev/null
+	@tail -n 1 $(REPORTS)/spares_trk_part.txt $(REPORTS)/spares_trk_top.txt
 
 SIGNOFF_LOGS := $(CHECKS)/logs/signoff
 SIGNOFF_THREADS ?= 4
-PRODUCT_CONFIGS := trk_part trk_top trk_top_eco1
-SPARE_CONFIGS := trk_part_eco2 trk_top_eco2 trk_top_eco3
+PRODUCT_CONFIGS := trk_part trk_top
 GRADE_CONFIGS := trk_part_g133 trk_top_g133
 
 .PHONY: signoff lane-latency lane-latency-self-test window-self-test
 signoff:
-	$(MAKE) --no-print-directory layout-part layout-top layout-eco1 eco2 eco3 revision-b
+	$(MAKE) --no-print-directory layout-part layout-top layout-eco1 eco2
 	$(MAKE) --no-print-directory GRADE=g133 layout-part layout-top layout-eco1
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.rc; failed=0; \
 	echo "[own checks and hand-off, product] $(SIGNOFF_LOGS)/own_checks.log"; \
 	( $(MAKE) -k $(OWN_CHECKS) > $(SIGNOFF_LOGS)/own_checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own_checks.rc ) & \
 	echo "[own checks and hand-off, grade g133] $(SIGNOFF_LOGS)/own_checks_g133.log"; \
 	( $(MAKE) -k GRADE=g133 $(GRADE_OWN_CHECKS) > $(SIGNOFF_LOGS)/own_checks_g133.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own_checks_g133.rc ) & \
-	echo "[own checks of ECO 2 and revision B, hand-off of revision B, patch proof] $(SIGNOFF_LOGS)/own_checks_spares.log"; \
-	( { $(MAKE) -k own-checks-eco2 && $(MAKE) -k own-checks-eco3 && $(MAKE) revision-b-proof; } > $(SIGNOFF_LOGS)/own_checks_spares.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/own_checks_spares.rc ) & \
 	echo "[survivor proofs] $(SIGNOFF_LOGS)/survivors.log"; \
 	( $(MAKE) survivors > $(SIGNOFF_LOGS)/survivors.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/survivors.rc ) & \
-	for chain in product spares grade; do \
-	  case $$chain in product) configs="$(PRODUCT_CONFIGS)";; spares) configs="$(SPARE_CONFIGS)";; *) configs="$(GRADE_CONFIGS)";; esac; \
+	for chain in product grade; do \
+	  case $$chain in product) configs="$(PRODUCT_CONFIGS)";; *) configs="$(GRADE_CONFIGS)";; esac; \
 	  echo "[sign-off, $$configs] $(SIGNOFF_LOGS)/signoff_$$chain.log"; \
 	  ( status=0; part=$${configs%% *}; tops=$${configs#* }; \
 	    { signoff run signoff/$$part.toml -j $(SIGNOFF_THREADS) $(RECORD) || status=1; \
@@ -282,13 +264,12 @@ signoff:
 	wait; \
 	$(MAKE) reports-ir || failed=1; \
 	$(MAKE) GRADE=g133 reports-ir || failed=1; \
-	$(ECO2_MAKE) reports-ir || failed=1; \
-	for part in signoff_product signoff_spares signoff_grade own_checks own_checks_g133 own_checks_spares survivors; do \
+	for part in signoff_product signoff_grade own_checks own_checks_g133 survivors; do \
 	  echo "[$$part] end of $(SIGNOFF_LOGS)/$$part.log"; tail -n 40 $(SIGNOFF_LOGS)/$$part.log; \
 	  test "$$(cat $(SIGNOFF_LOGS)/$$part.rc 2>/dev/null)" = 0 || { echo "failed: $$part"; failed=1; }; \
 	done; \
 	if [ -n "$(RECORD)" ]; then \
-	  for config in $(PRODUCT_CONFIGS) $(SPARE_CONFIGS) $(GRADE_CONFIGS); do \
+	  for config in $(PRODUCT_CONFIGS) $(GRADE_CONFIGS); do \
 	    grep -q "^$$config," runs/signoff.csv || { echo "failed: runs/signoff.csv has no row of $$config"; failed=1; }; \
 	  done; \
 	fi; \

@@ -82,6 +82,7 @@ def main():
     parser.add_argument("--signoff", type=Path, default=Path("build/signoff"), help="folder of the sign-off runs, one per level")
     parser.add_argument("--part", default="trk_part", help="build folder of the routed partition, and name of its sign-off run")
     parser.add_argument("--top", default="trk_top", help="build folder of the routed top, and name of its sign-off run")
+    parser.add_argument("--part-run", help="name of the partition's sign-off run, where it differs from its build folder")
     parser.add_argument("--top-run", help="name of the top's sign-off run, where it differs from its build folder")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -90,7 +91,7 @@ def main():
     rows, part_power = [], None
     try:
         for level in ("trk_part", "trk_top"):
-            run = (options.top_run or options.top) if level == "trk_top" else options.part
+            run = (options.top_run or options.top) if level == "trk_top" else (options.part_run or options.part)
             found = signoff_figures(options.signoff / run / "report.json")
             if found is not None:
                 drop, power = found
