@@ -123,7 +123,7 @@ Measurement records
 
 A record is four beats, beat 0 first, and beats of different records never interleave. A beat moves in each cycle in which ``meas_valid`` and ``meas_ready`` are both high. ``meas_valid`` stays high with its data unchanged until the beat is taken.
 
-Outside its valid cycles ``meas_data`` holds defined values: it is 0 while ``core_rst_n`` is low, and while ``meas_valid`` is low it holds the last beat offered since the core reset. It changes only in a cycle in which ``meas_valid`` is high or rises. After a core reset it is not defined until the first beat is offered. The top bench checks this in every cycle of every run.
+Outside its valid cycles ``meas_data`` holds defined values: it is 0 while ``core_rst_n`` is low, and while ``meas_valid`` is low it holds the last beat offered since the core reset. After a core reset it is not defined until the first beat is offered. From the first beat offered after a core reset, it changes only in a cycle in which ``meas_valid`` is high or rises. The top bench checks this in every cycle of every run.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ Outside its valid cycles ``meas_data`` holds defined values: it is 0 while ``cor
      - Band: 0 is L1 C/A, 1 is L5
    * - 0
      - [56]
-     - Pilot: 1 for L5 Q5 (NH20), 0 for L5 I5 (NH10) and for L1
+     - Pilot: the channel's pilot bit as started, 1 for L5 Q5 (NH20) and 0 for L5 I5 (NH10); L1 ignores it
    * - 0
      - [55]
      - Window restarted since the channel's previous record (or the channel started)
@@ -174,20 +174,20 @@ Outside its valid cycles ``meas_data`` holds defined values: it is 0 while ``cor
      - [31:0]
      - Smoothed code correction ``S - CMC`` in 2^-16 chip
 
-The records of one channel leave in the order in which they were made. The order of records of different channels, and of different partitions, is free. A partition holds one finished record; when the next is due while the collector has not yet taken it (the measurement buffer is full and ``meas_ready`` is low), the new record is dropped whole and the partition's ``MEAS_DROP`` count goes up by one. The buffer holds 64 records.
+The records of one channel leave in the order in which they were made. The order of records of different channels, and of different partitions, is free. A partition holds one finished record; when the next is due while the collector has not yet taken it (the measurement buffer is full and ``meas_ready`` is low), the new record is dropped whole and the partition's ``MEAS_DROP`` count goes up by one. A stalled port keeps 68 or 69 records in all, including one that was partly sent: the collector's 64, one finished record in each partition, and at times one more in the column stages. The 133.3 MHz grade holds two more beats in its skid and port registers, so it keeps 69 or 70 when the port stops inside a record.
 
 AXI4-Lite registers
 -------------------
 
-Addresses are byte addresses of 32-bit registers. ``0x0000`` to ``0x0FFF`` is the top and ``0x1000 * (p + 1)`` plus an offset of 12 bits is partition ``p``. Any other address, an address with bits [1:0] not zero, a write with ``s_axi_wstrb`` other than ``0xF``, a write to a read-only register and an offset that names no register are answered with SLVERR (``2'b10``) and change nothing, except that addresses from ``0x5000`` up get DECERR (``2'b11``). Reads of write-only bits return 0.
+Addresses are byte addresses of 32-bit registers. ``0x0000`` to ``0x0FFF`` is the top and ``0x1000 * (p + 1)`` plus an offset of 12 bits is partition ``p``. Any other address, an address with bits [1:0] not zero, a write with ``s_axi_wstrb`` other than ``0xF``, a write to a read-only register and an offset that names no register are answered with SLVERR (``2'b10``) and change nothing, except that addresses from ``0x5000`` up get DECERR (``2'b11``). Reads of write-only bits return 0. Bits outside a register's fields read 0, and a field reads the value written, before any clamp (``DUMP_LEN`` 0 reads 0).
 
-Write and read channels are served one access at a time in the order in which their addresses are accepted; when a write address and a read address arrive in the same cycle, the write goes first. A write's data beat may come before, with or after its address. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while either the AXI or the core domain is in reset and while an access is in progress. An access already accepted when the core domain enters reset is answered with SLVERR and has no effect; data coming back for it afterwards is dropped. An access accepted before ``axi_rst_n`` falls is abandoned with the AXI domain.
+Write and read channels are served one access at a time in the order in which their addresses are accepted; when a write address and a read address arrive in the same cycle, the write goes first. A write's data beat may come before, with or after its address. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the AXI domain is in reset, from the first rising edge of ``axi_clk`` after ``core_rst_n`` falls until the core domain is out of reset, and while an access is in progress. An address taken at that first edge is answered with SLVERR and has no effect. An access accepted and not yet answered when the core domain enters reset is answered with SLVERR and has no effect; data coming back for it afterwards is dropped. An access begins with its address: a data beat taken before it, and before a core reset, is used by the write whose address follows. An access accepted before ``axi_rst_n`` falls is abandoned with the AXI domain.
 
 A register write to a partition is acknowledged on B after the partition has taken it; a read returns the value at the time the partition serves it.
 
 Outside their responses, ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` hold defined values:
 
-- An AXI reset sets them to 0, OKAY and OKAY through the same two-stage synchronizer that takes the ready outputs low, from the second rising edge of ``axi_clk`` after ``axi_rst_n`` falls; they stay so until the first response after the reset.
+- An AXI reset sets them to 0, OKAY and OKAY through a two-stage synchronizer, from the second rising edge of ``axi_clk`` after ``axi_rst_n`` falls, and they stay so until the first response after the reset. The readies and valids fall with ``axi_rst_n`` itself.
 - Each response, read or write, sets all three in the cycle in which its ``s_axi_rvalid`` or ``s_axi_bvalid`` rises: both ``s_axi_rresp`` and ``s_axi_bresp`` take the response's code, and ``s_axi_rdata`` takes the value read, or 0 for a write response and for a read answered with SLVERR or DECERR.
 - Otherwise all three hold, whatever the valid, ready and address signals do.
 
@@ -213,17 +213,17 @@ Top registers
      - ``EPOCH_PERIOD``
      - RW
      - 117600
-     - Core cycles between epoch strobes, 4096 to 2^24-1; smaller values act as 4096. A write takes effect at the next strobe
+     - Core cycles between epoch strobes, 4096 to 2^24-1; smaller values act as 4096. A write takes effect at the next strobe. The period under way keeps the old value, and the one that the next strobe starts has the new one
    * - 0x008
      - ``LANE_STATUS``
      - RO
      - 0
-     - [3:0] lane up, [7:4] lane aligned, [9:8] reference lane, [10] grid set
+     - [3:0] lane up, [7:4] lane aligned, [9:8] the reference lane ``R`` of the latest alignment, [10] grid set
    * - 0x00C
      - ``BLOCK_TIME``
      - RO
      - 0
-     - Global number of the block being written to the sample buffers
+     - Global number of the block being written to the sample buffers. It reads ``k + 1`` once the last word of block ``k`` is written, and a new grid's first block from its alignment on
    * - 0x010 + 4L
      - ``LANE_BASE0`` .. ``LANE_BASE3``
      - RO
@@ -258,7 +258,7 @@ Top registers
      - ``MEAS_LEVEL``
      - RO
      - 0
-     - [8:0] beats held in the measurement buffer now, [24:16] the most held since reset
+     - [8:0] beats written into the collector and not yet sent on the east port (the 133.3 MHz grade leaves out up to two in its skid and port registers), [24:16] the most held since reset
 
 Revision B
 ~~~~~~~~~~
@@ -294,7 +294,7 @@ A write to ``MEAS_LEVEL`` needs all four strobes, like any other write; its data
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
-Offsets are within the partition's 4 KB window. The shared registers are flops; the channel start fields are kept in the channel-state SRAM and read back from it.
+Offsets are within the partition's 4 KB window. The shared registers are flops; the channel start fields are kept in the channel-state SRAM and read back from it. A loop update takes ``IF_RATE`` and ``PLL_GAIN`` once, when it starts, and a write to either is used from the next update that starts after it.
 
 .. list-table::
    :header-rows: 1
@@ -422,11 +422,12 @@ Offsets are within the partition's 4 KB window. The shared registers are flops; 
 
 SRAM-held registers have no reset value and must be written before a start. L1 state fields use bits [9:0] and the G1 field must not be all zeros.
 
-``CH_CTRL`` on write: [0] START arms the channel with the start fields as they are when its start block comes, [1] STOP disables it at the next block, [2] band (0 L1 C/A, 1 L5), [3] pilot (L5 only: 1 tracks Q5 with NH20, 0 tracks I5 with NH10). A write with both START and STOP stops. On read: [0] armed, [1] running, [2] band, [3] pilot, [4] late, [5] lane lost.
+``CH_CTRL`` on write: [0] START arms the channel with the start fields as they are when its start block comes, [1] STOP disables it at the next block, [2] band (0 L1 C/A, 1 L5), [3] pilot (L5 only: 1 tracks Q5 with NH20, 0 tracks I5 with NH10). A write with both START and STOP stops. Band and pilot written without START or STOP are kept for the next start; a read returns them as written. On read: [0] armed, [1] running, [2] band, [3] pilot, [4] late, [5] lane lost.
 
 Start and stop rules:
 
-- The channel starts at global block ``START_BLOCK`` if it is armed when the correlator reaches that block. If the correlator reaches a later block while the channel is armed (the arming write came too late), the channel is disarmed, stays disabled and sets late.
+- The channel starts at global block ``START_BLOCK`` if it is armed when the correlator reaches that block. If the correlator reaches a later block while the channel is armed (the arming write came too late), the channel is disarmed and disabled (a running channel stops), and sets late.
+- The start fields are ``START_BLOCK`` to ``START_CODE_RATE``, ``EPOCH_LFSR`` included; a running channel keeps the values it started with.
 - A START to a running channel re-arms it. It keeps running on its own state until the new start block, where it loads the start fields.
 - A start field written while the channel is armed is used if the write lands before the start block is reached; otherwise it is kept for the next start.
 - A channel that is stopped, lost with its lane, or reset keeps no loop state; the next start begins afresh.

@@ -74,7 +74,7 @@ The buffer reset is the OR of the lane reset and the partition's core reset. It 
 Lane position
 ~~~~~~~~~~~~~
 
-Deskew needs each lane's position in samples at a common instant, finer than a sample. ``epoch_strobe`` reaches all four partitions in the same cycle. From the strobe each partition counts core cycles ``c`` (0 in the strobe cycle), and for each of the first 1,024 changes seen in the cycles after the strobe, including changes already in the synchronizer at the strobe, of the synchronized sample counter it takes ``n_i``, the count (binary), and ``V_i = c_i * INC``, where ``c_i`` is the cycle in which the change is seen and ``INC = 1,494,473,314`` is ``round(2^32 * 40.92 / 117.6)``, the nominal samples a core cycle in 2^-32 sample. With ``n_0`` the first change,
+Deskew needs each lane's position in samples at a common instant, finer than a sample. ``epoch_strobe`` reaches all four partitions in the same cycle. From the strobe each partition counts core cycles ``c`` (0 in the strobe cycle), and for each of the first 1,024 changes seen from the strobe cycle on (``c_i = 0`` for a change seen in the strobe cycle), including changes already in the synchronizer at the strobe, of the synchronized sample counter it takes ``n_i``, the count (binary), and ``V_i = c_i * INC``, where ``c_i`` is the cycle in which the change is seen and ``INC = 1,494,473,314`` is ``round(2^32 * 40.92 / 117.6)``, the nominal samples a core cycle in 2^-32 sample. With ``n_0`` the first change,
 
 ``D = sum over i of ((n_i - n_0) * 2^32 - V_i)`` (44-bit signed)
 
@@ -147,9 +147,9 @@ The sample buffer (``sample_buffer``) is a ``RM_IHPSG13_2P_256x32_c2_bm_bist``. 
 Correlator
 ----------
 
-The correlator takes one channel at a time through a block: 128 cycles of 8 samples and 9 cycles of fill, drain and closing sums, in channel order 0 to 15, skipping channels that are not running. It counts the busy cycles from block ready to idle, and keeps the largest in ``BLOCK_CYCLES``.
+The correlator takes one channel at a time through a block: 171 cycles of 6 samples and 9 cycles of fill, drain and closing sums, in channel order 0 to 15, skipping channels that are not running. It counts the busy cycles from block ready to idle, and keeps the largest in ``BLOCK_CYCLES``.
 
-Everything below is defined sample by sample. The hardware computes 8 samples a cycle and must give exactly these results.
+Everything below is defined sample by sample. The hardware computes 6 samples a cycle and must give exactly these results.
 
 Carrier
 ~~~~~~~
@@ -160,7 +160,7 @@ The carrier phase ``PHI`` is 64 bits: whole cycles in [63:32] and fraction in [3
 
 ``SIN[m] = 1, 4, 6, 7, 7, 6, 4, 1, -1, -4, -6, -7, -7, -6, -4, -1``
 
-which are ``round(7 cos)`` and ``round(7 sin)`` at the centre of each sixteenth of a cycle. With sample values ``I`` and ``Q`` (+1, +3, -1, -3), ``WI = I*COS + Q*SIN`` and ``WQ = Q*COS - I*SIN``. In hardware the eight per-sample phases are ``PHI + j*rc`` from registered multiples of the rate, one stage after the ``PHI <= PHI + 8*rc`` loop.
+which are ``round(7 cos)`` and ``round(7 sin)`` at the centre of each sixteenth of a cycle. With sample values ``I`` and ``Q`` (+1, +3, -1, -3), ``WI = I*COS + Q*SIN`` and ``WQ = Q*COS - I*SIN``. In hardware the six per-sample phases are ``PHI + j*rc`` from registered multiples of the rate, one stage after the ``PHI <= PHI + 6*rc`` loop.
 
 Code
 ~~~~
@@ -169,8 +169,8 @@ The code phase is a chip index ``c`` (0 to ``L-1``, with ``L`` = 1,023 for L1 C/
 
 The code is the channel's own sequence. Register states hold stage ``i`` in bit ``i-1``; at each chip all stages shift up by one and stage 1 takes the feedback; the chip is the XOR of the two last stages.
 
-- L1 C/A: G1 feeds back stages 3 and 10, G2 stages 2, 3, 6, 8, 9 and 10. At chip 0 G1 is all ones and G2 is ``EPOCH_LFSR``, the state whose output is the PRN's delayed G2.
-- L5: XA feeds back stages 9, 10, 12 and 13, XB stages 1, 3, 4, 6, 7, 8, 12 and 13. At chip 0 XA is all ones and XB is ``EPOCH_LFSR``, the PRN's initial XB state for I5 or Q5. XA is set to all ones again at chip 8,190.
+- L1 C/A: G1 feeds back stages 3 and 10, G2 stages 2, 3, 6, 8, 9 and 10. At chip 0 G1 is all ones and G2 is the ``EPOCH_LFSR`` taken at the start, the state whose output is the PRN's delayed G2.
+- L5: XA feeds back stages 9, 10, 12 and 13, XB stages 1, 3, 4, 6, 7, 8, 12 and 13. At chip 0 XA is all ones and XB is the ``EPOCH_LFSR`` taken at the start, the PRN's initial XB state for I5 or Q5. XA is set to all ones again at chip 8,190.
 
 The early, prompt and late chips of a sample are those at chip positions ``c*2^32 + f + 2^31``, ``c*2^32 + f`` and ``c*2^32 + f - 2^31`` (whole chips, modulo ``L``), so early and late are half a chip either side of prompt. Chip value 0 is +1 and 1 is -1. At a start the generators begin at the start chip, and the chip before it, which the late replica needs for up to half a chip, reads as 0. The start period's chips come from ``START_LFSR`` stepped on; from the next epoch the registers restart from their chip-0 states. Start values out of range (chip ``>= L``, symbol ``>= SYM``) must not be written. The generators run ahead of the samples and fill a chip window register, so the chip for each sample is a selection among registered chips.
 
@@ -320,7 +320,7 @@ All resets are active low and asynchronous at the ports. ``test_mode`` makes eac
 
 ``core_rst_n`` has one synchronizer, in the top, and reaches the four partitions through the same number of registers as ``epoch_strobe`` (two: central and column stage), so every core register leaves reset in the same cycle. The minimum covers the synchronizer, those two registers, the AXI side's sampling every other core edge, and margin. ``axi_rst_n``'s covers its two-stage synchronizer, because assertion is synchronous too so that no ``axi_clk`` to ``core_clk`` path becomes untimed. The lane reset is asserted asynchronously on both sides of the buffer; its minimum covers the lane-side synchronizer and gives the core side's clear time to act.
 
-While the core is in reset, ``aid_ready`` and ``meas_valid`` are low and records in flight are lost. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while either domain is in reset.
+While the core is in reset, ``aid_ready`` and ``meas_valid`` are low and records in flight are lost. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the AXI domain is in reset and from the first rising edge of ``axi_clk`` after ``core_rst_n`` falls until the core domain is out of reset. An address taken at that first edge is answered with SLVERR and has no effect.
 
 Clocks, modes and exceptions
 ----------------------------
