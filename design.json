@@ -126,10 +126,10 @@
       "+test=deskew_return +ppm=-100 +seed=4",
       "+test=lane_reset +seed=5",
       "+test=core_reset +seed=6",
-      "+test=axi,axi_reset,revision_b +seed=12,7,14",
+      "+test=axi,axi_reset,revision_b,axi_reset_outputs +seed=12,7,14,17",
       "+test=all_resets +ppm=-100 +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=tracking +seed=9",
-      "+test=start +seed=10",
+      "+test=start,start_fields,two_dumps +seed=10,15,16",
       "+test=backpressure +seed=11",
       "+test=history +case=history,history_mid +seed=13"
     ]

@@ -70,6 +70,7 @@
       "+test=tracking +part=2 +seed=3",
       "+test=tracking +part=3 +seed=4",
       "+test=start +part=0 +seed=5",
+      "+test=start_fields +part=0 +seed=12",
       "+test=backpressure +part=1 +seed=6",
       "+test=deskew +part=0 +ppm=-100 +seed=7",
       "+test=lane_reset +part=1 +seed=8",

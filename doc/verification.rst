@@ -1,7 +1,7 @@
 Butternut-TRK verification plan
 ===============================
 
-The top-level testbench ``tb/trk_top_tb.sv`` is self-checking and is written from the plan and the interface note. Measurement records are checked bit for bit against the reference model in ``model/``. The bench runs in Verilator, in twelve runs, each with a watchdog, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. A run may name several tests (``+test=axi,axi_reset +seed=12,7``), which then follow one another in one simulation, each from its own power-on and with its own seed and checks; and the history run may name several cases on different lanes (``+case=history,history_mid``), which then run at once. The history run needs 33 ms of tracking and took 43.8 seconds (45.3 at 7.5 ns) on a lightly loaded machine, the other eleven 27 together, and its gate-level runs up to 275 s in release 1.3 (``runs/release_1.3.rst``, Bench times), so the bench no longer keeps under 40 seconds; it has no extra bench. The partition is signed off by a testbench of its own, described under Partition testbench.
+The top-level testbench ``tb/trk_top_tb.sv`` is self-checking and is written from the plan and the interface note. Measurement records are checked bit for bit against the reference model in ``model/``. The bench runs in Verilator, in twelve runs, each with a watchdog, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. A run may name several tests (``+test=axi,axi_reset +seed=12,7``), which then follow one another in one simulation, each from its own power-on and with its own seed and checks (a case that follows another puts the lanes back into reset and numbers their samples from 0 again); and the history run may name several cases on different lanes (``+case=history,history_mid``), which then run at once. The history run needs 33 ms of tracking and took 43.8 seconds (45.3 at 7.5 ns) on a lightly loaded machine, the other eleven 27 together, and its gate-level runs up to 275 s in release 1.3 (``runs/release_1.3.rst``, Bench times), so the bench no longer keeps under 40 seconds; it has no extra bench. The partition is signed off by a testbench of its own, described under Partition testbench.
 
 Runs
 ----
@@ -30,18 +30,18 @@ Runs
    * - ``+test=core_reset``
      - Core reset alone in mid-traffic at its minimum length, AXI accesses in flight answered SLVERR, an access in the first cycle after it ends, every channel disabled until configured
      - DR-06, DR-11, case 6
-   * - ``+test=axi,axi_reset +seed=12,7``
-     - First ``axi`` (seed 12): address decode, SLVERR and DECERR, write strobes, misaligned addresses, read-only registers, write and read ordering, data before address; band and pilot of every channel kept through control writes to the others. Then, from a power-on of its own, ``axi_reset`` (seed 7): AXI reset alone at its minimum length in each cycle of a write and a read, an access in the first cycle after it ends. Until release 1.2 these were two runs; each keeps its checks and seed. In release 1.3 they ran the other way round, and control mutant 104 (bit 13 of partition 1's block count, which flips on every core edge) survived, because the ``axi`` part's reads then met the other parity of core cycles since reset; ``axi`` first starts at time zero again and catches it. This order used to stop the simulator in the product's ``axi_reset`` part ("process resumed at an earlier simulation time"): the second power-on restarted a running lane clock with a first rise before the end of a launch in progress, and the lane's loop asked for a negative delay. The front-end model now restarts a running lane no earlier than the rise it waits for. On release 1.2's mutated tops, with the fixed bench, this run catches every mutant that either separate run caught (16 on the product, 14 on the grade, control 104 among them); both orders pass with no mutant on both products. Revision B's bench adds ``revision_b`` (seed 14) to this run (Revision B, below)
-     - DR-06, register rules
+   * - ``+test=axi,axi_reset,axi_reset_outputs +seed=12,7,17``
+     - First ``axi`` (seed 12): address decode, SLVERR and DECERR, write strobes, misaligned addresses, read-only registers, write and read ordering, data before address; band and pilot of every channel kept through control writes to the others. Then, from a power-on of its own, ``axi_reset`` (seed 7): AXI reset alone at its minimum length in each cycle of a write and a read, an access in the first cycle after it ends. Until release 1.2 these were two runs; each keeps its checks and seed. In release 1.3 they ran the other way round, and control mutant 104 (bit 13 of partition 1's block count, which flips on every core edge) survived, because the ``axi`` part's reads then met the other parity of core cycles since reset; ``axi`` first starts at time zero again and catches it. This order used to stop the simulator in the product's ``axi_reset`` part ("process resumed at an earlier simulation time"): the second power-on restarted a running lane clock with a first rise before the end of a launch in progress, and the lane's loop asked for a negative delay. The front-end model now restarts a running lane no earlier than the rise it waits for. On release 1.2's mutated tops, with the fixed bench, this run catches every mutant that either separate run caught (16 on the product, 14 on the grade, control 104 among them); both orders pass with no mutant on both products. Revision B's bench adds ``revision_b`` (seed 14) to this run (Revision B, below), ahead of ``axi_reset_outputs``. Last, ``axi_reset_outputs`` (seed 17): ``axi_rst_n`` falls while a write response waits for ``s_axi_bready``, while a read response waits for ``s_axi_rready`` and with the slave idle, at six phases between 0.1 ns and two core periods before a rising ``axi_clk`` edge, half a core period among them. ``s_axi_bvalid``, ``s_axi_rvalid`` and the three ready outputs must be low at every rising edge of the reset, the first two included, and the next access must be answered
+     - DR-06, register rules, AMBA reset rule
    * - ``+test=all_resets``
      - All resets together at their minimum lengths from a random start state, and in each cycle of a lane-to-core transfer
      - DR-05, DR-06
    * - ``+test=tracking``
      - Channels 0 and 15 dumping in the same block; L1 and L5 at +/-5 kHz Doppler, aided; an L5 channel at +100 ppm with epochs inside words; L1 and L5 channels in one partition; ``MEAS_INTERVAL`` of 2 in partition 0; L1 and L5 channels started at 0.55 to 0.99 chip a sample, so that the code moves 3 to 6 chips a cycle until the first loop update; ``DUMP_LEN`` of 2 on I5 and Q5 channels in partition 1, with fast-started Q5 and I5 dumps over NH symbols 0 to 5, so that a sign error on one period of a dump shows; ``DUMP_LEN`` of 20 in partition 2, whose 14 L1, one I5 and one Q5 channels start at symbol 0 (the Q5 at 12) and 0.80 to 0.99 chip a sample, so that each passes up to 20 epochs at 4 to 6 chips a cycle, with the epoch at every place of the cycle's advance and of the chip window, before its one dump at the end of the symbol; ``DUMP_LEN`` of 3 in partition 3, which does not divide a symbol, with fast-started L1 and Q5 dumps of two periods closed at symbol 19; every fast-started channel makes a record; all against the model
      - DR-03, DR-04, DR-09, DR-11, case 5
-   * - ``+test=start``
-     - A start at an acquired code phase, a late start flagged and left disabled, a stop, a re-arm of a running channel
-     - case 4
+   * - ``+test=start,start_fields,two_dumps +seed=10,15,16``
+     - First ``start``: a start at an acquired code phase, a late start flagged and left disabled, a stop, a re-arm of a running channel. Then ``start_fields`` (seed 15), with ``DUMP_LEN`` and ``MEAS_INTERVAL`` of 1 on lanes 0 and 1 and starts at block 10: while block 12 is written, before the first dump, ``START_CARR_RATE``, ``START_CODE_RATE`` or ``EPOCH_LFSR`` alone is rewritten on running L1 channels and ``EPOCH_LFSR`` on running I5 and Q5 channels, an L1 channel is re-armed for another satellite before its first loop update and an I5 channel for a start block after its second epoch, and a channel armed for block 20 gets a new ``START_CARR_RATE``. The running channels must keep their own state until a new start block and the armed one must take the new rate; every record against the model. Then ``two_dumps`` (seed 16) on lane 2: two L1 channels start at chip 1,022 with ``START_CODE_FRAC`` and ``START_CODE_RATE`` at 0xFFFFFFFF, so that their epochs fall after samples 0 and 1,023 of the start block and two dumps of each close in that block, the second with samples 1 to 1,023
+     - case 4, start and stop rules, accumulation
    * - ``+test=backpressure``
      - ``meas_ready`` held low until the buffer fills, records dropped whole and counted, the rest in order; aiding words meeting partition reads of the same entries
      - aiding and collector rules
@@ -60,7 +60,8 @@ Outputs outside their valid cycles
 
 The mutant check counts an output in every cycle, valid or not, so the interface note states what the block holds outside valid cycles, and the top bench checks it in every cycle of every run, on both products:
 
-- ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` (``tb/axi_checker.sv``): 0, OKAY and OKAY from the third ``axi_clk`` sample of an AXI reset on (the reset reaches them through a two-stage synchronizer, as it does the ready outputs); a change only in the cycle in which ``s_axi_rvalid`` or ``s_axi_bvalid`` rises, with both codes equal there and ``s_axi_rdata`` 0 for a write response or an error; otherwise no change.
+- ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` (``tb/axi_checker.sv``): 0, OKAY and OKAY from the third ``axi_clk`` sample of an AXI reset on (the reset reaches them through a two-stage synchronizer); a change only in the cycle in which ``s_axi_rvalid`` or ``s_axi_bvalid`` rises, with both codes equal there and ``s_axi_rdata`` 0 for a write response or an error; otherwise no change.
+- ``s_axi_bvalid``, ``s_axi_rvalid`` and the three ready outputs: low at every rising ``axi_clk`` edge of an AXI reset, the first included, in ``axi_reset_outputs`` (Runs, above). In every run ``tb/axi_checker.sv`` holds them low only from the third edge of an AXI reset on, and the ready outputs also from the third edge of a core reset.
 - ``meas_data`` (``tb/record_checker.sv``): 0 in a core reset, and while ``meas_valid`` is low the last beat offered since the core reset. After a core reset it is not checked until the first beat.
 
 Each rule was seen to fail on a faulty copy of the RTL, built with the bench outside the project (the copies are not kept): with the collector's output register cleared whenever ``meas_valid`` falls, ``+test=workload`` failed with 40 errors, the first ``meas_data 0x0000000000000000 while meas_valid is low, not the last beat offered``; with a top register write sent through the grade's read state (``request_write`` taken as 0 in the condition of ``top_regs`` line 136, the top's failing case of the survivor proofs), ``+test=axi_reset,axi +seed=7,12`` at 7.5 ns (the order of release 1.3) failed in its ``axi`` part at the two top register writes, the first with ``write response begins with RDATA 0x00030d40, not 0``, the value of the written register.
@@ -129,6 +130,9 @@ Lane positions cannot be compared with a fixed value, since the interface gives 
    * - ``+test=start +part=0``
      - A start at an acquired code phase, a stop, a re-arm of a running channel and a late start, from timed writes on the bench's block time; final ``CH_CTRL`` of every channel
      - 1.0
+   * - ``+test=start_fields +part=0``
+     - Partition 0's channels of the ``start_fields`` case: rates and ``EPOCH_LFSR`` rewritten on running L1 channels, a re-arm before the first loop update, a new rate for a channel still armed
+     - 0.7
    * - ``+test=backpressure +part=1``
      - ``meas_ready`` low until records are dropped, the partition holding one record with its data unchanged, ``MEAS_DROP`` still rising two blocks later; afterwards the records in order, and ``MEAS_DROP`` equal to the records missing
      - 0.4
@@ -149,6 +153,17 @@ Lane positions cannot be compared with a fixed value, since the interface gives 
      - 10.7
 
 Together the runs took 20.1 seconds in Verilator (the sign-off's ``rtl_simulation_s``; 25.8 in an earlier run on a more loaded machine), with lines covered at 99.0% and branches at 97.5%. This bench alone catches 26 of the 30 drawn mutants and all 20 control mutants. The four survivors are the sample feed's active flag, the reset of ``lane_up_seen``, the write qualifier of the rate forwarding and the six-chip restart entry of the code generators, which the next section explains.
+
+Register writes during a loop update
+------------------------------------
+
+Which value of a register an update takes depends on the core cycle of the write, which the ports do not show, so ``tests/unit/loop_settings_tb.sv`` drives ``loop_update`` alone. Dump events come back to back, and the bench rewrites shared registers between two values on clock edges, as ``part_regs`` does, one to four times in the 160 cycles after each event is taken. The two ``IF_RATE`` values differ in both halves and the two ``PLL_GAIN`` values in both ``K1`` and ``K2``. ``tests/unit/loop/settings_vectors.py`` makes the vectors and checks every write-back against the model with each register whole at either of its values, chosen per register, and the records in order.
+
+- Seeds 1 to 4 alternate ``IF_RATE`` and ``PLL_GAIN``.
+- Seeds 5 and 6 alternate every shared register that the update and the smoother read. Window limits of 3 to 11 dumps and slope thresholds a third and two thirds up the events' slope sums make both values of each register decide some updates.
+- Each channel starts once, with its start rates in word 6 as well as word 15.
+
+The bench was seen to fail on an update that reads the live registers in several of its states: every seed failed within its first 16 events, with a code rate from neither ``IF_RATE`` value or a carrier rate from ``K1`` of one value and ``K2`` of the other.
 
 Out of the runs' reach
 ----------------------
@@ -297,3 +312,5 @@ Each tracking run ``RUN`` has ``tests/cases/RUN/``:
 - ``records.hex``: the expected records, four 64-bit lines each, grouped by partition and channel in time order.
 - ``run.txt``: the start block, the last block needed and the number of records, as ``name value`` lines. The workload case adds ``aid_change_block`` and ``aid_change_deadline``; the history case adds ``lanes``, the mask of the lanes brought up (all four when absent), and ``lane_blocks``, the blocks after which the lane signals start again.
 - ``aid_change.hex`` (workload only): new aiding words, sent from ``aid_change_block`` on while aiding reads are served and before block ``aid_change_deadline``. The model uses the new rates for dumps from ``aid_change_block`` on, and no changed channel dumps between the two blocks.
+
+``start_fields`` and ``two_dumps`` bring up only their own lanes (``lanes`` 0x3 and 0x4). The writes after the timed line of ``start_fields`` rewrite start fields of running channels, which the model leaves on their own state, and one field of a channel whose start block is still ahead, which the model gives it at its start.

@@ -18,8 +18,10 @@ module axi_checker (
   input logic [1:0]  rresp
 );
 
-  // Assertion of either reset reaches the ready outputs through a two-stage synchronizer.
-  localparam int RESET_GRACE_CYCLES = 3;
+  // The readies and valids fall with axi_rst_n itself. A core reset closes the readies after the first
+  // axi_clk edge that sees it. RDATA, RRESP and BRESP follow the AXI reset's two-stage synchronizer.
+  localparam int CORE_RESET_GRACE_CYCLES = 2;
+  localparam int SYNC_RESET_CYCLES = 3;
 
   int errors;
   int axi_low_cycles;
@@ -104,12 +106,12 @@ module axi_checker (
     end
 
     // RESETS
-    if (axi_low_cycles >= RESET_GRACE_CYCLES || core_low_cycles >= RESET_GRACE_CYCLES) begin
+    if (axi_low_cycles >= 1 || core_low_cycles >= CORE_RESET_GRACE_CYCLES) begin
       if (awready || wready || arready) begin
         fail($sformatf("ready high in reset (AXI low %0d, core low %0d cycles)", axi_low_cycles, core_low_cycles));
       end
     end
-    if (axi_low_cycles >= RESET_GRACE_CYCLES && (bvalid || rvalid)) begin
+    if (axi_low_cycles >= 1 && (bvalid || rvalid)) begin
       fail("response valid during AXI reset");
     end
 
@@ -164,11 +166,10 @@ module axi_checker (
     end
 
     // OUTPUTS BETWEEN RESPONSES
-    // An AXI reset sets RDATA, RRESP and BRESP to 0, OKAY and OKAY through the same synchronizer as the
-    // ready outputs. Each response, read or write, sets all three in the cycle in which its valid rises:
-    // both codes to its code, and RDATA to the value read, 0 for a write response or an error. Otherwise
-    // all three hold.
-    if (reset_seen && !axi_rst_n && axi_low_cycles >= RESET_GRACE_CYCLES) begin
+    // An AXI reset sets RDATA, RRESP and BRESP to 0, OKAY and OKAY through its synchronizer. Each response,
+    // read or write, sets all three in the cycle in which its valid rises: both codes to its code, and RDATA
+    // to the value read, 0 for a write response or an error. Otherwise all three hold.
+    if (reset_seen && !axi_rst_n && axi_low_cycles >= SYNC_RESET_CYCLES) begin
       if ({rdata, rresp, bresp} !== 36'h0) begin
         fail($sformatf("RDATA 0x%08h, RRESP %0d, BRESP %0d in AXI reset, not 0, OKAY, OKAY", rdata, rresp,
                        bresp));

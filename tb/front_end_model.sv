@@ -263,6 +263,13 @@ module front_end_model (
     first_seen[lane] = 1'b0;
   endtask
 
+  // Holds the lane in reset and numbers its samples from 0 again from the next release, for a
+  // later test of the same run.
+  task automatic restart_stream(input int lane);
+    assert_reset(lane);
+    origin_set[lane] = 1'b0;
+  endtask
+
   // Releases at least 2.5 ns away from any rising edge, so that lane sample 0 is on the third edge after.
   task automatic release_reset(input int lane);
     while ($realtime - last_rise_ns[lane] < 2.5 || next_rise_ns[lane] + pending_shift_ns[lane] - $realtime < 2.5) begin

@@ -259,6 +259,27 @@ module record_checker (
     stop_time[key] = must_end;
   endfunction
 
+  // Forgets the records of an earlier test in the same run, expected and received.
+  function automatic void restart();
+    for (int key = 0; key < KEYS; key++) begin
+      expected[key].delete();
+      received_count[key] = 0;
+      stop_time[key] = 32'hFFFF_FFFF;
+      stopped[key] = 1'b0;
+      ignored[key] = 1'b0;
+    end
+    received.delete();
+    matched = 0;
+    skipped = 0;
+    unexpected = 0;
+    beyond = 0;
+    expected_total = 0;
+    allow_drops = 1'b0;
+    case_end_time = 32'hFFFF_FFFF;
+    ready_mode = READY_ALWAYS;
+    ready_percent = 100;
+  endfunction
+
   function automatic void ignore(input int key);
     expected[key].delete();
     ignored[key] = 1'b1;

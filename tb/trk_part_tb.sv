@@ -1071,10 +1071,11 @@ module trk_part_tb;
   endtask
 
   // START, LATE START, STOP AND RE-ARM
-  task automatic run_start();
+  // The start_fields case rewrites start fields of running channels and of one still armed.
+  task automatic run_start(input string case_name);
     logic [31:0] control;
     logic [31:0] expected;
-    start_case("start");
+    start_case(case_name);
     finish_case();
     for (int channel = 0; channel < 16; channel++) begin
       if (!channel_written[channel]) begin
@@ -1602,7 +1603,8 @@ module trk_part_tb;
       "workload": run_workload();
       "tracking": run_tracking();
       "history": run_history();
-      "start": run_start();
+      "start": run_start("start");
+      "start_fields": run_start("start_fields");
       "backpressure": run_backpressure();
       "deskew": run_deskew();
       "lane_reset": run_lane_reset();

@@ -722,6 +722,7 @@ module trk_top_tb;
       end
     end
     needed_words = (longint'(case_last_block) + 2) * 128;
+    u_front_ends.repeat_samples = 0;
     if (case_lane_blocks > 0) begin
       needed_words = longint'(case_lane_blocks) * 128;
       u_front_ends.repeat_samples = needed_words * 8;
@@ -754,18 +755,34 @@ module trk_top_tb;
   endtask
 
   // Brings the case's lanes up together with equal phases, so every lane's base is 0, then aids and sets up.
+  // Lanes that an earlier test of the run released go back into reset and number their samples from 0
+  // again, and lanes already running take their first rise together, after the one each waits for.
   task automatic start_case(input string name);
     logic [31:0] status;
     logic [31:0] block;
+    real first_rise_ns;
     int first_timed;
     int reference;
+    for (int lane = 0; lane < 4; lane++) begin
+      u_front_ends.restart_stream(lane);
+    end
+    for (int key = 0; key < 64; key++) begin
+      channel_written[key] = 1'b0;
+      channel_late[key] = 1'b0;
+    end
     load_case(name);
-    watchdog_ns = (real'(case_last_block) + 30.0) * 1024.0 * lane_period_ns(ppm) + 2.0e5;
+    watchdog_ns = $realtime + (real'(case_last_block) + 30.0) * 1024.0 * lane_period_ns(ppm) + 2.0e5;
     power_on(1'b0);
     reference = -1;
+    first_rise_ns = $realtime + 11.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (case_lanes[lane] && u_front_ends.running[lane] && u_front_ends.next_rise_ns[lane] > first_rise_ns) begin
+        first_rise_ns = u_front_ends.next_rise_ns[lane];
+      end
+    end
     for (int lane = 3; lane >= 0; lane--) begin
       if (case_lanes[lane]) begin
-        u_front_ends.start_clock(lane, $realtime + 11.0);
+        u_front_ends.start_clock(lane, first_rise_ns);
         reference = lane;
       end
     end
@@ -1086,11 +1103,13 @@ module trk_top_tb;
 
   // START, LATE START, STOP AND RE-ARM
   // The case's own timed writes stop one channel, re-arm another and start a third too late; the
-  // final CH_CTRL of every channel follows from its last control write.
-  task automatic run_start();
+  // final CH_CTRL of every channel follows from its last control write. The start_fields case
+  // rewrites start fields of running channels, and two_dumps closes two dumps of a channel in its
+  // start block.
+  task automatic run_start(input string case_name);
     logic [31:0] control;
     logic [31:0] expected;
-    start_case("start");
+    start_case(case_name);
     finish_case();
     for (int key = 0; key < 64; key++) begin
       if (!channel_written[key]) begin
@@ -1853,6 +1872,87 @@ module trk_top_tb;
     $display("AXI RESET %0d accesses finished before their reset", completed);
   endtask
 
+  // AXI RESET AGAINST A HELD RESPONSE
+  // axi_rst_n falls lead_ns before a rising axi_clk edge while a write response waits for BREADY
+  // (held 0), a read response waits for RREADY (held 1) or the slave is idle (held 2). The response
+  // valids and the ready outputs must be low at every rising edge of the reset, the first included.
+  localparam int HELD_WRITE = 0;
+  localparam int HELD_READ = 1;
+  localparam int HELD_NONE = 2;
+
+  int reset_edges_checked;
+
+  task automatic axi_reset_against(input int held, input real lead_ns);
+    logic [1:0] resp;
+    logic [31:0] data;
+    bit abandoned;
+    bit presented;
+    int waited;
+    string what;
+    what = held == HELD_WRITE ? "write response held" : held == HELD_READ ? "read response held" : "slave idle";
+    abandoned = 1'b1;
+    u_axi.ready_delay = 200;
+    fork
+      begin
+        if (held == HELD_WRITE) begin
+          u_axi.write_access(part_address(2, PART_IF_RATE), 32'h1357_9BDF, 4'hF, 0, resp, abandoned);
+        end else if (held == HELD_READ) begin
+          u_axi.read_access(part_address(3, PART_SLOPE_THRESHOLD), data, resp, abandoned);
+        end
+      end
+      begin
+        presented = held == HELD_NONE;
+        waited = 0;
+        while (!presented && waited < 150) begin
+          @(posedge axi_clk);
+          presented = (held == HELD_WRITE ? s_axi_bvalid : s_axi_rvalid) === 1'b1;
+          waited++;
+        end
+        if (!presented) begin
+          fail($sformatf("%s: no response within %0d axi_clk cycles", what, waited));
+        end
+        axi_cycles(2);
+        #(2.0 * core_period_ns - lead_ns);
+        axi_rst_n = 1'b0;
+        for (int edge_number = 1; edge_number <= AXI_RESET_CYCLES; edge_number++) begin
+          @(posedge axi_clk);
+          reset_edges_checked++;
+          if ({s_axi_bvalid, s_axi_rvalid, s_axi_awready, s_axi_wready, s_axi_arready} !== 5'b0) begin
+            fail($sformatf("%s, axi_rst_n low %0.3f ns before rising axi_clk edge 1, at edge %0d: %s",
+                           what, lead_ns, edge_number,
+                           $sformatf("BVALID %b RVALID %b AWREADY %b WREADY %b ARREADY %b", s_axi_bvalid,
+                                     s_axi_rvalid, s_axi_awready, s_axi_wready, s_axi_arready)));
+          end
+        end
+        #(core_period_ns / 4.0);
+        axi_rst_n = 1'b1;
+      end
+    join
+    u_axi.ready_delay = 0;
+    if (!abandoned) begin
+      fail($sformatf("%s: the access was answered across the AXI reset", what));
+    end
+    expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, $sformatf("first read after an AXI reset with the %s", what));
+  endtask
+
+  task automatic run_axi_reset_outputs();
+    real leads [6];
+    watchdog_ns = $realtime + 2.0e6;
+    power_on(1'b1);
+    leads = '{core_period_ns / 2.0, 0.1, core_period_ns / 4.0, 3.0 * core_period_ns / 4.0,
+              3.0 * core_period_ns / 2.0, 2.0 * core_period_ns - 0.1};
+    reset_edges_checked = 0;
+    foreach (leads[i]) begin
+      for (int held = HELD_WRITE; held <= HELD_NONE; held++) begin
+        axi_reset_against(held, leads[i]);
+      end
+    end
+    reg_write(part_address(2, PART_IF_RATE), 32'h2468_ACE0);
+    expect_read(part_address(2, PART_IF_RATE), 32'h2468_ACE0, 32'hFFFF_FFFF, "IF_RATE after the AXI resets");
+    $display("AXI RESET OUTPUTS %0d resets, %0d rising edges in reset checked", 3 * $size(leads),
+             reset_edges_checked);
+  endtask
+
   // ALL RESETS TOGETHER
   task automatic reset_everything();
     fork
@@ -2398,6 +2498,7 @@ module trk_top_tb;
       test_name = tests[i];
       seed = parse_number(seeds[i]);
       random_state = 64'(seed) * 64'h9E37_79B9_7F4A_7C15 + 64'd1;
+      u_records.restart();
       u_records.seed(64'(seed));
       u_aid.seed(64'(seed));
       $display("RUN test=%s seed=%0d ppm=%0.1f core period %0.3f ns, block %0d cycles, EPOCH_PERIOD reset %0d",
@@ -2412,9 +2513,12 @@ module trk_top_tb;
         "all_resets": run_all_resets();
         "tracking": run_tracking();
         "history": run_history();
-        "start": run_start();
+        "start": run_start("start");
+        "start_fields": run_start("start_fields");
+        "two_dumps": run_start("two_dumps");
         "backpressure": run_backpressure();
         "axi": run_axi();
+        "axi_reset_outputs": run_axi_reset_outputs();
 `ifndef GRADE_133
         "revision_b": run_revision_b();
 `endif

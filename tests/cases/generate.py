@@ -89,6 +89,7 @@ class Run:
         self.lane_mask = 0xF
         self.mixed_slopes = ()
         self.threshold_bits = {}
+        self.armed = {}
 
     def shared(self, partition, **fields):
         settings = self.settings[partition]
@@ -145,20 +146,34 @@ class Run:
             start_code_rate=code_rate,
         )
         self.aiding[(partition, channel)] = (truth["carr_rate"] + round(aid_offset_hz * rate_step)) & 0xFFFFFFFF
+        self.arm(partition, channel, fields, band, pilot, at, recorded)
+        return fields
 
+    def arm(self, partition, channel, fields, band, pilot=False, at=None, recorded=False):
         base = 0x1000 * (partition + 1) + 0x400 + 0x40 * channel
         for offset, value in zip(range(0x04, 0x24, 4), fields.words()):
             self.writes.append((base + offset, value))
         control = CH_CTRL_START | (band == "L5") << 2 | (bool(pilot) and band == "L5") << 3
         self.writes.append((base, control))
         action = ("start", partition, channel, fields, band, pilot)
+        self.armed[(partition, channel)] = fields
         if recorded:
             self.recorded.append((partition, channel))
         if at is None:
+            block = fields.start_block
             self.first_block = block if self.first_block is None else min(self.first_block, block)
             self.actions.setdefault(0, []).append(action)
         else:
             self.actions.setdefault(at, []).append(action)
+
+    def write_field(self, partition, channel, name, value, at):
+        # One start field alone, landing while block number at is written. An armed channel whose start
+        # block is not yet reached takes it at its start; a running channel keeps its own state.
+        base = 0x1000 * (partition + 1) + 0x400 + 0x40 * channel
+        self.writes.append((base + 0x04 + 4 * StartFields.NAMES.index(name), value & 0xFFFFFFFF))
+        fields = self.armed.get((partition, channel))
+        if fields is not None and fields.start_block >= at:
+            setattr(fields, name, value & 0xFFFFFFFF)
 
     def change_aid(self, partition, channel, offset_hz, block, deadline):
         # The new word goes in while other channels' aiding reads are served, and counts for
@@ -327,6 +342,65 @@ def start(lanes, prns):
     return run, 150
 
 
+def start_fields(lanes, prns):
+    # Start fields rewritten two blocks after the start, before the first dump closes, on channels
+    # that run on. Only a channel still armed for a later start block takes the new value.
+    run = Run(lanes)
+    run.lane_mask = 0x3
+    satellites = [lane.satellites for lane in lanes]
+    tracked, other = prns.index(19), prns.index(22)   # PRN 19's first epoch falls 14 blocks after the start
+    start_block = 10
+    rate_step = 2.0**32 / (stimulus.SAMPLE_RATE * (1.0 + CLOCK_ERROR))
+    run.shared(0, meas_interval=1, hist_spacing=1)
+    run.shared(1, meas_interval=1, hist_spacing=1)
+
+    # L1: carrier rate, code rate, PRN, a re-arm before the first loop update, and a channel still armed
+    started = [run.start(0, channel, satellites[0][tracked], start_block) for channel in range(4)]
+    armed = run.start(0, 4, satellites[0][tracked], start_block + 10)
+    # L5: a re-arm for another satellite from after the second epoch, and I5 and Q5 channels given another PRN
+    run.start(1, 0, satellites[1][tracked], start_block)
+    run.start(1, 1, satellites[1][tracked], start_block, pilot=True)
+    run.start(1, 2, satellites[1][tracked], start_block)
+
+    written = start_block + 2
+    run.wait(written)
+    run.write_field(0, 0, "start_carr_rate", started[0].start_carr_rate + round(250.0 * rate_step), written)
+    run.write_field(0, 1, "start_code_rate", started[1].start_code_rate + 0x10000, written)
+    run.start(0, 2, satellites[0][other], start_block + 20, at=written)
+    run.write_field(0, 3, "epoch_lfsr", codes.epoch_lfsr("L1", prns[other]), written)
+    run.write_field(0, 4, "start_carr_rate", armed.start_carr_rate - round(250.0 * rate_step), written)
+    run.start(1, 0, satellites[1][other], start_block + 55, at=written)
+    run.write_field(1, 1, "epoch_lfsr", codes.epoch_lfsr("L5", prns[other], True), written)
+    run.write_field(1, 2, "epoch_lfsr", codes.epoch_lfsr("L5", prns[other]), written)
+    return run, start_block + 65
+
+
+def two_dumps(lanes, prns):
+    # An L1 start at chip 1,022 with its fraction and code rate just under one chip: the epochs fall
+    # after samples 0 and 1,023 of the start block, so two dumps of the channel close in that block.
+    run = Run(lanes)
+    run.lane_mask = 0x4
+    satellites = lanes[2].satellites
+    start_block = 10
+    run.shared(2, meas_interval=1, hist_spacing=1)
+    for channel, satellite in ((0, satellites[prns.index(19)]), (9, satellites[prns.index(3)])):
+        truth = lanes[2].truth(satellite, start_block * 1024)
+        epoch_lfsr = truth["epoch_lfsr"]
+        fields = StartFields(
+            start_block=start_block,
+            start_carr_phase=truth["carr_phase"],
+            start_code_frac=0xFFFFFFFF,
+            start_code=1022,
+            start_lfsr=codes.start_lfsr("L1", epoch_lfsr, 1022),
+            epoch_lfsr=epoch_lfsr,
+            start_carr_rate=truth["carr_rate"],
+            start_code_rate=0xFFFFFFFF,
+        )
+        run.aiding[(2, channel)] = truth["carr_rate"]
+        run.arm(2, channel, fields, "L1")
+    return run, start_block + 1
+
+
 def history_case(lanes, thresholds):
     # The lane signals repeat every BLOCKS blocks, so that 33 dumps of 1 ms need no longer file
     run = Run(lanes)
@@ -379,6 +453,8 @@ RUNS = {
     "backpressure": backpressure,
     "history": history,
     "history_mid": history_mid,
+    "start_fields": start_fields,
+    "two_dumps": two_dumps,
 }
 
 

@@ -61,5 +61,38 @@ for seed in $seeds; do
   fi
 done
 
+# LOOP UPDATE MET BY REGISTER WRITES
+# IF_RATE and PLL_GAIN alternate between two values during the updates; the last seeds alternate
+# every shared register that the update and the smoother read.
+settings_seeds=${LOOP_SETTINGS_SEEDS:-"1 2 3 4"}
+settings_every_seeds=${LOOP_SETTINGS_EVERY_SEEDS:-"5 6"}
+settings_events=${LOOP_SETTINGS_EVENTS:-1000}
+build loop_settings_tb \
+  "$root/rtl/loop_divider.sv" "$root/rtl/loop_multiplier.sv" "$root/rtl/loop_record.sv" \
+  "$root/rtl/smoother.sv" "$root/rtl/loop_update.sv" "$root/rtl/sram_1p_512x32.sv" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "${gate[@]}"
+for seed in $settings_seeds $settings_every_seeds; do
+  every=()
+  case " $settings_every_seeds " in
+    *" $seed "*) every=(--every) ;;
+  esac
+  vectors="$out/loop_settings_tb/seed$seed.txt"
+  log="$out/loop_settings_tb/seed$seed.log"
+  python3 "$root/tests/unit/loop/settings_vectors.py" generate --seed "$seed" --events "$settings_events" "${every[@]}" "$vectors"
+  rm -f "$log"
+  timeout 600 "$out/loop_settings_tb/loop_settings_tb" +vectors="$vectors" +log="$log" +verilator+seed+"$seed" \
+    +period_ns="$period" > "$out/loop_settings_tb/seed$seed.out" 2>&1 || true
+  grep -E '^(FIGURE|ERROR)' "$out/loop_settings_tb/seed$seed.out" || true
+  if grep -q "BENCH DONE" "$out/loop_settings_tb/seed$seed.out" \
+    && python3 "$root/tests/unit/loop/settings_vectors.py" check "$vectors" "$log"; then
+    echo "pass: loop_settings_tb seed $seed"
+  else
+    tail -n 5 "$out/loop_settings_tb/seed$seed.out"
+    echo "FAIL: loop_settings_tb seed $seed"
+    failures=$((failures + 1))
+  fi
+done
+
 echo "runs failed: $failures"
 [ "$failures" -eq 0 ]
