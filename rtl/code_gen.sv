@@ -44,7 +44,8 @@ module code_gen
   output logic                                dumped,
   output logic                                previous,
   output logic [12:0]                         first_state,
-  output logic [12:0]                         second_state
+  output logic [12:0]                         second_state,
+  output logic [12:0]                         reload_state         // G2 or XB at chip 0
 );
 
   localparam int SPC = SAMPLES_PER_CYCLE;
@@ -333,5 +334,6 @@ module code_gen
   assign chip = code_length - to_epoch;
   assign first_state = band ? state_a : {3'b000, state_a[12:3]};
   assign second_state = band ? state_b : {3'b000, state_b[12:3]};
+  assign reload_state = band ? epoch_state : {3'b000, epoch_state[12:3]};
 
 endmodule

@@ -11,10 +11,9 @@ module corr_accum
   input  logic [SAMPLES_PER_CYCLE-1:0]        early_negative,
   input  logic [SAMPLES_PER_CYCLE-1:0]        prompt_negative,
   input  logic [SAMPLES_PER_CYCLE-1:0]        late_negative,
-  input  logic [SAMPLES_PER_CYCLE-1:0]        sample_keep,
-  input  logic [SAMPLES_PER_CYCLE-1:0]        sample_split,
+  input  logic [SAMPLES_PER_CYCLE-1:0]        sample_keep,        // to the open dump
+  input  logic [SAMPLES_PER_CYCLE-1:0]        sample_split,       // to the dump that the epoch opens
   input  logic                                dump_close,
-  input  logic                                replay,             // the split word's later samples, after the slot's last cycle
 
   input  logic                                clear,
   input  logic                                load,
@@ -56,55 +55,6 @@ module corr_accum
     end
   end
 
-  // SPLIT WORD
-  // The samples after a closing epoch inside a word belong to the next dump; they are kept and added once the slot's
-  // last cycle has passed, which gives the same running sums as adding them in place.
-  logic [SPC-1:0][3:0] replay_samples;
-  logic [SPC-1:0][3:0] replay_cosine;
-  logic [SPC-1:0][3:0] replay_sine;
-  logic [SPC-1:0]      replay_early;
-  logic [SPC-1:0]      replay_prompt;
-  logic [SPC-1:0]      replay_late;
-  logic [SPC-1:0]      replay_split;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      replay_samples <= '0;
-      replay_cosine <= '0;
-      replay_sine <= '0;
-      replay_early <= '0;
-      replay_prompt <= '0;
-      replay_late <= '0;
-      replay_split <= '0;
-    end else if (step && dump_close) begin
-      replay_samples <= samples;
-      replay_cosine <= cosine_value;
-      replay_sine <= sine_value;
-      replay_early <= early_negative;
-      replay_prompt <= prompt_negative;
-      replay_late <= late_negative;
-      replay_split <= sample_split;
-    end else if (replay) begin
-      replay_split <= '0;
-    end
-  end
-
-  logic [SPC-1:0][3:0] word_samples;
-  logic [SPC-1:0][3:0] word_cosine;
-  logic [SPC-1:0][3:0] word_sine;
-  logic [SPC-1:0]      word_early;
-  logic [SPC-1:0]      word_prompt;
-  logic [SPC-1:0]      word_late;
-  logic [SPC-1:0]      word_keep;
-
-  assign word_samples = replay ? replay_samples : samples;
-  assign word_cosine = replay ? replay_cosine : cosine_value;
-  assign word_sine = replay ? replay_sine : sine_value;
-  assign word_early = replay ? replay_early : early_negative;
-  assign word_prompt = replay ? replay_prompt : prompt_negative;
-  assign word_late = replay ? replay_late : late_negative;
-  assign word_keep = replay ? replay_split : (step ? sample_keep : '0);
-
   // WIPE-OFF
   function automatic logic signed [6:0] product(input logic [1:0] sample, input logic [3:0] table_value);
     logic signed [6:0] value;
@@ -123,6 +73,7 @@ module corr_accum
   logic [SPC-1:0]           prompt_wiped;
   logic [SPC-1:0]           late_wiped;
   logic [SPC-1:0]           keep_wiped;
+  logic [SPC-1:0]           split_wiped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,54 +85,67 @@ module corr_accum
       prompt_wiped <= '0;
       late_wiped <= '0;
       keep_wiped <= '0;
+      split_wiped <= '0;
     end else begin
-      step_wiped <= step || replay;
-      close_wiped <= step && dump_close && !replay;
-      early_wiped <= word_early;
-      prompt_wiped <= word_prompt;
-      late_wiped <= word_late;
-      keep_wiped <= word_keep;
+      step_wiped <= step;
+      close_wiped <= step && dump_close;
+      early_wiped <= early_negative;
+      prompt_wiped <= prompt_negative;
+      late_wiped <= late_negative;
+      keep_wiped <= step ? sample_keep : '0;
+      split_wiped <= sample_split;
       for (int j = 0; j < SPC; j++) begin
-        wiped_i[j] <= product(word_samples[j][3:2], word_cosine[j]) + product(word_samples[j][1:0], word_sine[j]);
-        wiped_q[j] <= product(word_samples[j][1:0], word_cosine[j]) - product(word_samples[j][3:2], word_sine[j]);
+        wiped_i[j] <= product(samples[j][3:2], cosine_value[j]) + product(samples[j][1:0], sine_value[j]);
+        wiped_q[j] <= product(samples[j][1:0], cosine_value[j]) - product(samples[j][3:2], sine_value[j]);
       end
     end
   end
 
   // ADDER TREES
-  // Each sum's tree takes the samples of the open dump.
+  // A word with a closing epoch feeds both trees of each sum: the samples up to the epoch go to the closing dump and
+  // the rest open the next dump in the same cycle.
   logic                  step_tree;
   logic                  close_tree;
   logic [5:0][9:0]       keep_total;
+  logic [5:0][9:0]       split_total;
   logic [5:0][9:0]       keep_sum;
+  logic [5:0][9:0]       split_sum;
+
+  function automatic logic [9:0] tree(input logic [7:0][9:0] leaf);
+    logic [3:0][9:0] pair;
+    logic [1:0][9:0] quad;
+    for (int j = 0; j < 4; j++) begin
+      pair[j] = leaf[2 * j] + leaf[2 * j + 1];
+    end
+    for (int j = 0; j < 2; j++) begin
+      quad[j] = pair[2 * j] + pair[2 * j + 1];
+    end
+    tree = quad[0] + quad[1];
+  endfunction
 
   always_comb begin
     for (int sum = 0; sum < 6; sum++) begin
       logic [SPC-1:0]    negative;
-      logic [7:0][9:0]   leaf;
-      logic [3:0][9:0]   pair;
-      logic [1:0][9:0]   quad;
+      logic [7:0][9:0]   keep_leaf;
+      logic [7:0][9:0]   split_leaf;
       case (sum / 2)
         0: negative = early_wiped;
         1: negative = prompt_wiped;
         default: negative = late_wiped;
       endcase
-      leaf = '0;
+      keep_leaf = '0;
+      split_leaf = '0;
       for (int j = 0; j < SPC; j++) begin
         logic signed [7:0] term;
         term = (sum % 2 == 0) ? 8'(signed'(wiped_i[j])) : 8'(signed'(wiped_q[j]));
         if (negative[j]) begin
           term = -term;
         end
-        leaf[j] = 10'(term) & {10{keep_wiped[j]}};
+        keep_leaf[j] = 10'(term) & {10{keep_wiped[j]}};
+        split_leaf[j] = 10'(term) & {10{split_wiped[j]}};
       end
-      for (int j = 0; j < 4; j++) begin
-        pair[j] = leaf[2 * j] + leaf[2 * j + 1];
-      end
-      for (int j = 0; j < 2; j++) begin
-        quad[j] = pair[2 * j] + pair[2 * j + 1];
-      end
-      keep_total[sum] = quad[0] + quad[1];
+      keep_total[sum] = tree(keep_leaf);
+      split_total[sum] = tree(split_leaf);
     end
   end
 
@@ -190,10 +154,12 @@ module corr_accum
       step_tree <= 1'b0;
       close_tree <= 1'b0;
       keep_sum <= '0;
+      split_sum <= '0;
     end else begin
       step_tree <= step_wiped;
       close_tree <= close_wiped;
       keep_sum <= keep_total;
+      split_sum <= split_total;
     end
   end
 
@@ -218,7 +184,9 @@ module corr_accum
     end else if (step_tree) begin
       if (close_tree) begin
         dump_sums <= dump_total;
-        sums <= '0;
+        for (int sum = 0; sum < 6; sum++) begin
+          sums[sum] <= 32'(signed'(split_sum[sum]));
+        end
       end else begin
         sums <= dump_total;
       end

@@ -52,7 +52,6 @@ module correlator
   localparam int SHORT_SAMPLES = BLOCK_SAMPLES - (CYCLES - 1) * SPC;
   localparam int SLOT_CYCLES = CYCLES + 9;
   localparam int WRITE_BACK_FIRST = CYCLES + 2;
-  localparam int REPLAY_CYCLE = CYCLES + 3;
   localparam int SUMS_WRITE_FIRST = CYCLES + 6;
 
   typedef enum logic [2:0] {
@@ -175,8 +174,9 @@ module correlator
 
   // SLOTS
   // A slot loads the shadow set at its first edge and steps the block in cycles 1 to CYCLES. It writes words 0 to 2
-  // back in cycles CYCLES + 2 to CYCLES + 4 and, after the split word's replay, words 3 to 5 in cycles CYCLES + 6 to
-  // CYCLES + 8. The running sums are read straight from the SRAM in cycles 0 to 2.
+  // back in cycles CYCLES + 2 to CYCLES + 4 and words 3 to 5 in cycles CYCLES + 6 to CYCLES + 8. The running sums are
+  // read straight from the SRAM in cycles 0 to 2. A starting slot reads no sums and writes its start rates to word 6
+  // in cycle 0, before its first dump can reach the loop update.
   scan_state_t  scan_state;
   logic         load;
   logic         slot_active;
@@ -276,6 +276,7 @@ module correlator
   logic                 previous;
   logic [12:0]          first_state;
   logic [12:0]          second_state;
+  logic [12:0]          reload_state;
   logic [5:0][31:0]     sums;
   logic [5:0][31:0]     dump_sums;
   logic [63:0]          epoch_carrier_phase;
@@ -374,7 +375,8 @@ module correlator
     .dumped              (dumped),
     .previous            (previous),
     .first_state         (first_state),
-    .second_state        (second_state)
+    .second_state        (second_state),
+    .reload_state        (reload_state)
   );
 
   corr_accum u_accum (
@@ -389,7 +391,6 @@ module correlator
     .sample_keep     (sample_keep),
     .sample_split    (sample_split),
     .dump_close      (dump_close_c),
-    .replay          (slot_active && slot_count == 8'(REPLAY_CYCLE)),
     .clear           (load && shadow_start),
     .load            (sums_load),
     .load_pair       (sums_pair),
@@ -411,6 +412,7 @@ module correlator
   logic        prefetch_request;
   logic [3:0]  prefetch_word;
   logic        prefetch_issue;
+  logic        start_rates;
   logic        rate_write;
   logic [3:0]  rate_channel;
   logic [63:0] rate_data;
@@ -429,6 +431,7 @@ module correlator
   assign sums_read = (load && !shadow_start) || (slot_active && !slot_start && (slot_count == 8'd1 || slot_count == 8'd2));
   assign sums_read_pair = load ? 2'd0 : slot_count[1:0];
   assign prefetch_issue = prefetch_request && !write_back && !sums_read;
+  assign start_rates = load && shadow_start;
 
   always_comb begin
     port_request = 1'b1;
@@ -441,11 +444,15 @@ module correlator
         3'd0: port_write_data = {code_frac, carrier_phase[31:0]};
         3'd1: port_write_data = {3'b000, second_state, 3'b000, first_state, 4'd0, slot_pilot, slot_band, previous, dumped,
                                  periods, symbol, chip};
-        3'd2: port_write_data = {32'd0, carrier_phase[63:32]};
+        3'd2: port_write_data = {19'd0, reload_state, carrier_phase[63:32]};
         3'd3: port_write_data = {sums[1], sums[0]};
         3'd4: port_write_data = {sums[3], sums[2]};
         default: port_write_data = {sums[5], sums[4]};
       endcase
+    end else if (start_rates) begin
+      port_write = 1'b1;
+      port_address = {shadow_channel, WORD_RATES};
+      port_write_data = {shadow_code_rate, shadow_carrier_rate};
     end else if (sums_read) begin
       port_address = {load ? shadow_channel : slot_channel, WORD_EARLY + 4'(sums_read_pair)};
     end else begin
@@ -526,7 +533,6 @@ module correlator
   logic                 candidate_found;
   logic [2:0]           fetch_index;
   logic [2:0]           fetch_last;
-  logic                 code_word_known;        // word 1 has arrived, so the rate word is known
   logic                 rate_stale;        // a forwarded rate came after the rate word was read
   logic                 forward;
   logic [31:0]          start_offset;
@@ -567,14 +573,13 @@ module correlator
           3'd0: prefetch_word = WORD_CODE;
           3'd1: prefetch_word = WORD_PHASE;
           3'd2: prefetch_word = WORD_CYCLES;
-          3'd3: prefetch_word = WORD_START_LFSR;
-          default: prefetch_word = shadow_dumped ? WORD_RATES : WORD_START_RATES;
+          default: prefetch_word = WORD_RATES;
         endcase
       end
     end
   end
 
-  assign fetch_last = shadow_start ? 3'd2 : 3'd4;
+  assign fetch_last = shadow_start ? 3'd2 : 3'd3;
   assign start_offset = current_block - state_read_data[31:0];
   assign start_now = start_block_return && armed[shadow_channel] && start_offset == 32'd0;
   assign late_now = start_block_return && armed[shadow_channel] && start_offset != 32'd0 && !start_offset[31];
@@ -656,19 +661,14 @@ module correlator
   assign block_done = busy && scan_state == SCAN_IDLE && slot_free && !event_waiting && !epoch_busy;
 
   // SHADOW FILL
-  assign forward = rate_write && rate_channel == shadow_channel && !shadow_start && code_word_known && shadow_dumped
+  // A running channel's rates come from word 6 and its chip-0 state from word 2, both written at its start block.
+  assign forward = rate_write && rate_channel == shadow_channel && !shadow_start
                    && (scan_state == SCAN_FETCH || scan_state == SCAN_WAIT || scan_state == SCAN_READY);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      code_word_known <= 1'b0;
       rate_stale <= 1'b0;
     end else begin
-      if (scan_state == SCAN_FIND) begin
-        code_word_known <= 1'b0;
-      end else if (shadow_return && return_word[1] == WORD_CODE) begin
-        code_word_known <= 1'b1;
-      end
       if (prefetch_issue && (prefetch_word == WORD_RATES || prefetch_word == WORD_START_RATES)) begin
         rate_stale <= 1'b0;
       end else if (forward) begin
@@ -716,6 +716,7 @@ module correlator
           end
           WORD_CYCLES: begin
             shadow_carrier_phase[63:32] <= state_read_data[31:0];
+            shadow_epoch_state <= state_read_data[44:32];
           end
           WORD_START_CODE: begin
             shadow_code_frac <= state_read_data[31:0];
@@ -726,11 +727,9 @@ module correlator
             shadow_previous <= 1'b0;
           end
           WORD_START_LFSR: begin
+            shadow_first_state <= state_read_data[12:0];
+            shadow_second_state <= state_read_data[28:16];
             shadow_epoch_state <= state_read_data[44:32];
-            if (shadow_start) begin
-              shadow_first_state <= state_read_data[12:0];
-              shadow_second_state <= state_read_data[28:16];
-            end
           end
           default: begin
             if (!rate_stale && !forward) begin
@@ -814,19 +813,20 @@ module correlator
       for (int c = 0; c < CHANNELS; c++) begin
         if (close_e && running[slot_channel] && slot_channel == 4'(c)) begin
           update_pending[c] <= 1'b1;
-        end else if ((rate_write && rate_channel == 4'(c)) || (load && shadow_start && shadow_channel == 4'(c))) begin
+        end else if (rate_write && rate_channel == 4'(c)) begin
           update_pending[c] <= 1'b0;
         end
       end
     end
   end
 
-  // One dump a slot, and the loop update writes a channel's rates back before its next slot loads them.
+  // Each dump event is taken before the next dump closes, and a channel's rates are written back before its next
+  // slot loads. A start's rate write is then never overwritten by a late update of the run before it.
   always_ff @(posedge core_clk) begin
     if (core_rst_n && dump_close) begin
       assert (!dump_valid || dump_ready);
     end
-    if (core_rst_n && load && !shadow_start && shadow_dumped) begin
+    if (core_rst_n && load) begin
       assert (!update_pending[shadow_channel]);
     end
   end

@@ -83,6 +83,7 @@ module loop_update
   logic               accept;
   logic               event_clk;
   dump_event_t        held;
+  part_settings_t     held_settings;     // the shared registers as the update took its event
   logic               first;
 
   // Discriminators
@@ -172,7 +173,8 @@ module loop_update
   );
 
   // DUMP EVENT
-  // The correlator builds its next event in place, so the event is taken at once and kept here
+  // The correlator builds its next event in place, so the event is taken at once and kept here. The shared registers
+  // are kept with it, so that a register write during an update waits for the next one.
   clock_gate u_event_gate (
     .clk       (core_clk),
     .enable    (accept),
@@ -183,8 +185,10 @@ module loop_update
   always_ff @(posedge event_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       held <= '0;
+      held_settings <= '0;
     end else begin
       held <= dump_event;
+      held_settings <= settings;
     end
   end
 
@@ -305,14 +309,14 @@ module loop_update
   end
 
   // SHARED MULTIPLIER
-  assign doppler = carrier_rate - settings.if_rate;
+  assign doppler = carrier_rate - held_settings.if_rate;
   assign code_carrier_ratio = held.band ? L5_CODE_CARRIER_RATIO : L1_CODE_CARRIER_RATIO;
   assign nominal_rate = held.band ? L5_NOMINAL_CODE_RATE : L1_NOMINAL_CODE_RATE;
 
   always_comb begin
     launch = 1'b1;
     launch_tag = TAG_DLL;
-    multiplicand = settings.dll_kd;
+    multiplicand = held_settings.dll_kd;
     multiplier = 17'(signed'(code_error));
     case (state)
       PHASE_DIVIDE: begin
@@ -329,12 +333,12 @@ module loop_update
       end
       PLL_PROPORTIONAL: begin
         launch_tag = TAG_PROPORTIONAL;
-        multiplicand = settings.pll_k1;
+        multiplicand = held_settings.pll_k1;
         multiplier = 17'(signed'(phase_error));
       end
       PLL_INTEGRAL: begin
         launch_tag = TAG_INTEGRAL;
-        multiplicand = settings.pll_k2;
+        multiplicand = held_settings.pll_k2;
         multiplier = 17'(signed'(phase_error));
       end
       RATIO_1: begin
@@ -484,7 +488,7 @@ module loop_update
         carrier_rate <= aid_rate;
         have_aid <= 1'b1;
       end
-      if (loop_read_valid && (return_word == WORD_PLL || return_word == WORD_START_RATES)) begin
+      if (loop_read_valid && (return_word == WORD_PLL || return_word == WORD_RATES)) begin
         integrator <= loop_read_data[31:0];
       end
       if (loop_read_valid && return_word == WORD_DLL) begin
@@ -521,7 +525,7 @@ module loop_update
 
   // CHANNEL STATE PORT
   assign loop_address = {held.channel, access_word};
-  assign last_read = first ? WORD_START_RATES : WORD_DLL;
+  assign last_read = first ? WORD_RATES : WORD_DLL;
 
   always_comb begin
     case (access_word)
@@ -548,9 +552,10 @@ module loop_update
         loop_request <= dump_valid;
         loop_write <= 1'b0;
         reads_done <= 1'b0;
+        // The first update after a start reads only the start rates, which the correlator wrote to word 6
         if (dump_event.first) begin
-          access_word <= WORD_START_RATES;
-          return_word <= WORD_START_RATES;
+          access_word <= WORD_RATES;
+          return_word <= WORD_RATES;
         end else begin
           access_word <= WORD_PLL;
           return_word <= WORD_PLL;
@@ -665,7 +670,7 @@ module loop_update
     .clk              (update_clk),
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
-    .settings         (settings),
+    .settings         (held_settings),
     .start            (smoother_start),
     .first            (first),
     .channel          (held.channel),

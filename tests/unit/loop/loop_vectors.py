@@ -123,13 +123,15 @@ def generate(seed, count, path):
 
 def expected(case):
     settings = Settings(**case["settings"])
+    memory = list(case["memory"])
     loops = [None] * CHANNELS
     writes = []
     records = []
     for e in case["events"]:
         channel = e["channel"]
         if e["first"]:
-            start_rates = case["memory"][channel * 16 + 15]
+            # The first update after a start takes its start rates from word 6, where the correlator put them
+            start_rates = memory[channel * 16 + 6]
             loops[channel] = Loop(start_rates & MASK32, start_rates >> 32)
         loop = loops[channel]
         dump = Dump(channel=channel, band="L5" if e["band"] else "L1", pilot=e["pilot"],
@@ -147,6 +149,7 @@ def expected(case):
             loop.dll & MASK32,
         ]
         writes += [(channel, 6 + index, word) for index, word in enumerate(words)]
+        memory[channel * 16 + 6:channel * 16 + 12] = words
         if record is not None:
             records.append(tuple(record_beats(0, record)))
     return writes, records
