@@ -101,6 +101,7 @@ foreach part {0 1 2 3} {
 }
 
 # ASYNCHRONOUS RESETS
-# Each reset port meets only reset synchronizers, here or inside a partition; the bound keeps assertion prompt
+# Each reset port meets reset synchronizers, here or inside a partition, and axi_rst_n also takes the AXI readies
+# and valids low at the ports and stops the response registers' loads. The bound keeps assertion prompt.
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3}]

@@ -99,6 +99,7 @@ module lane_capture
   // CORE SIDE
   logic [4:0]  write_pointer_core;
   logic [31:0] sample_count_core;
+  logic        lane_running_core;     // falls at once with the buffer reset
   logic [4:0]  read_pointer;
   logic [4:0]  read_pointer_next;
   logic        read;
@@ -121,10 +122,10 @@ module lane_capture
     .clk   (core_clk),
     .rst_n (core_side_rst_n),
     .d     (lane_running),
-    .q     (lane_up)
+    .q     (lane_running_core)
   );
 
-  assign read = lane_up && (read_pointer_gray != write_pointer_core);
+  assign read = lane_running_core && (read_pointer_gray != write_pointer_core);
   assign read_pointer_next = read_pointer + 5'd1;
 
   always_ff @(posedge core_clk or negedge core_side_rst_n) begin
@@ -184,14 +185,19 @@ module lane_capture
     end
   end
 
-  // LANE LOSS
+  // LANE UP AND LOSS
+  // A lane reset clears lane_running_core at any moment against core_clk. lane_up is the one register outside
+  // the buffer reset that takes it, so the loss pulse, the position, the sample buffer and the top all see
+  // the fall in the same cycle.
   logic lane_up_seen;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      lane_up <= 1'b0;
       lane_up_seen <= 1'b0;
       lane_lost <= 1'b0;
     end else begin
+      lane_up <= lane_running_core;
       lane_up_seen <= lane_up;
       lane_lost <= lane_up_seen && !lane_up;
     end

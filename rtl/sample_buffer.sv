@@ -32,7 +32,9 @@ module sample_buffer
   assign queue_empty = (head == tail);
   assign queue_full = (head == {~tail[2], tail[1:0]});
   assign push = word_valid && !queue_full;
-  assign write_word = release_pending && !queue_empty;
+
+  // The queue empties one edge after lane_up falls, so lane_up also holds off a write in that cycle
+  assign write_word = release_pending && !queue_empty && lane_up;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -152,6 +152,7 @@ module trk_top (
   axi_regs u_axi_regs (
     .axi_clk         (axi_clk),
     .axi_rst_n       (axi_rst_n_sync),
+    .axi_rst_n_pin   (axi_rst_n),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),

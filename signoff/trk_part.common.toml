@@ -55,7 +55,7 @@ reason = "Gray write pointer and sample counter into core_clk, one bit changing 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane_capture.lane_running*"]
-reason = "lane side out of reset, a level that rises once per lane reset"
+reason = "lane side out of reset, a level that rises once per lane reset; the buffer reset clears the last stage at once, and core registers outside the buffer reset take that fall only through u_lane_capture.lane_up"
 
 [[crossing]]
 scheme = "qualified"
@@ -71,7 +71,7 @@ reason = "Gray read pointer into lane_clk"
 scheme = "reset"
 from = ["lane_rst_n"]
 modes = ["func"]
-reason = "lane reset: asserts the buffer reset in both domains at once, released by a synchronizer in each"
+reason = "lane reset: asserts the buffer reset in both domains at once, released by a synchronizer in each. On the core side the assertion leaves the buffer reset through one register, u_lane_capture.lane_up, which lane position, the sample buffer, the loss pulse and the ports take"
 
 [[crossing]]
 scheme = "reset"

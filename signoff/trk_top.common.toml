@@ -66,13 +66,20 @@ output_ns = [0.0, 6.0]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "core reset: asserted asynchronously and released through its synchronizer"
+reason = "core reset: asserted asynchronously and released through its synchronizer. The AXI side takes the signals that it clears at once (running, busy, done, read data) each into one register, u_axi_regs.core_up, core_busy_seen, core_done_seen and core_data, and an answer leaves one edge after it is taken, with only the response code looking at running then"
+
+[[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+to = ["u_axi_regs.response*", "u_axi_regs.answer_unseen"]
+modes = ["func"]
+reason = "AXI reset pin into the response registers, which take no answer while it is low and show the values before an answer whose valid it hid; none of them feeds the core side, and the synchronizer clears them at its second edge"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["axi_rst_n"]
 modes = ["func"]
-reason = "AXI reset: synchronized for assertion and release, so that no axi_clk to core_clk path loses its timing"
+reason = "AXI reset: synchronized for assertion and release, so that no axi_clk to core_clk path loses its timing; the pin also gates the readies and valids at the ports"
 
 [[crossing]]
 scheme = "other"

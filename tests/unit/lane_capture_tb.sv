@@ -253,7 +253,8 @@ module lane_capture_tb;
   bit     release_seen [LANES];        // release at the partition port in the last cycle
   int     writes = 0;
   int     occupancy_max = 0;
-  int     quiet_cycles = 0;            // cycles since a lane was lost
+  int     quiet_cycles = 0;            // cycles since a lane went down
+  bit     up_last_cycle [LANES];
 
   always @(negedge core_clk) begin
     real write_edge;
@@ -328,9 +329,10 @@ module lane_capture_tb;
 
     // A lane that goes down leaves the others waiting for its word, which no latency bound covers
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_lost[lane] || !core_rst_n) begin
+      if ((up_last_cycle[lane] && !lane_up[lane]) || lane_lost[lane] || !core_rst_n) begin
         quiet_cycles = 0;
       end
+      up_last_cycle[lane] = lane_up[lane];
     end
     quiet_cycles++;
 
@@ -397,11 +399,20 @@ module lane_capture_tb;
   int lost_pulses [LANES];
   bit down_before [LANES];
 
+  // A core reset clears lane_up at once, and a lane reset at the next core edge
   for (genvar lane = 0; lane < LANES; lane++) begin : g_loss
-    always @(negedge lane_rst_n[lane] or negedge core_rst_n) begin
+    always @(negedge core_rst_n) begin
       #0.01;
       if (lane_up[lane]) begin
-        fail($sformatf("lane %0d still up after its reset", lane));
+        fail($sformatf("lane %0d still up after the core reset", lane));
+      end
+    end
+
+    always @(negedge lane_rst_n[lane]) begin
+      @(posedge core_clk);
+      #0.01;
+      if (lane_up[lane]) begin
+        fail($sformatf("lane %0d still up after the core edge that follows its reset", lane));
       end
     end
 

@@ -8,6 +8,11 @@ module top_axi_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
+`ifdef GRADE_133
+  localparam logic [31:0] ID_VALUE = 32'h54524B01;
+`else
+  localparam logic [31:0] ID_VALUE = 32'h54524B02;   // revision B
+`endif
 
   logic        core_clk = 1'b0;
   logic        axi_clk = 1'b0;
@@ -71,7 +76,7 @@ module top_axi_tb;
   int accesses_done = 0;
 
   task automatic fail(input string message);
-    if (errors < 30) begin
+    if (errors < 100) begin
       $display("ERROR %0t: %s", $realtime, message);
     end
     errors++;
@@ -121,6 +126,19 @@ module top_axi_tb;
     previous_rready = s_axi_rready;
     previous_rresp = s_axi_rresp;
     previous_rdata = s_axi_rdata;
+  end
+
+  // The readies and valids follow axi_rst_n itself
+  int axi_reset_output_edges = 0;
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      axi_reset_output_edges++;
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+        fail($sformatf("ready or valid high at an AXI edge with axi_rst_n low (%b%b%b %b%b)", s_axi_awready,
+                       s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      end
+    end
   end
 
   // A write's data may be taken before its address
@@ -303,7 +321,7 @@ module top_axi_tb;
 
   // TESTS
   task automatic test_top_registers();
-    expect_read(16'h0000, 32'h54524B01, OKAY);
+    expect_read(16'h0000, ID_VALUE, OKAY);
     expect_read(16'h0004, GRADE_EPOCH_PERIOD, OKAY);
     expect_write(16'h0004, 32'd5000, 4'hF, OKAY);
     expect_read(16'h0004, 32'd5000, OKAY);
@@ -401,7 +419,7 @@ module top_axi_tb;
     join
     set_latency(40);
     wait_open();
-    expect_read(16'h0000, 32'h54524B01, OKAY);
+    expect_read(16'h0000, ID_VALUE, OKAY);
     expect_read(16'h3000, 32'd0, OKAY);
 
     // An address accepted before the reset, its data after it
@@ -468,7 +486,7 @@ module top_axi_tb;
         end
       join
       wait_open();
-      expect_read(16'h0000, 32'h54524B01, OKAY);
+      expect_read(16'h0000, ID_VALUE, OKAY);
       if (response == OKAY && (dut.u_part0.accesses.size() == 0 || dut.u_part0.accesses[$] != {1'b1, 12'h008, data})) begin
         fail("a write answered OKAY did not reach its partition");
       end
@@ -589,6 +607,153 @@ module top_axi_tb;
     expect_write(16'h0004, GRADE_EPOCH_PERIOD, 4'hF, OKAY);
   endtask
 
+  // CORE RESET AT THE ANSWER
+  // The core reset clears the wires from the core registers to the AXI registers each by its own path, so an
+  // AXI edge can take some of them cleared and others not yet. Each trial drops core_rst_n 0.1 ns ahead of
+  // the first AXI edge that takes done, or of one of the two after it, and holds a random part of those wires
+  // at their old values until 0.1 ns after that edge. An answer is OKAY with the whole value or SLVERR with 0.
+  logic        held_running;
+  logic        held_busy;
+  logic        held_done;
+  logic [31:0] held_data;
+
+  task automatic reset_at_answer(input int edges_after);
+    realtime lead;
+    logic [31:0] late_bits;
+    bit late_running;
+    bit late_busy;
+    bit late_done;
+    wait (dut.core_done);
+    lead = (axi_clk ? 4.0 : 2.0) * half_period + edges_after * 4.0 * half_period - 0.1;
+    #(lead);
+    held_running = dut.core_running;
+    held_busy = dut.core_busy;
+    held_done = dut.core_done;
+    held_data = dut.core_read_data;
+    late_running = $urandom_range(0, 1);
+    late_busy = $urandom_range(0, 1);
+    late_done = $urandom_range(0, 1);
+    late_bits = $urandom;
+    core_rst_n = 0;
+    #0.001;
+    held_data = (held_data & late_bits) | (dut.core_read_data & ~late_bits);
+    if (late_running) force dut.core_running = held_running;
+    if (late_busy) force dut.core_busy = held_busy;
+    if (late_done) force dut.core_done = held_done;
+    force dut.core_read_data = held_data;
+    #0.2;
+    release dut.core_running;
+    release dut.core_busy;
+    release dut.core_done;
+    release dut.core_read_data;
+    repeat (16) @(negedge core_clk);
+    core_rst_n = 1;
+  endtask
+
+  task automatic test_core_reset_window();
+    int okay_answers = 0;
+    int error_answers = 0;
+    for (int trial = 0; trial < 60; trial++) begin
+      logic [15:0] address;
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [1:0]  response;
+      bit          write;
+      write = trial % 4 == 3;
+      if (trial % 6 == 4) begin
+        address = 16'h0000;
+        value = ID_VALUE;
+      end else begin
+        address = 16'((trial % 4 + 1) * 16'h1000) | 16'h0400;
+        value = $urandom;
+        expect_write(address, value, 4'hF, OKAY);
+      end
+      set_latency($urandom_range(2, 20));
+      wait_open();
+      fork
+        if (write) begin
+          axi_write(address, $urandom, 4'hF, trial % 3, response);
+        end else begin
+          axi_read(address, data, response);
+        end
+        reset_at_answer(trial % 3);
+      join
+      if (response == OKAY) begin
+        okay_answers++;
+      end else begin
+        error_answers++;
+      end
+      if (write && response != OKAY && response != SLVERR) begin
+        fail($sformatf("write %h at a core reset: response %b", address, response));
+      end else if (!write && !(response == OKAY && data == value) && !(response == SLVERR && data == 32'd0)) begin
+        fail($sformatf("read %h at a core reset: %h response %b, expected %h OKAY or 0 SLVERR", address, data,
+                       response, value));
+      end
+      wait_open();
+    end
+    set_latency(40);
+    $display("core reset at the answer: %0d OKAY, %0d SLVERR", okay_answers, error_answers);
+  endtask
+
+  // AXI RESET OUTPUTS
+  // axi_rst_n falls half a core cycle ahead of an AXI edge with a write response waiting, a read response
+  // waiting, or the slave idle, and stays low for four AXI cycles
+  task automatic test_axi_reset_outputs();
+    for (int round = 0; round < 6; round++) begin
+      int edges;
+      @(negedge axi_clk);
+      if (round % 3 == 0) begin
+        s_axi_awaddr = 16'h2000 | 16'(4 * round);
+        s_axi_wdata = $urandom;
+        s_axi_wstrb = 4'hF;
+        s_axi_awvalid = 1;
+        s_axi_wvalid = 1;
+        while (!(s_axi_awready && s_axi_wready)) begin
+          @(negedge axi_clk);
+        end
+        @(negedge axi_clk);
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        while (!s_axi_bvalid) begin
+          @(negedge axi_clk);
+        end
+      end else if (round % 3 == 1) begin
+        s_axi_araddr = 16'h3000;
+        s_axi_arvalid = 1;
+        while (!s_axi_arready) begin
+          @(negedge axi_clk);
+        end
+        @(negedge axi_clk);
+        s_axi_arvalid = 0;
+        while (!s_axi_rvalid) begin
+          @(negedge axi_clk);
+        end
+      end else begin
+        wait_open();
+      end
+      @(posedge axi_clk);
+      #(3.0 * half_period);
+      axi_rst_n = 0;
+      master_idle();
+      #0.001;
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+        fail("a ready or valid is still high after axi_rst_n falls");
+      end
+      repeat (4) @(posedge axi_clk);
+      @(negedge axi_clk);
+      axi_rst_n = 1;
+      edges = 0;
+      while (!s_axi_awready) begin
+        @(posedge axi_clk);
+        #0.001;
+        edges++;
+      end
+      if (round == 0) begin
+        $display("readies rise with the rising edge %0d of axi_clk after axi_rst_n rises", edges);
+      end
+    end
+  endtask
+
   int inject = 0;
 
   initial begin
@@ -610,8 +775,12 @@ module top_axi_tb;
     $display("%0t test_core_reset_in_access done", $realtime);
     test_core_reset_sweep();
     $display("%0t test_core_reset_sweep done", $realtime);
+    test_core_reset_window();
+    $display("%0t test_core_reset_window done", $realtime);
     test_axi_reset_sweep();
     $display("%0t test_axi_reset_sweep done", $realtime);
+    test_axi_reset_outputs();
+    $display("%0t test_axi_reset_outputs done", $realtime);
     test_strobes();
     $display("%0t test_strobes done", $realtime);
     test_alignment();

@@ -8,12 +8,14 @@ jobs=${LANE_UNIT_JOBS:-4}
 source "$root/tests/unit/grade.sh"
 
 build() {
-  local bench=$1
+  local bench=$1 bench_file
   shift
+  bench_file="$root/tests/unit/$bench.sv"
+  [ -f "$bench_file" ] || bench_file="$root/tests/unit/lane/$bench.sv"
   mkdir -p "$out/$bench"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL "${grade_defines[@]}" -j "$jobs" \
     --top-module "$bench" --Mdir "$out/$bench" -o "$bench" \
-    "$root/rtl/trk_pkg.sv" "$grade_package" "$@" "$root/tests/unit/$bench.sv" > "$out/$bench/build.log" 2>&1 \
+    "$root/rtl/trk_pkg.sv" "$grade_package" "$@" "$bench_file" > "$out/$bench/build.log" 2>&1 \
     || { tail -n 30 "$out/$bench/build.log"; echo "BUILD FAIL $bench"; return 1; }
 }
 
@@ -76,6 +78,14 @@ cat "$out"/lane_capture_tb/run_*.log | awk '
 if [ "$period" = 7.5 ]; then
   run lane_capture_tb "LANE CAPTURE PASS" +ppm=100 +seed=1 +lane0_phase_ns=1.935984 +lane1_phase_ns=24.432234
 fi
+
+# LANE LOSS
+build lane_loss_tb \
+  "$root/rtl/sync_bit.sv" "$root/rtl/sync_reset.sv" "$root/rtl/lane_position.sv" "$root/rtl/lane_capture.sv" \
+  "$root/tests/unit/lane/lane_source.sv"
+for seed in 1 2 3; do
+  run lane_loss_tb "LANE LOSS PASS" +seed=$seed
+done
 
 # REGISTERS
 build lane_regs_tb \
