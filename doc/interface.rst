@@ -181,13 +181,13 @@ AXI4-Lite registers
 
 Addresses are byte addresses of 32-bit registers. ``0x0000`` to ``0x0FFF`` is the top and ``0x1000 * (p + 1)`` plus an offset of 12 bits is partition ``p``. Any other address, an address with bits [1:0] not zero, a write with ``s_axi_wstrb`` other than ``0xF``, a write to a read-only register and an offset that names no register are answered with SLVERR (``2'b10``) and change nothing, except that addresses from ``0x5000`` up get DECERR (``2'b11``). Reads of write-only bits return 0. Bits outside a register's fields read 0, and a field reads the value written, before any clamp (``DUMP_LEN`` 0 reads 0).
 
-Write and read channels are served one access at a time in the order in which their addresses are accepted; when a write address and a read address arrive in the same cycle, the write goes first. A write's data beat may come before, with or after its address. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the AXI domain is in reset, from the first rising edge of ``axi_clk`` after ``core_rst_n`` falls until the core domain is out of reset, and while an access is in progress. An address taken at that first edge is answered with SLVERR and has no effect. An access accepted and not yet answered when the core domain enters reset is answered with SLVERR and has no effect; data coming back for it afterwards is dropped. An access begins with its address: a data beat taken before it, and before a core reset, is used by the write whose address follows. An access accepted before ``axi_rst_n`` falls is abandoned with the AXI domain.
+Write and read channels are served one access at a time in the order in which their addresses are accepted; when a write address and a read address arrive in the same cycle, the write goes first. A write's data beat may come before, with or after its address. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the AXI domain is in reset, from the first rising edge of ``axi_clk`` after ``core_rst_n`` falls (the second, if the fall comes within the reset's path delay and setup time of the first) until the core domain is out of reset, and while an access is in progress. An address taken at that first edge is answered with SLVERR and has no effect. An access accepted and not yet answered when the core domain enters reset is answered with SLVERR and has no effect; data coming back for it afterwards is dropped. An access begins with its address: a data beat taken before it, and before a core reset, is used by the write whose address follows. An access accepted before ``axi_rst_n`` falls is abandoned with the AXI domain.
 
 A register write to a partition is acknowledged on B after the partition has taken it; a read returns the value at the time the partition serves it.
 
 Outside their responses, ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` hold defined values:
 
-- An AXI reset sets them to 0, OKAY and OKAY through a two-stage synchronizer, from the second rising edge of ``axi_clk`` after ``axi_rst_n`` falls, and they stay so until the first response after the reset. The readies and valids fall with ``axi_rst_n`` itself.
+- An AXI reset sets them to 0, OKAY and OKAY through a two-stage synchronizer, from the second rising edge of ``axi_clk`` after ``axi_rst_n`` falls, and they stay so until the first response after the reset. The readies and valids fall with ``axi_rst_n`` itself. A response still waiting for its ready is dropped, and until the synchronizer clears them the three show the values of the last response whose valid was high at a rising edge of ``axi_clk``.
 - Each response, read or write, sets all three in the cycle in which its ``s_axi_rvalid`` or ``s_axi_bvalid`` rises: both ``s_axi_rresp`` and ``s_axi_bresp`` take the response's code, and ``s_axi_rdata`` takes the value read, or 0 for a write response and for a read answered with SLVERR or DECERR.
 - Otherwise all three hold, whatever the valid, ready and address signals do.
 
@@ -294,7 +294,7 @@ A write to ``MEAS_LEVEL`` needs all four strobes, like any other write; its data
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
-Offsets are within the partition's 4 KB window. The shared registers are flops; the channel start fields are kept in the channel-state SRAM and read back from it. A loop update takes ``IF_RATE`` and ``PLL_GAIN`` once, when it starts, and a write to either is used from the next update that starts after it.
+Offsets are within the partition's 4 KB window. The shared registers are flops; the channel start fields are kept in the channel-state SRAM and read back from it. A loop update takes ``IF_RATE``, ``PLL_GAIN``, ``DLL_GAIN``, ``WINDOW_MAX``, ``HIST_SPACING``, ``MEAS_INTERVAL`` and ``SLOPE_THRESHOLD`` once, when it starts, and a write to any of them is used from the next update that starts after it.
 
 .. list-table::
    :header-rows: 1
@@ -413,12 +413,12 @@ Offsets are within the partition's 4 KB window. The shared registers are flops; 
      - ``CARR_RATE``
      - RO
      - none
-     - Carrier rate of the last loop update
+     - Carrier rate of the last loop update, or before the first update the ``START_CARR_RATE`` taken at the start block
    * - +0x28
      - ``CODE_RATE``
      - RO
      - none
-     - Code rate of the last loop update
+     - Code rate of the last loop update, or before the first update the ``START_CODE_RATE`` taken at the start block (unsigned)
 
 SRAM-held registers have no reset value and must be written before a start. L1 state fields use bits [9:0] and the G1 field must not be all zeros.
 

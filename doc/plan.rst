@@ -69,7 +69,11 @@ Lane capture (``lane_capture``) registers ``lane_data`` at the partition's west 
 Lane up
 ~~~~~~~
 
-The buffer reset is the OR of the lane reset and the partition's core reset. It is asserted asynchronously in both domains and released through a synchronizer in each. ``lane_up`` rises once the core side is out of reset and it has seen, through a two-stage synchronizer, that the lane side is out of reset. It falls at once when either reset asserts. While ``lane_up`` is low the core side ignores the pointers and the counter.
+The buffer reset is the OR of the lane reset and the partition's core reset. It is asserted asynchronously in both domains and released through a synchronizer in each. The core side's running flag rises once the core side is out of reset and has seen, through a two-stage synchronizer, that the lane side is out of reset. The buffer reset clears it at once. While the core side is in reset it ignores the pointers and the counter.
+
+``lane_up`` is the running flag registered on ``core_clk``. A core reset clears it at once. A lane reset takes it low at the first ``core_clk`` edge after the buffer reset asserts, or at the second if the assertion falls within the first edge's setup time. Because a lane reset clears the running flag at any moment against ``core_clk``, only this register takes the flag. Lane position, the sample buffer, the loss pulse and the partition registers take ``lane_up`` itself and the top takes it through the column stage, so all of them act on the same fall. ``lane_lost`` pulses once, in the cycle after ``lane_up`` falls.
+
+The buffer reset also clears the word valid and the synchronized sample counter at any moment, and the edge at which it asserts can take them half cleared. This does no harm, because lane position and the sample buffer act on ``lane_up`` from the next edge at the latest. Lane position reports no position while ``lane_up`` is low, and the sample buffer writes no word while it is low and empties its queue one edge later.
 
 Lane position
 ~~~~~~~~~~~~~
@@ -174,6 +178,8 @@ The code is the channel's own sequence. Register states hold stage ``i`` in bit 
 
 The early, prompt and late chips of a sample are those at chip positions ``c*2^32 + f + 2^31``, ``c*2^32 + f`` and ``c*2^32 + f - 2^31`` (whole chips, modulo ``L``), so early and late are half a chip either side of prompt. Chip value 0 is +1 and 1 is -1. At a start the generators begin at the start chip, and the chip before it, which the late replica needs for up to half a chip, reads as 0. The start period's chips come from ``START_LFSR`` stepped on; from the next epoch the registers restart from their chip-0 states. Start values out of range (chip ``>= L``, symbol ``>= SYM``) must not be written. The generators run ahead of the samples and fill a chip window register, so the chip for each sample is a selection among registered chips.
 
+The correlator keeps the chip-0 state of G2 or XB in word 2 of the channel state and reloads it with the rest of the code state in every slot.
+
 Symbols and NH code
 ~~~~~~~~~~~~~~~~~~~
 
@@ -184,7 +190,7 @@ Accumulation and dumps
 
 For each sample and each of early, prompt and late, ``IX += r * WI`` and ``QX += r * WQ``, where ``r`` is the chip value times the NH sign of the prompt's code period. The six accumulators are signed 32-bit and wrap.
 
-A dump closes at an epoch that ends code period ``s`` when ``(s + 1) mod DUMP_LEN = 0`` or ``s = SYM - 1``, so a dump of several periods never spans a data symbol or an NH bit boundary and starts on a symbol boundary. The samples of the closing period go to the closed dump, and the first sample after the epoch (the epoch sample) opens the next. An epoch can fall inside a word, which is then split by a sample mask. When a dump closes the correlator sends a dump event to the loop update with the channel, the block ``k`` that holds the dump's last sample, the six sums, ``P`` (the code periods ended in the dump, the closing one included, a partial first period counted as one), and, at the epoch sample, its global sample time, ``f``, and ``PHI``. The accumulators restart at zero.
+A dump closes at an epoch that ends code period ``s`` when ``(s + 1) mod DUMP_LEN = 0`` or ``s = SYM - 1``, so a dump of several periods never spans a data symbol or an NH bit boundary and starts on a symbol boundary. The samples of the closing period go to the closed dump, and the first sample after the epoch (the epoch sample) opens the next. An epoch can fall inside a word, which is then split by a sample mask. When a dump closes the correlator sends a dump event to the loop update with the channel, the block ``k`` that holds the dump's last sample, the six sums, ``P`` (the code periods ended in the dump, the closing one included, a partial first period counted as one), and, at the epoch sample, its global sample time, ``f``, and ``PHI``. The accumulators restart at zero. In hardware each sum has a second adder tree for the samples of a split word that follow the epoch, so they open the next dump in the same cycle.
 
 Start and stop
 ~~~~~~~~~~~~~~
@@ -194,12 +200,14 @@ An armed channel starts at block ``START_BLOCK``: ``PHI = {0, START_CARR_PHASE}`
 Rates
 ~~~~~
 
-A loop update that follows a dump closing in block ``k`` sets the rates from block ``k + 1`` on. Rates change only at block boundaries. The update must be written back before the channel's state is fetched for block ``k + 1``; an assertion checks it.
+A loop update that follows a dump closing in block ``k`` sets the rates from block ``k + 1`` on. Rates change only at block boundaries. The update must be written back before the channel's slot for block ``k + 1`` loads, and an assertion checks this at every slot load.
 
 Channel state
 -------------
 
-The channel state SRAM (``chan_state``, a ``RM_IHPSG13_1P_256x64_c2_bm_bist``) holds 16 words of 64 bits for each channel at address ``{channel, word}``. It is the only user of the SRAM's port and serves the correlator, the loop update and register accesses. The correlator fetches the next channel's words into a shadow set and writes back the last channel's while the current channel runs, because a single-port SRAM cannot load and store 32 words in the 8 cycles between channels. Each word has exactly one writer:
+The channel state SRAM (``chan_state``, a ``RM_IHPSG13_1P_256x64_c2_bm_bist``) holds 16 words of 64 bits for each channel at address ``{channel, word}``. It is the only user of the SRAM's port and serves the correlator, the loop update and register accesses. The correlator fetches the next channel's words into a shadow set and writes back the last channel's while the current channel runs, because a single-port SRAM cannot load and store 32 words in the 9 cycles between channels.
+
+Words 12 to 15 belong to the registers, and a channel reads them only at its start block (word 12 also at every block while it is armed). The start rates are then copied into word 6 and ``EPOCH_LFSR`` into word 2, so a register write to a running or re-armed channel changes nothing until the channel's next start.
 
 .. list-table::
    :header-rows: 1
@@ -215,12 +223,12 @@ The channel state SRAM (``chan_state``, a ``RM_IHPSG13_1P_256x64_c2_bm_bist``) h
      - [13:0] chip ``c``, [18:14] symbol ``s``, [23:19] periods ``P`` so far, [24] dumps since start not zero, [25] the chip before the prompt chip, [26] band, [27] pilot, [44:32] G1 or XA, [60:48] G2 or XB
    * - 2
      - correlator
-     - [31:0] carrier whole cycles
+     - [31:0] carrier whole cycles, [44:32] G2 or XB at chip 0 (``EPOCH_LFSR`` as read at the start block)
    * - 3 to 5
      - correlator
      - ``IE``, ``QE`` / ``IP``, ``QP`` / ``IL``, ``QL`` running sums, low word first
    * - 6
-     - loop update
+     - correlator at the start block, then loop update
      - [31:0] carrier rate, [63:32] code rate
    * - 7
      - loop update
@@ -250,19 +258,25 @@ The channel state SRAM (``chan_state``, a ``RM_IHPSG13_1P_256x64_c2_bm_bist``) h
      - registers
      - [31:0] ``START_CARR_RATE``, [63:32] ``START_CODE_RATE``
 
-The correlator reads word 6 for its rates once the channel has had a loop update since its start, and word 15 before. A loop update reads words 6 to 11 and 15 with the dump event and writes 6 to 11; if the channel's words for the next block are already in the shadow set, the rates are forwarded into it. Register writes use the SRAM's bit mask to write one half of a word.
+For an armed channel the correlator first reads word 12 to compare ``START_BLOCK`` with the block. A channel that starts then reads words 13 to 15 into the shadow set. It writes the start rates to word 6 in the first cycle of its slot, where a running channel reads its sums, and the slot's write-back puts the chip-0 state into word 2. A running channel fetches words 1, 0, 2 and 6 into the shadow set and reads its sums (words 3 to 5) in the first three cycles of its slot.
+
+The start slot writes word 6 before its first dump can reach the loop update, and the loop update writes a channel's rates back before the channel's next slot loads (Rates). An update left over from the run before a start therefore never overwrites the start rates.
+
+A loop update reads word 6 (the first update after a start) or words 7 to 11 (every other update) with the dump event, and writes words 6 to 11. If a running channel's words for the next block are already in the shadow set, the rates are forwarded into it. Register writes use the SRAM's bit mask to write one half of a word.
 
 Loop update
 -----------
 
 ``loop_update`` serves dump events in order, with one shared multiplier and a sequential divider. It has 136 cycles for each event, so that 16 events in one block never queue past a channel slot. All divisions truncate toward zero; ``>>>`` is an arithmetic shift.
 
+The update copies the shared registers that it and the smoother use as it takes its dump event, and works from that copy to its end.
+
 1. Discriminators, Q15:
    ``e_p = sgn(IP) * QP * 2^15 / (|IP| + |QP|)`` (Costas), with ``sgn(0) = +1``;
    ``e_d = (mE - mL) * 2^15 / (mE + mL)`` with ``mE = |IE| + |QE|`` and ``mL = |IL| + |QL|``.
    A zero divisor gives 0 and results are clamped to -32,767 to 32,767.
 2. Aiding: read the channel's entry ``aid`` from the top.
-3. PLL: ``t1 = (K1 * e_p) >>> 16``, ``t2 = (K2 * e_p) >>> 16``. On the first update after a start the integrator starts at ``START_CARR_RATE - aid``. Then ``integ = integ + t2`` and ``rc = aid + integ + t1`` (32-bit, wrapping).
+3. PLL: ``t1 = (K1 * e_p) >>> 16``, ``t2 = (K2 * e_p) >>> 16``. On the first update after a start the integrator starts at ``START_CARR_RATE - aid``, where ``START_CARR_RATE`` is the value read at the start block (word 6). Then ``integ = integ + t2`` and ``rc = aid + integ + t1`` (32-bit, wrapping).
 4. DLL and code rate: ``u = (KD * e_d) >>> 16`` and
    ``rk = NOM + (((rc - IF_RATE) * RATIO) >>> 32) + u`` (32-bit, wrapping), where ``rc - IF_RATE`` wraps to signed 32 bits, ``NOM`` is 107,374,182 for L1 and 1,073,741,824 for L5 (the chip rate over the sample rate), and ``RATIO`` is 2,788,940 for L1 (``round(2^32/1540)``) and 37,347,542 for L5 (``round(2^32/115)``). The ratio applies to the Doppler only, because the carrier NCO runs at the front end's IF plus Doppler.
 5. Code minus carrier: the code NCO follows the carrier except for the DLL output, so the code-minus-carrier is the DLL's integrated output plus the code error at the dump. ``A = A + u_old * 1024 * (k - k_old)`` (64-bit), where ``u_old`` is the DLL output in force since block ``k_old + 1``; then ``CMC = (A >>> 16)[31:0] + e_d`` in 2^-16 chip, which takes ``e_d`` as the code error. A start sets ``A = 0``, ``u_old = 0`` and ``k_old = k``. Afterwards ``u_old = u`` and ``k_old = k``.
@@ -308,19 +322,23 @@ All resets are active low and asynchronous at the ports. ``test_mode`` makes eac
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles, with ``core_clk`` running
      - Every core register of the top and partitions: deskew grid, release counts, channels, aiding flags, collector, counters and registers
-     - Every elastic buffer is reset, so every lane goes down. ``axi_regs`` answers an access in flight with SLVERR and accepts none until the core is out of reset
+     - Every elastic buffer is reset, so every lane goes down. From the first rising edge of ``axi_clk`` after the fall, ``axi_regs`` answers every access still open with SLVERR, one whose address is taken at that edge included, and takes no further address until the core is out of reset
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles, with ``axi_clk`` running
-     - ``axi_regs``; synchronized for assertion and release
+     - ``axi_regs`` through its synchronizer, for assertion and release, and the readies and valids at once from the pin
      - A core access in flight completes in the core and its answer is dropped
    * - ``lane_rst_n``
      - 3 ``lane_clk`` periods (73.3 ns)
      - That lane's capture, both sides of its elastic buffer
      - ``lane_up`` falls, its channels stop, the lane is aligned again once it is back, and the other lanes run on
 
-``core_rst_n`` has one synchronizer, in the top, and reaches the four partitions through the same number of registers as ``epoch_strobe`` (two: central and column stage), so every core register leaves reset in the same cycle. The minimum covers the synchronizer, those two registers, the AXI side's sampling every other core edge, and margin. ``axi_rst_n``'s covers its two-stage synchronizer, because assertion is synchronous too so that no ``axi_clk`` to ``core_clk`` path becomes untimed. The lane reset is asserted asynchronously on both sides of the buffer; its minimum covers the lane-side synchronizer and gives the core side's clear time to act.
+``core_rst_n`` has one synchronizer, in the top, and reaches the four partitions through the same number of registers as ``epoch_strobe`` (two: central and column stage), so every core register leaves reset in the same cycle. The minimum covers the synchronizer, those two registers, the AXI side's sampling every other core edge, and margin. While the core is in reset, ``aid_ready`` and ``meas_valid`` are low and records in flight are lost.
 
-While the core is in reset, ``aid_ready`` and ``meas_valid`` are low and records in flight are lost. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the AXI domain is in reset and from the first rising edge of ``axi_clk`` after ``core_rst_n`` falls until the core domain is out of reset. An address taken at that first edge is answered with SLVERR and has no effect.
+The core reset clears ``top_regs`` at any moment against ``axi_clk``, so the AXI side takes each signal of it that the reset clears into one register of its own. The running flag goes into ``core_up``, through which the AXI side sees the reset, and busy, done and every bit of the read data go into one register each. An answer from the core leaves one ``axi_clk`` edge after done was taken, and only its response code looks at the running flag at that edge. An answer is thus OKAY with the whole value, or SLVERR with 0 if the core went down before it left. This adds one ``axi_clk`` cycle to every access that needs the core.
+
+``axi_rst_n``'s minimum covers its two-stage synchronizer, because assertion is synchronous too so that no ``axi_clk`` to ``core_clk`` path becomes untimed. The pin itself takes ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low, so they are low at every ``axi_clk`` edge of the reset, the first two included. The slave's own handshakes use the readies without the pin, which is safe because an AXI master holds its valids low in reset. The pin also keeps the response code and data from loading an answer that it hides, and takes back an answer whose valid it hides before that valid's first edge. ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` therefore show the last answer seen at an edge until the synchronizer clears them. None of these registers feeds the core side.
+
+The lane reset is asserted asynchronously on both sides of the buffer. Its minimum covers the lane-side synchronizer and gives the core side's clear time to act.
 
 Clocks, modes and exceptions
 ----------------------------
