@@ -317,17 +317,21 @@ $(RUNS)/trk_top.place.png: $(TOP)/3_place.odb scripts/pictures/layout.tcl
 	$(call run_logged,env QT_QPA_PLATFORM=offscreen MACROS="$(TOP_MACROS)" BLOCK_LEFS=$(TOP_VIEWS)/trk_part.lef DEF=$(TOP)/3_place.def IMAGE=$@ WIDTH=1600 $(OPENROAD) scripts/pictures/layout.tcl,$(TOP)/logs/picture.log)
 	@test -s $@ || { echo "failed: no picture $@"; exit 1; }
 
-# Routed pictures; the top's partitions are drawn as their abstracts.
-runs-layout: $(RUNS_LAYOUT)/trk_part.route.png $(RUNS_LAYOUT)/trk_top.route.png
+# Routed pictures of the levels that sign-off reads: the product's after the
+# spare stage, the grade's partition as routed and its top after the hold
+# stage. The top's partitions are drawn as their abstracts.
+PICTURE_PART := $(if $(GRADE),$(PART),$(BUILD)/trk_part_eco2)
+PICTURE_TOP := $(if $(GRADE),$(BUILD)/trk_top$(grade_suffix)_eco1,$(BUILD)/trk_top_eco2)
+runs-layout: $(RUNS_LAYOUT)/trk_part.route.png $(RUNS_LAYOUT)/trk_top.route.png $(RUNS_LAYOUT)/trk_top.small.png
 
-$(RUNS_LAYOUT)/trk_part.route.png: $(PART)/final.odb scripts/pictures/layout.tcl
+$(RUNS_LAYOUT)/trk_part.route.png: $(PICTURE_PART)/final.odb scripts/pictures/layout.tcl
 	@mkdir -p $(RUNS_LAYOUT)
-	$(call run_logged,env QT_QPA_PLATFORM=offscreen MACROS="$(PART_MACROS)" BLOCK_LEFS= DEF=$(PART)/final.def IMAGE=$@ WIDTH=1600 $(OPENROAD) scripts/pictures/layout.tcl,$(PART)/logs/picture_route.log)
+	$(call run_logged,env QT_QPA_PLATFORM=offscreen MACROS="$(PART_MACROS)" BLOCK_LEFS= DEF=$(PICTURE_PART)/final.def IMAGE=$@ WIDTH=1600 $(OPENROAD) scripts/pictures/layout.tcl,$(PICTURE_PART)/logs/picture_route.log)
 	@test -s $@ || { echo "failed: no picture $@"; exit 1; }
 
-$(RUNS_LAYOUT)/trk_top.route.png: $(TOP)/final.odb scripts/pictures/layout.tcl
+$(RUNS_LAYOUT)/trk_top.%.png: $(PICTURE_TOP)/final.odb scripts/pictures/layout.tcl
 	@mkdir -p $(RUNS_LAYOUT)
-	$(call run_logged,env QT_QPA_PLATFORM=offscreen MACROS="$(TOP_MACROS)" BLOCK_LEFS=$(TOP_VIEWS)/trk_part.lef DEF=$(TOP)/final.def IMAGE=$@ WIDTH=1600 $(OPENROAD) scripts/pictures/layout.tcl,$(TOP)/logs/picture_route.log)
+	$(call run_logged,env QT_QPA_PLATFORM=offscreen MACROS="$(TOP_MACROS)" BLOCK_LEFS=$(PICTURE_PART)/views/trk_part.lef DEF=$(PICTURE_TOP)/final.def IMAGE=$@ WIDTH=$(if $(filter small,$*),400,1600) $(OPENROAD) scripts/pictures/layout.tcl,$(PICTURE_TOP)/logs/picture_$*.log)
 	@test -s $@ || { echo "failed: no picture $@"; exit 1; }
 
 # CI
