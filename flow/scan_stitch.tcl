@@ -26,6 +26,48 @@ proc is_synchronizer {inst} {
   return 0
 }
 
+# A flop without a reset has its RESET_B on a tie-high cell, which placement's
+# repair may have buffered.
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  set inverted 0
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {[string match "sg13g2_tiehi*" $cell]} {
+      return $inverted
+    }
+    if {[string match "sg13g2_tielo*" $cell]} {
+      return [expr {!$inverted}]
+    }
+    if {[string match "sg13g2_inv_*" $cell]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match "sg13g2_buf_*" $cell]} {
+      return 1
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return 1
+}
+
+# A chain's scan output must be known once the resets have acted, so its last
+# flop has a reset and is no synchronizer.
+proc ends_chain {inst} {
+  return [expr {![is_synchronizer $inst] && [has_reset $inst]}]
+}
+
 # An unread flop output gets a net of its own for the chain.
 proc net_of {iterm} {
   set net [$iterm getNet]
@@ -64,7 +106,7 @@ dict for {port flops} $flops_of {
 # Each clock's flops are cut into horizontal stripes, one chain a stripe from
 # north to south, and each stripe is walked in bands that turn at the west and
 # east ends, so that a chain starts and ends near the scan ports on the east
-# edge. A synchronizer flop never ends a chain.
+# edge. The last flop that may end a chain moves to its end.
 set released {}
 foreach chain_set $scan_chains {
   lassign $chain_set port chain_count first_chain
@@ -102,11 +144,11 @@ foreach chain_set $scan_chains {
     }
 
     set last [llength $order]
-    while {$last > 0 && [is_synchronizer [lindex $order [expr {$last - 1}]]]} {
+    while {$last > 0 && ![ends_chain [lindex $order [expr {$last - 1}]]]} {
       incr last -1
     }
     if {$last == 0} {
-      error "scan chain $index holds only synchronizer flops"
+      error "scan chain $index holds no flop with a reset outside the synchronizers"
     }
     set order [concat [lrange $order 0 [expr {$last - 2}]] [lrange $order $last end] [list [lindex $order [expr {$last - 1}]]]]
 
