@@ -20,8 +20,8 @@ sdc = ["constraints/trk_part.shift.sdc"]
 vars = { GRADE = "g133" }
 
 # FROZEN
-# A drop-in for release 1.1's partition: the grade keeps its ports, pin
-# shapes, pin order and outline, so that the top's floorplan and the four
+# A drop-in for the product's routed partition: the grade keeps its ports,
+# pin shapes, pin order and outline, so that the top's floorplan and the four
 # placements need no change.
 [frozen]
 start = "build/trk_part/final.def"

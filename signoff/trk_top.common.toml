@@ -1,6 +1,5 @@
-# What the top's sign-off configurations share: release 1.0's routed top
-# (trk_top.toml), the top after ECO 1 (trk_top_eco1.toml) and the 133.3 MHz
-# grade (trk_top_g133.toml).
+# What the top's sign-off configurations share: the 117.6 MHz product
+# (trk_top.toml) and the 133.3 MHz grade (trk_top_g133.toml).
 patience = 3
 related_clocks = [["core_clk", "axi_clk"]]
 

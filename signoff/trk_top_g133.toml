@@ -28,8 +28,8 @@ sdc = ["constraints/trk_top.shift.sdc", "constraints/trk_top.window.sdc"]
 vars = { GRADE = "g133" }
 
 # FROZEN
-# A drop-in for release 1.1's top, which is release 1.0's routed top after
-# ECO 1: the grade keeps its ports, pin shapes, pin order and outline.
+# A drop-in for the product's top after its hold stage: the grade keeps its
+# ports, pin shapes, pin order and outline.
 [frozen]
 start = "build/trk_top_eco1/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
