@@ -26,18 +26,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_height [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect_ratio)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($aspect_ratio * $core_height / $site_width) * $site_width}]
+# The outline was fixed at RTL freeze from the cells of the time at the plan's
+# starting utilization, and the top and the grade are built around it; later
+# cells fill the same core further.
+lassign $die_size die_width die_height
 lassign $core_margin margin_x margin_y
 set core_x0 $margin_x
 set core_y0 $margin_y
-set core_x1 [expr {$margin_x + $core_width}]
-set core_y1 [expr {$margin_y + $core_height}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set core_x1 [expr {$die_width - $margin_x}]
+set core_y1 [expr {$die_height - $margin_y}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+if {abs($core_width / $core_height - $aspect_ratio) > 0.02 * $aspect_ratio} {
+  error [format "core %.2f x %.2f um is not %g:1" $core_width $core_height $aspect_ratio]
+}
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.1f%% used (plan: %.0f%%)" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $start_utilization}] [expr {100 * $utilization}]]
 
 initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source flow/tracks.tcl
 

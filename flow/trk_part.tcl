@@ -1,7 +1,10 @@
 # FLOORPLAN
 set utilization 0.52
 set aspect_ratio 2.0
-set core_margin {4.8 7.56}
+# Outline at RTL freeze: 2:1 at 52% of the cells of the time
+set die_size {1778.88 899.64}
+# One row north and south, so that the cells added since the freeze keep the core near 52%
+set core_margin {4.8 3.78}
 set macro_halo 10.0
 # Depth of the strip that holds each memory's read registers in front of its pins
 set read_fence_depth 20.0
