@@ -24,16 +24,18 @@ help:
 	@echo "layout-part     gds-part and views-part"
 	@echo "cts-top, global-route-top, route-top, final-top, gds-top, layout-top"
 	@echo "                the same for the top, on the routed partition's views"
-	@echo "eco1            ECO 1 on the routed top: delay cells for hold against the clock pin window, into build/trk_top_eco1"
+	@echo "eco1            hold stage on the routed top: delay cells for hold against the clock pin window, into build/trk_top_eco1"
 	@echo "final-eco1, gds-eco1, layout-eco1"
-	@echo "                final checks and extraction, GDS, and clock arrivals of the top after the ECO"
-	@echo "scan-shift      every scan chain of the routed partition and of the top after the ECO, shifted in simulation"
-	@echo "four-state      resets from an unknown start: top RTL, routed partition, top after the ECO"
+	@echo "                final checks and extraction, GDS, and clock arrivals of the top after the hold stage"
+	@echo "eco2            spare stage on the routed partition and on the top after the hold stage, into build/trk_part_eco2"
+	@echo "                and build/trk_top_eco2; spares-check checks the groups"
+	@echo "scan-shift      every scan chain of the routed partition and top that the own checks judge, shifted in simulation"
+	@echo "four-state      resets from an unknown start: top RTL, routed partition, routed top"
 	@echo "reports         Gray buses, flat timing with the clock pin window, clock trees, floorplan and static drop"
-	@echo "                of the routed partition and the top after the ECO (TOP_FINAL=build/trk_top: release 1.0's top)"
+	@echo "                of the routed levels: the product's after the spare stage (TOP_FINAL=build/trk_top: before the hold stage)"
 	@echo "reports-self-test  each of those scripts on its bad inputs"
-	@echo "window-self-test   release 1.0's top timed flat with the clock pin window, which must fail"
-	@echo "reports-eco1    the endpoints that ECO 1 repaired, before and after, into build/reports"
+	@echo "window-self-test   the product's top before the hold stage timed flat with the clock pin window, which must fail"
+	@echo "reports-eco1    the endpoints that the hold stage repaired, before and after, into build/reports"
 	@echo "                (RECORD=--record: into runs/eco1_paths.rst)"
 	@echo "lane-latency    each lane's pin to the sample-buffer write on the routed netlists"
 	@echo "lane-latency-self-test  the same at a limit of 13 cycles, which must fail on a lane's own pin"
@@ -275,18 +277,16 @@ signoff:
 	fi; \
 	exit $$failed
 
-# The window's failing case: release 1.0's top, timed flat with the window,
-# must miss hold on the direct path into u_axi_regs.core_up at the fast corner.
+# The window's failing case: the product's top before the hold stage, timed
+# flat with the window, must miss the top's own hold limit at the fast corner.
 WINDOW_TEST := $(BUILD)/window_self_test
-window-self-test: $(PART)/final.odb $(TOP)/final.odb
+window-self-test: $(PART_FINAL)/final.odb $(TOP)/final.odb
 	@rm -rf $(WINDOW_TEST)
 	@if $(MAKE) --no-print-directory TOP_VIEWS=$(FINAL_VIEWS) TOP_FINAL=$(TOP) REPORTS=$(WINDOW_TEST) $(WINDOW_TEST)/flat_func_fast.txt > $(WINDOW_TEST).log 2>&1; then \
-	  echo "failed: release 1.0's top met the window"; exit 1; fi
-	@grep -q "^FAIL axi_clk hold WNS -" $(WINDOW_TEST)/logs/flat_func_fast.log || { echo "failed: no hold miss into axi_clk, see $(WINDOW_TEST)/logs"; exit 1; }
-	@grep -q "below the limit: -[0-9.]* ns u_top_regs.running.* u_axi_regs.core_up" $(WINDOW_TEST)/logs/flat_func_fast.log || \
-	  { echo "failed: the path into u_axi_regs.core_up did not miss, see $(WINDOW_TEST)/logs"; exit 1; }
+	  echo "failed: the top before the hold stage met the window"; exit 1; fi
+	@grep -q "^FAIL top's own hold: [0-9]* paths below" $(WINDOW_TEST)/logs/flat_func_fast.log || { echo "failed: no own hold miss, see $(WINDOW_TEST)/logs"; exit 1; }
 	@grep "^FAIL" $(WINDOW_TEST)/logs/flat_func_fast.log
-	@echo "window self-test: release 1.0's top fails the flat timing with the window, as it must"
+	@echo "window self-test: the top before the hold stage fails the flat timing with the window, as it must"
 
 # The latency from each lane's own pin is judged, not only from the last lane
 # of a word. With the limit at 13 cycles, which every last lane meets, the
