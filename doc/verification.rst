@@ -143,8 +143,8 @@ Lane positions cannot be compared with a fixed value, since the interface gives 
      - The lane reset twice at its minimum length in mid-traffic, after the first records: its channels stop with lane lost and make no more records, the lane returns onto the grid, lane lost clears by W1C, and a restarted channel runs
      - 0.8
    * - ``+test=core_reset +part=2``
-     - Core resets at the minimum length with a register request in flight, which is never answered; every register at its reset value; the lane back up by itself; all channels disabled until configured; then core and lane reset together and a channel configured afterwards running
-     - 0.4
+     - Core resets at the minimum length with a register request in flight, which is never answered; every register at its reset value, and lane lost and block overrun clear in ``PART_STATUS`` after each reset taken with the lane up; the lane back up by itself; all channels disabled until configured; then core and lane reset together and a channel configured afterwards running, with ``MEAS_INTERVAL`` of 1 and ``HIST_SPACING`` of 0x8001, whose first two records must report no history entry
+     - 0.6
    * - ``+test=registers +part=3``
      - Reset values; every bit of the settings and of all 16 channels' start fields written both ways and read back; band and pilot kept per channel; STOP to an idle channel; start fields written and read while four channels run; a channel started while the last word of its start block waits for ``word_release``, which must start in time; ``BLOCK_CYCLES`` cleared by a write; START with STOP; ``PART_STATUS`` W1C
      - 0.2
@@ -152,7 +152,7 @@ Lane positions cannot be compared with a fixed value, since the interface gives 
      - The history case of lane 0: 16 channels, 33 dumps of 1 ms, the slope sums of the 32nd and 33rd dumps with some windows restarting, all 528 records against the model
      - 10.7
 
-Together the runs took 20.1 seconds in Verilator (the sign-off's ``rtl_simulation_s``; 25.8 in an earlier run on a more loaded machine), with lines covered at 99.0% and branches at 97.5%. This bench alone catches 26 of the 30 drawn mutants and all 20 control mutants. The four survivors are the sample feed's active flag, the reset of ``lane_up_seen``, the write qualifier of the rate forwarding and the six-chip restart entry of the code generators, which the next section explains.
+Together the runs took 20.1 seconds in Verilator (the sign-off's ``rtl_simulation_s``; 25.8 in an earlier run on a more loaded machine), with lines covered at 99.0% and branches at 97.5%. The ``HIST_SPACING`` of 0x8001 in the core reset run puts the first history entry 32,769 ms after the start, so a smoother that loses bit 15 of the setting writes an entry at the first update and the record shows it. The survivors left are the sample feed's active flag, the reset of ``lane_up_seen``, the write qualifier of the rate forwarding and the six-chip restart entry of the code generators, which the next section explains.
 
 Register writes during a loop update
 ------------------------------------
@@ -174,7 +174,7 @@ Some logic acts only where the runs cannot take the block, or changes nothing at
 - A strobe during a running lane position measurement restarts it. A measurement takes 1,024 sample changes, 2,943 core cycles, and ``EPOCH_PERIOD`` cannot be below 4,096, so strobes never come that close at the top. The partition bench's deskew run sends such strobes.
 - At the top a deskew load to a lane always follows the lane reset that clears its word assembly, so the load's own clearing of it cannot show. The partition bench's deskew run loads in the middle of a word.
 - The southernmost column stage has nothing to its south; how soon it takes its partition's next record changes only the timing of records, which the interface leaves free.
-- ``lane_up_seen`` in the lane capture is loaded on every core clock edge, which runs through a core reset, so its reset value changes nothing. ``close_wiped`` in the accumulator runs on the correlator's gated clock, and its value from before the first busy cycle reaches the running sums only together with a step, which comes later.
+- ``lane_up_seen`` in the lane capture is loaded on every core clock edge, which runs through a core reset, so its reset value changes nothing. The partition's core reset comes through the top's synchronizer and two registers, so it always spans a rising edge, at which ``lane_up`` is already 0. The core reset run's check of lane lost after each reset catches a ``lane_up_seen`` that holds its value through the reset, not one that only lacks the reset. ``close_wiped`` in the accumulator runs on the correlator's gated clock, and its value from before the first busy cycle reaches the running sums only together with a step, which comes later.
 - The sample feed goes on counting cycles after a block's last one only while no slot uses its samples, and a new slot restarts it, so neither its last-cycle constant nor its active flag can show.
 - The code generators restart at most five chips past an epoch: a cycle moves the code at most six chips, since the code moves at most one chip a sample, and the epoch is at least one chip ahead. The six-chip restart entry is never selected.
 - A slot's steps follow its load without a gap, so the code advance that the NCO holds between steps is never used.

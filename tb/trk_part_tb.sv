@@ -1318,6 +1318,7 @@ module trk_part_tb;
   task automatic run_core_reset();
     int channel;
     int restart_block;
+    int first_index;
     logic [31:0] value;
     start_case("workload");
     while (u_records.matched < 6 && block_time < case_last_block) begin
@@ -1337,6 +1338,7 @@ module trk_part_tb;
       if (round == 0) begin
         check_reset_values();
       end
+      expect_read(PART_STATUS, 32'h0, 32'hC, "PART_STATUS sticky bits after a core reset with the lane up");
       reg_write(PART_IF_RATE, 32'hA5C3_0F00 + 32'(round));
       expect_read(PART_IF_RATE, 32'hA5C3_0F00 + 32'(round), 32'hFFFF_FFFF, "first write after the core reset");
       core_cycles(40 + next_random(200));
@@ -1360,16 +1362,53 @@ module trk_part_tb;
     end
 
     // A CHANNEL CONFIGURED AFTER THE RESET RUNS
+    // Bit 15 of HIST_SPACING puts the first history entry 32 s away, so every record must hold none. The
+    // channel starts three chips before an epoch, so its first dump closes in the start block.
     channel = 5;
     restart_block = block_time + 3;
     u_records.ignore(16 * part + channel);
+    first_index = u_records.received.size();
+    reg_write(PART_MEAS_INTERVAL, 32'h1);
+    reg_write(PART_HIST_SPACING, 32'h8001);
     write_start_fields(channel, 32'(restart_block));
+    reg_write(channel_offset(channel, CH_START_CODE), 32'd1020);
     reg_write(channel_offset(channel, CH_CTRL), CTRL_START);
     wait_processed(restart_block);
     expect_read(channel_offset(channel, CH_CTRL), 32'h2, 32'h33, "CH_CTRL of a channel configured after the reset");
+    check_history_count(16 * part + channel, first_index, 2, 32'h8001);
     if (u_records.outstanding() != 0) begin
       fail("expected records left after the core reset");
     end
+  endtask
+
+  // Checks the history entries that a channel's records report, from record first_index of the run on.
+  task automatic check_history_count(input int key, input int first_index, input int records,
+                                     input logic [31:0] spacing);
+    longint deadline;
+    int seen;
+    deadline = core_edges + longint'(records + 1) * 42 * block_cycles;
+    seen = 0;
+    while (seen < records && core_edges < deadline) begin
+      core_cycles(256);
+      seen = 0;
+      for (int i = first_index; i < u_records.received.size(); i++) begin
+        seen += int'(u_records.received[i][255:250]) == key;
+      end
+    end
+    if (seen < records) begin
+      fail($sformatf("c%0d made %0d records, expected %0d", key % 16, seen, records));
+    end
+    seen = 0;
+    for (int i = first_index; i < u_records.received.size(); i++) begin
+      if (int'(u_records.received[i][255:250]) == key) begin
+        seen++;
+        if (u_records.received[i][246:241] != 6'd0) begin
+          fail($sformatf("record %0d of c%0d holds %0d history entries with HIST_SPACING 0x%0h", seen, key % 16,
+                         u_records.received[i][246:241], spacing));
+        end
+      end
+    end
+    $display("HISTORY c%0d: %0d records checked with HIST_SPACING 0x%0h", key % 16, seen, spacing);
   endtask
 
   // REGISTERS
