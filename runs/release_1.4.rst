@@ -1,7 +1,9 @@
 Release 1.4
 ===========
 
-Release 1.4 is to carry revision A as released (release 1.1's netlists and DEFs), revision A with spare cells (ECO 2), and revision B (ECO 3) with its hand-off. It has not been made. A release needs ``make signoff RECORD=--record`` from a clean checkout, now with a third chain for the new configurations, and then ``signoff run --release`` on all eight configurations in dependency order, each partition's run before its tops'; neither has run on the tree that holds ECO 2 and ECO 3. This record says what did run, on the working checkout, and what stands open.
+Release 1.4 was never made: the RTL mends and the new layout of both products (``mends.rst``) replace the layouts that it was to carry. This record keeps what ran toward it.
+
+Release 1.4 was to carry revision A as released (release 1.1's netlists and DEFs), revision A with spare cells (ECO 2), and revision B (ECO 3) with its hand-off. A release needs ``make signoff RECORD=--record`` from a clean checkout, now with a third chain for the new configurations, and then ``signoff run --release`` on all eight configurations in dependency order, each partition's run before its tops'; neither has run on the tree that holds ECO 2 and ECO 3. This record says what did run, on the working checkout, and what stands open.
 
 What ran
 --------
