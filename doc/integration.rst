@@ -3,7 +3,7 @@ Butternut-TRK integration notes
 
 ``trk_top`` is delivered as a hard block with its four partitions inside. These notes give the chip team what it needs to place, supply, clock and test the block. Port functions and registers are in the interface note, and the function and floorplan in the plan.
 
-Unless another source is named, the figures are measured on the routed levels of release 1.1 (commit 9f9ddc4): the partition as released in 1.0, and the top after ECO 1, which added 116 hold delay cells to 1.0's routed top and changed nothing else (``runs/eco1.rst``). These are the layouts that the hand-off views are built from. The outline, pins, supply straps and scan chains are read from ``build/trk_top_eco1/final.def`` and ``build/trk_part/final.def``, and the clock trees from ``build/reports/clock_trees.txt``. The slacks come from the worst-path record (Worst paths of both levels, section Top port groups and clock pairs) of the same layouts.
+Unless another source is named, the figures are measured on the routed levels that ``make signoff`` built from commit d0d5887 for the 117.6 MHz product. The partition is read after its spare stage (``build/trk_part_eco2/final.def``), and the top after its hold stage, which added 75 delay cells, and its spare stage (``build/trk_top_eco2/final.def``). These are the layouts that the hand-off views are built from. The outline, pins and supply straps are read from those DEFs, the scan chains from the scan shift run on their netlists, and the clock trees from ``build/reports/clock_trees.txt``. The slacks come from the worst-path record of the same layouts (``runs/worst_paths.rst``, section Top port groups and clock pairs).
 
 Outline and pins
 ----------------
@@ -81,7 +81,7 @@ Inside, the TopMetal2 straps land on TopMetal1 straps of the same pitch, which r
 
 The chip's grid should join the block by laying its own TopMetal2 straps over the block's, at the same pitch and offset, and feeding them along their length. Our drop figures assume supply over the whole TopMetal2 layer. Straps joined only at their west and east ends would add the drop along 2.1 mm of 2.2 um TopMetal2, which we have not analysed.
 
-We take 1.5% of the 3% static drop allowed on each rail, counted from the block's TopMetal2 pins, so the chip's grid may drop the other 1.5% (18 mV) up to those pins. The drop inside the block, both levels added, is 0.224% at the typical corner with the workload's activity (worst rail 0.050% in the partition and 0.174% in the top after ECO 1), from sign-off's ``ir`` check of each level in release 1.1's ``make signoff``, as ``build/reports/ir.txt`` sums it. Sign-off feeds each level over all its TopMetal2 pin shapes. An earlier own static-drop run on release 1.0's layouts, with the timer's default activity, gave 0.500% (0.189% and 0.310%) and 377.5 mW for the block; it was not repeated on 1.1.
+We take 1.5% of the 3% static drop allowed on each rail, counted from the block's TopMetal2 pins, so the chip's grid may drop the other 1.5% (18 mV) up to those pins. Sign-off's ``ir`` check feeds each level over all its supply pin shapes (TopMetal1 in the partition, TopMetal2 in the top), at the typical corner with the workload's activity. In the partition the worst rail is ``VDD``, which drops 0.612 mV (0.051%).
 
 Clocks
 ------
@@ -91,7 +91,7 @@ Clocks
 - ``lane_clk0`` to ``lane_clk3``, 40.92 MHz from each front end's synthesizer. All four come from one TCXO (+/-100 ppm) with unrelated phases, and they are asynchronous to ``core_clk``.
 - In scan shift all six clocks run at 25 MHz from the tester.
 
-The block's own trees run from its pins to every register of both levels. Arrivals after the edge at the pin, from ``make flat-top`` and its summary in ``build/reports/clock_trees.txt``:
+The block's own trees run from its pins to every register of both levels. Arrivals after the edge at the pin, as ``build/reports/clock_trees.txt`` gives them:
 
 .. list-table::
    :header-rows: 1
@@ -102,21 +102,21 @@ The block's own trees run from its pins to every register of both levels. Arriva
      - Fast: insertion, skew (ns)
      - Limit: insertion, skew (ns)
    * - ``core_clk`` and ``axi_clk``, balanced together
-     - 20,907
-     - 1.599 to 1.921, 0.321
-     - 0.694 to 0.853, 0.159
+     - 21,497
+     - 1.518 to 1.820, 0.302
+     - 0.649 to 0.798, 0.149
      - 5.1, 0.7
    * - each of ``lane_clk0`` to ``lane_clk3``
      - 150
-     - 0.417 to 0.423, 0.006
-     - 0.180 to 0.183, 0.003
+     - 0.411 to 0.416, 0.005
+     - 0.178 to 0.181, 0.003
      - 2.7, 0.5
 
 What the chip's trees must match:
 
-- ``core_clk`` and ``axi_clk`` are timed with a window between their pins, and paths between them run both ways. ``axi_clk`` may reach its pin anywhere from 0.25 ns before to 0.25 ns after ``core_clk`` reaches its own, at every corner. The block's constraints hold the window as inter-clock uncertainty, 0.25 ns above each capturing clock's own figure, for setup and for hold and in both directions; the hand-off SDC carries it. With it the worst path between the two clocks keeps +0.138 ns of hold (``u_top_regs.running`` to ``u_axi_regs.core_up``, fast corner) and +3.488 ns of setup (slow corner). The plan (Window between the two clock pins) derives the 0.25 ns from the divider's delay across the corners and what a chip tree can match. Release 1.0's top allowed only 0.06 ns late and 0.52 ns early, and must not be used with this window.
-- The east and AXI budgets count from the clock edge at the block's port registers, which lies one insertion from the table after the edge at the pin. The chip's registers on these interfaces should see their edge at that time. An earlier edge comes off the hold slack of the inputs (+0.220 ns east, +0.105 ns AXI, fast corner) and a later one off their setup slack. For the outputs it is the other way round.
-- The lane budgets count from the lane clock at the pin, because the front end launches on its own clock. The chip's wiring may delay a lane clock by up to 2.99 ns more than that lane's data (the lane inputs' hold slack, fast corner, +2.995 ns), and the data by up to 13.26 ns more than the clock (setup slack, slow corner, +13.268 ns).
+- ``core_clk`` and ``axi_clk`` are timed with a window between their pins, and paths between them run both ways. ``axi_clk`` may reach its pin anywhere from 0.25 ns before to 0.25 ns after ``core_clk`` reaches its own, at every corner. The block's constraints hold the window as inter-clock uncertainty, 0.25 ns above each capturing clock's own figure, for setup and for hold and in both directions; the hand-off SDC carries it. With it the worst paths in the functional mode keep +5.263 ns of setup and +0.153 ns of hold from ``core_clk`` to ``axi_clk``, and +1.309 ns and +0.182 ns from ``axi_clk`` to ``core_clk`` (setup at the slow corner, hold at the fast one). The plan (Window between the two clock pins) derives the 0.25 ns from the divider's delay across the corners and what a chip tree can match.
+- The east and AXI budgets count from the clock edge at the block's port registers, which lies one insertion from the table after the edge at the pin. The chip's registers on these interfaces should see their edge at that time. An earlier edge comes off the hold slack of the inputs (+0.132 ns east, +0.121 ns AXI, fast corner) and a later one off their setup slack. For the outputs it is the other way round.
+- The lane budgets count from the lane clock at the pin, because the front end launches on its own clock. The chip's wiring may delay a lane clock by up to 2.98 ns more than that lane's data (the lane inputs' hold slack, fast corner, +2.985 ns), and the data by up to 13.29 ns more than the clock (setup slack, slow corner, +13.294 ns).
 
 Port timing assumptions
 -----------------------
@@ -135,29 +135,31 @@ We assume that every input is driven by an ``sg13g2_buf_4`` and that every outpu
      - own ``lane_clkN``, at the pin
      - 3.0 ns min, 10.0 ns max after the rising edge
      -
-     - +13.268 / +2.995
+     - +13.294 / +2.985
    * - ``aid_*``, ``meas_*``
      - ``core_clk``
      - 0 ns min, 4.3 ns max
      - 0 ns min, 3.8 ns max
-     - inputs +0.833 / +0.220, outputs +1.691 / +0.260
+     - inputs +1.090 / +0.132, outputs +1.381 / +0.360
    * - ``s_axi_*``
      - ``axi_clk``
      - 0 ns min, 6.8 ns max
      - 0 ns min, 6.8 ns max
-     - inputs +7.267 / +0.105, outputs +7.637 / +0.178
+     - inputs +7.440 / +0.121, outputs +0.519 / +0.223
    * - ``scan_in*``, ``scan_out*`` (shift mode)
      - chain's clock
      - 0 ns min, 6.0 ns max
      - 0 ns min, 6.0 ns max
-     - inputs +28.203 / +0.103, outputs +28.228 / +0.289
+     - inputs +27.179 / +0.113, outputs +28.166 / +0.369
 
 The lane budgets count from the lane clock at the pin in both modes, and so do those of the lane chains' ports (``scan_in`` and ``scan_out`` 4, 9, 14 and 19), because the top has no lane register. The lane clock tree is kept under 2.7 ns of insertion to hold the 3.0 ns minimum. The east and AXI budgets and those of the other 19 chains count from the mean clock arrival at the port registers. The stand-alone SDC of the hand-off names one register's clock pin as the reference for each of these.
+
+``axi_rst_n`` also reaches the AXI outputs through logic. The pin takes ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low directly, and until the synchronizer clears ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` it chooses which answer they show. The constraints bound every path from a reset port with an 8.5 ns maximum delay. For these outputs the bound includes their 6.8 ns output delay, which leaves the block 1.7 ns from pin to pin. The worst of them, ``axi_rst_n`` to ``s_axi_rdata[1]``, takes 1.18 ns at the slow corner (+0.519 ns), and it sets the AXI outputs' setup slack in the table. Hold is not timed from the reset ports.
 
 Scan
 ----
 
-The block has 23 scan chains, all shifted with ``scan_en`` and ``test_mode`` at 1 and every reset port held at 1. Every chain stays inside one clock domain and needs no lockup latch. Chain ``5p + c`` is chain ``c`` of partition ``p``, passed through the top to its south edge. Lengths are traced from each ``scan_in`` to its ``scan_out`` through the routed DEFs of both levels, across buffers and hold delay cells. They add up to the scan flops of the routed netlists (4,659 in each partition and 2,853 in the top's own logic, 21,489 in all).
+The block has 23 scan chains, all shifted with ``scan_en`` and ``test_mode`` at 1 and every reset port held at 1. Every chain stays inside one clock domain and needs no lockup latch. Chain ``5p + c`` is chain ``c`` of partition ``p``, passed through the top to its south edge. Lengths are measured by shifting every chain of the routed netlists of both levels in simulation (``make scan-shift``). They add up to the scan flops of those netlists (4,790 in each partition and 2,919 in the top's own logic, 22,079 in all). The spare groups' flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -166,14 +168,10 @@ The block has 23 scan chains, all shifted with ``scan_en`` and ``test_mode`` at 
      - Ports
      - Clock
      - Flops in each
-   * - 0 to 2, 5 to 7, 10 to 12, 15 to 17
+   * - 0 to 3, 5 to 8, 10 to 13, 15 to 18
      - ``scan_in[i]``, ``scan_out[i]``
      - ``core_clk``
-     - 1,128
-   * - 3, 8, 13, 18
-     - ``scan_in[i]``, ``scan_out[i]``
-     - ``core_clk``
-     - 1,125
+     - 1,160
    * - 4, 9, 14, 19
      - ``scan_in[i]``, ``scan_out[i]``
      - ``lane_clk0`` to ``lane_clk3``, in that order
@@ -189,7 +187,7 @@ The block has 23 scan chains, all shifted with ``scan_en`` and ``test_mode`` at 
    * - 22
      - ``scan_in[22]``, ``scan_out[22]``
      - ``axi_clk``
-     - 136
+     - 202
 
 The longest chain takes 1,359 shift cycles. In functional use ``scan_en`` and ``test_mode`` must be held at 0.
 
@@ -202,7 +200,9 @@ Reset sequence
 4. Release the lane resets, at least 40 ``core_clk`` cycles after ``core_rst_n``. A lane is measured at the next epoch strobe after it comes up and is aligned about a block later, as ``LANE_STATUS`` shows.
 5. Write the aiding table over the east port, and start channels with their start commands, each with a start block ahead of ``BLOCK_TIME``.
 
-A lane reset alone, held for at least three lane periods, stops that lane's channels and leaves the others running. The lane is aligned again once it is back, and its channels need new start commands. A core reset alone disables everything in the core domain, and AXI accesses in flight are answered with SLVERR.
+The AXI readies and valids fall with ``axi_rst_n`` itself and stay low while it is low. ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` are cleared to 0, OKAY and OKAY through the two-stage synchronizer, from the second rising edge of ``axi_clk`` after the fall.
+
+A lane reset alone, held for at least three lane periods, stops that lane's channels and leaves the others running. The lane is aligned again once it is back, and its channels need new start commands. A core reset alone disables everything in the core domain. The AXI side sees it at the first rising edge of ``axi_clk`` after ``core_rst_n`` falls (the second, if the fall comes within the reset's path delay and setup time of the first), and accesses in flight are answered with SLVERR. The AXI side registers the core's done flag and read data before it answers, so every access that needs the core is answered one ``axi_clk`` edge after the core has served it.
 
 Hand-off views
 --------------
@@ -235,20 +235,20 @@ Hand-off views
    * - Manifest
      - The list of the delivered files, to check a copy against.
 
-The top's views, netlist, SPEF and GDS come from the top after ECO 1; the partition's are those of release 1.0, unchanged. The stand-alone SDC of each mode carries the clock pin window. ``make handoff-sdc-check`` times the hand-off SDC against the project's constraints with the window on the hand-off's views and parasitics: all 667 compared slacks of each mode and corner agree within 1 ps, and the worst hold of the top's own logic is +0.1095 ns at the fast corner, against +0.1 ns required.
+The views come from the partition after its spare stage (``build/trk_part_eco2``) and the top after its hold and spare stages (``build/trk_top_eco2``), which are revision B. The stand-alone SDC of each mode carries the clock pin window. ``make handoff-sdc-check`` times the hand-off SDC against the project's constraints with the window on the hand-off's views and parasitics: all 667 compared slacks of each mode and corner agree within 1 ps, and the worst hold of the top's own logic is +0.1070 ns at the fast corner, against +0.1 ns required.
 
 The lane-latency report gives, for each run, the latency from the last lane of each word to its write into the sample buffer (11.87 core cycles at most) and from each lane's own pin (13.48 core cycles at most, lane 2), both against the 18-cycle limit, and checks that every lane writes a word in the same cycle.
 
-When the block is timed flat, the partitions' own crossing exceptions must be applied under each partition instance with that partition's lane clock, as our flat timing sessions do. Without them the Gray buses are timed as synchronous paths and fail by about 3 ns.
+When the block is timed flat, the partitions' own crossing exceptions must be applied under each partition instance with that partition's lane clock, as our flat timing sessions do. Without them the Gray buses are timed as synchronous paths and fail.
 
 Speed grade 133
 ---------------
 
-The 133.3 MHz grade is a drop-in for the block above: the same ports, pin shapes, pin order, outline, supply straps, scan chains and reset sequence, checked against release 1.1's routed DEFs of both levels by sign-off's ``frozen`` check. What differs is below. The figures are measured on the grade's routed levels of release 1.2 (``build/trk_part_g133`` and the top after its hold ECO, ``build/trk_top_g133_eco1``), and the slacks come from the grade's worst-path record (``runs/worst_paths_g133.rst``).
+The 133.3 MHz grade is a drop-in for the product above. Sign-off's ``frozen`` check compares its routed levels with the product's (``build/trk_part/final.def`` and ``build/trk_top_eco1/final.def``) and holds the ports, pin shapes, pin order and outline of both. The TopMetal2 supply straps, the partition places, the scan ports and their clocks, and the reset sequence are the same as well. What differs is below. The figures are measured on the grade's routed levels from the same ``make signoff``: the partition (``build/trk_part_g133/final.def``) and the top after its hold stage, which added 91 delay cells (``build/trk_top_g133_eco1/final.def``). The slacks come from the grade's worst-path record (``runs/worst_paths_g133.rst``).
 
 - Clocks. ``core_clk`` runs at 133.3 MHz (7.5 ns) and ``axi_clk`` at 66.7 MHz (15.0 ns), again divided by two from the same source with rising edges aligned, and with the same window of 0.25 ns either way between the two pins. The lane clocks and the scan shift clocks are unchanged.
-- Insertion delays. ``core_clk`` with ``axi_clk`` reach the registers of both levels 1.414 to 1.790 ns after the pin at the slow corner (skew 0.377 ns) and 0.632 to 0.806 ns at the fast corner (skew 0.173 ns), about 0.13 ns earlier than in the 117.6 MHz product, over 21,048 registers. Each lane clock takes 0.407 to 0.412 ns (slow) and 0.176 to 0.179 ns (fast). The grade's deskew budget needs the ``core_clk`` skew between partitions under 0.51 ns, which the block's own tree holds, so the chip adds none inside the block.
-- Port budgets. The chip's budgets in nanoseconds are the same as the product's; at 7.5 ns they leave less inside the block. The worst slacks, functional mode, setup at the slow corner and hold at the fast corner, with the window:
+- Insertion delays. ``core_clk`` with ``axi_clk`` reach the 21,638 registers of both levels 1.583 to 1.901 ns after the pin at the slow corner (skew 0.318 ns) and 0.707 to 0.831 ns at the fast corner (skew 0.124 ns), 0.03 to 0.08 ns later than in the product. Each lane clock takes 0.432 to 0.439 ns (slow) and 0.187 to 0.191 ns (fast). For the grade's deskew budget the clock-tree check holds the ``core_clk`` skew across the levels to 0.5 ns, which the block's own tree meets, so the chip adds none inside the block.
+- Port budgets. The chip's budgets in nanoseconds are the same as the product's, so at 7.5 ns they leave less time inside the block. The worst slacks, functional mode, setup at the slow corner and hold at the fast corner, with the window:
 
 .. list-table::
    :header-rows: 1
@@ -256,26 +256,28 @@ The 133.3 MHz grade is a drop-in for the block above: the same ports, pin shapes
    * - Ports
      - Slack, setup / hold (ns)
    * - ``lane_data0`` .. ``lane_data3``
-     - +13.224 / +2.997
+     - +13.371 / +2.986
    * - ``aid_*``, ``meas_*``
-     - inputs +0.427 / +0.147, outputs +0.970 / +0.353
+     - inputs +0.544 / +0.168, outputs +1.118 / +0.284
    * - ``s_axi_*``
-     - inputs +5.680 / +0.108, outputs +5.574 / +0.169
+     - inputs +5.395 / +0.112, outputs +0.479 / +0.232
    * - ``scan_in*``, ``scan_out*`` (shift mode)
-     - inputs +29.012 / +0.092, outputs +28.694 / +0.323
+     - inputs +28.715 / +0.132, outputs +28.660 / +0.348
    * - between ``core_clk`` and ``axi_clk``
-     - ``core_clk`` to ``axi_clk`` +2.311 / +0.160, ``axi_clk`` to ``core_clk`` +0.576 / +0.261
+     - ``core_clk`` to ``axi_clk`` +4.410 / +0.155, ``axi_clk`` to ``core_clk`` +0.402 / +0.509
 
-- Views. The grade's hand-off comes from ``make GRADE=g133 handoff`` into ``build/g133/handoff``, with the same files and manifest as the product's. Its Liberty views are timed at 7.5 and 15.0 ns, and its stand-alone SDC of each mode carries 7.5 and 15.0 ns and the clock pin window. The grade's views must not be mixed with the product's: a grade top with the product's partition views would be timed against 8.503 ns paths.
-- Function. A top register read answers one ``core_clk`` cycle later than in the product, and the measurement port has a skid stage, so a record may leave one cycle later after ``meas_ready`` rises. Neither changes the AXI or the measurement port's rules (the plan, Speed grade 133).
-- Open items. The grade's top, like the product's, stands at SIGNOFF OPEN on the mutant check (``signoff/pending``). The lane latency from a lane's own pin is 14.06 core cycles at worst (limit 18), 105 ns, against 13.48 cycles (115 ns) in the product.
+- Reset paths. As in the product, the AXI outputs' worst setup slack is the path from ``axi_rst_n`` (``s_axi_rdata[23]``, +0.479 ns within the 1.7 ns left from pin to pin).
+- Scan. The partitions' chains are the product's. Chains 20 and 21 hold 1,429 flops each. The top's own logic thus has 3,060 scan flops and the block 22,220, and the longest chain takes 1,429 shift cycles.
+- Views. The grade's hand-off comes from ``make GRADE=g133 handoff`` into ``build/g133/handoff``, with the same files and manifest as the product's. Its Liberty views are timed at 7.5 and 15.0 ns, and its stand-alone SDC of each mode carries 7.5 and 15.0 ns and the clock pin window. Its ``handoff-sdc-check`` agrees on all 667 compared slacks of each mode and corner within 1 ps, and the top's own hold is +0.1130 ns at the fast corner. The grade's views must not be mixed with the product's: a grade top with the product's partition views would be timed against 8.503 ns paths.
+- Function. The grade is revision A and has no spare groups. ``ID`` reads 0x54524B01, and a write to ``MEAS_LEVEL`` is answered with SLVERR. A top register read answers one ``core_clk`` cycle later than in the product, and the measurement port has a skid stage, so a record may leave one cycle later after ``meas_ready`` rises. Neither of these two changes the AXI or the measurement port's rules (the plan, Speed grade 133).
+- Lane latency. From a lane's own pin it is 14.06 core cycles at worst (lane 2), 105 ns, against 13.48 cycles (115 ns) in the product, and 12.26 cycles from the last lane of a word. The limit is 18 cycles.
+- Open items. The grade's top stands at SIGNOFF OPEN on the mutant check (``signoff/pending``).
 
-Revision B
-----------
+Revision B and spare groups
+---------------------------
 
-Revision B is the top after ECO 2 with its first functional change made in metal (``runs/eco3.rst``). The chip team takes its views from ``make own-checks-eco3`` (or ``make handoff`` with ``PART_FINAL=build/trk_part_eco2 TOP_FINAL=build/trk_top_eco3 CHECKS=build/eco3``) in ``build/eco3/handoff``, with the same files and manifest as the product's, beside the product's ``build/handoff``.
+The 117.6 MHz product is revision B in its RTL and in its layout, and ``make handoff`` delivers it. ``ID`` reads 0x54524B02, a write to ``MEAS_LEVEL`` with all four strobes is answered OKAY and sets the most-held field [24:16] to the beats held, and ``EPOCH_PERIOD`` is loaded only by a write to 0x004 (the interface note, Revision B). Every port, pin and timing rule is the same in both revisions.
 
-- Function. ``ID`` reads 0x54524B02; a write of any value with all four strobes to ``MEAS_LEVEL`` is answered OKAY and sets the most-held field [24:16] to the beats held; ``EPOCH_PERIOD`` is loaded only by a write to 0x004 (the interface note, Revision B). Every port, pin, pin order and timing rule is revision A's.
-- Masks. Only Metal1, Via1, Metal2, Via2 and Metal3 differ from the top after ECO 2: the same cells stand in the same places, fill included, and the wires, vias and fill of Via3 and every layer above are unchanged (sign-off's ``frozen`` check of ``trk_top_eco3``). The partition is ECO 2's, which differs from release 1.1's on every layer, since ECO 2 added its spare groups in an all-layer change; ECO 2 changed the top on every layer too.
-- Spares. The partition holds 35 spare groups and the top 25, each of 18 cells (``runs/eco2.rst``); revision B takes 13 cells and two diodes of eight top groups. The spare flops' clock pins are tied low, so they are no clock sinks, and the scan chains are unchanged.
-- Timing. The flat timing with the window is as the product's within 3 ps (setup +0.646 ns, hold +0.078 ns at worst); every path through a changed net keeps +1.055 ns of setup and +0.244 ns of hold. ``make handoff-sdc-check`` on revision B's views: every compared slack agrees within 1 ps, and the top's own hold keeps +0.1095 ns at the fast corner. Lane latency is 13.48 core cycles from a lane's own pin and 11.87 from the last lane, as in the product.
+- Groups. The partition holds 35 spare groups and the top 25, each of 18 cells: a scan flop, three delay cells, three inverters, two NAND2, two NOR2, an A21OI, an O21AI, a MUX2, an XOR2, an antenna diode and a tie-low and a tie-high cell. The partition's groups lie on a grid over its core, with four more beside lane capture, the loop update, the smoother and the partition registers. The top's groups lie along the east column, beside the AXI slave, the top registers, the collector, deskew control and each column stage, and six along the north strip.
+- Connections. Every spare input is tied to its group's tie-low cell and every output is left open. The spare flops' clock pins are tied low. No spare is a clock tree sink or sits on a scan chain, and the tables above count none of them.
+- Placement. The spare stage added only the groups (630 cells in the partition, 450 in the top) and moved fillers. Every other cell has the same master and place as in the routed partition and in the top after its hold stage.

@@ -263,7 +263,7 @@ Top registers
 Revision B
 ~~~~~~~~~~
 
-Revision B is the product's top after its first metal change (ECO 3). Ports, timing and every other register are as above. Three registers differ:
+The 117.6 MHz product is revision B and the 133.3 MHz grade is revision A. Ports, timing and every other register are as above. Three registers differ:
 
 .. list-table::
    :header-rows: 1

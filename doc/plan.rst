@@ -411,7 +411,7 @@ Top
 
 - The four partitions stacked north to south at the west, lane 0 at the north, 20 um from the west edge, with 37.8 um channels between them (the limit is 60 um). The channels carry few wires and no cells.
 - The two top SRAMs side by side along the north edge above partition 0, R0, with an 85 um logic strip under their pins. The strip carries both memories' interfaces to the east column, about 250 nets at its east end. At 40 um, once the measurement FIFO's read registers sat beside its pins, global routing overflowed there by 75 to 115 tracks, so the channels went from 52.9 to 37.8 um and the strip took the 45 um they gave up. The outline kept its width and lost 3.8 um of height.
-- An east column holds the AXI slave at the north-east under the AXI pins, the collector and aiding logic near the SRAMs and the east pins, the epoch timebase and deskew control at mid-height, and one column stage beside each partition's east pins. It is sized by its north-south routing as well as its cells: about 300 nets cross each cut and the partitions offer no routing above them. It starts 300 um wide and is set from the first global route's congestion. At 300 um the top's global route, with the layer adjustments below, left 2 tracks of overflow on 2 edges, while 350 and 400 um left 62 to 122 beside the partitions' pins, so the column stays at 300 um. In the closing layout it leaves 2 tracks on 2 edges, one each, in the first 15 um east of partition 1, where the column's north-south wires pass. Every such edge keeps free real tracks, and detailed routing closes there with no violation. The partitions' pitch rounds to whole rows, which keeps the channels at 37.8 um.
+- An east column holds the AXI slave at the north-east under the AXI pins, the collector and aiding logic near the SRAMs and the east pins, the epoch timebase and deskew control at mid-height, and one column stage beside each partition's east pins. It is sized by its north-south routing as well as its cells: about 300 nets cross each cut and the partitions offer no routing above them. It starts 300 um wide and is set from the first global route's congestion. At 300 um the top's global route, with the layer adjustments below, left 2 tracks of overflow on 2 edges, while 350 and 400 um left 62 to 122 beside the partitions' pins, so the column stays at 300 um. In the current layout it leaves 6 tracks on 6 edges in the product and 4 on 4 in the grade, one each, in the column's north-south routing beside the column stages. Every such edge keeps free real tracks, and detailed routing closes there with no violation. The partitions' pitch rounds to whole rows, which keeps the channels at 37.8 um.
 - ``core_clk`` enters at mid-height of the east edge. Its trunk runs down the column to the four partitions' pins with equal delay, and the top's own leaves are delayed to the partitions' internal latency.
 - Signals on Metal1 to TopMetal1. Grid on Metal5, TopMetal1 and TopMetal2, and the partitions' TopMetal1 supply pins are joined from TopMetal2.
 
