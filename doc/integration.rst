@@ -271,7 +271,7 @@ The 133.3 MHz grade is a drop-in for the product above. Sign-off's ``frozen`` ch
 - Views. The grade's hand-off comes from ``make GRADE=g133 handoff`` into ``build/g133/handoff``, with the same files and manifest as the product's. Its Liberty views are timed at 7.5 and 15.0 ns, and its stand-alone SDC of each mode carries 7.5 and 15.0 ns and the clock pin window. Its ``handoff-sdc-check`` agrees on all 667 compared slacks of each mode and corner within 1 ps, and the top's own hold is +0.1130 ns at the fast corner. The grade's views must not be mixed with the product's: a grade top with the product's partition views would be timed against 8.503 ns paths.
 - Function. The grade is revision A and has no spare groups. ``ID`` reads 0x54524B01, and a write to ``MEAS_LEVEL`` is answered with SLVERR. A top register read answers one ``core_clk`` cycle later than in the product, and the measurement port has a skid stage, so a record may leave one cycle later after ``meas_ready`` rises. Neither of these two changes the AXI or the measurement port's rules (the plan, Speed grade 133).
 - Lane latency. From a lane's own pin it is 14.06 core cycles at worst (lane 2), 105 ns, against 13.48 cycles (115 ns) in the product, and 12.26 cycles from the last lane of a word. The limit is 18 cycles.
-- Open items. The grade's top stands at SIGNOFF OPEN on the mutant check (``signoff/pending``).
+- Open items. The grade is not signed off: its partition fails sign-off's ``parasitics`` check on one net that the check's extraction splits and the flow's extraction joins, so its top fails ``levels``, and its top's mutant check stands open at 25 of 30 (``signoff/pending``).
 
 Revision B and spare groups
 ---------------------------

@@ -382,6 +382,60 @@ Runs
      - 0 router violations
      - 0 (kit deck)
      - 309,802
+   * - Mended RTL, outline grown with the cells (``mends.rst``)
+     - ``trk_part``
+     - sign-off: FAIL (goals, mutants)
+     - +1.206
+     - 0
+     - +0.071
+     - 0 router violations
+     - 0 (kit deck)
+     - 610,810
+   * - Mended RTL, outline of RTL freeze, after the spare stage (``mends.rst``)
+     - ``trk_part``
+     - sign-off: PASS
+     - +0.433
+     - 0
+     - +0.043
+     - none
+     - 0 (kit deck)
+     - 611,616
+   * - Mended RTL, after the hold and spare stages (``mends.rst``)
+     - ``trk_top``
+     - sign-off: PASS
+     - +0.534
+     - 0
+     - +0.100
+     - 6 tracks on 6 edges
+     - 0 (kit deck)
+     - 304,970
+   * - Mended RTL, grade (``mends.rst``)
+     - ``trk_part_g133``
+     - sign-off: FAIL (parasitics)
+     - +0.375
+     - 0
+     - +0.073
+     - none
+     - 0 (kit deck)
+     - 605,396
+   * - Mended RTL, grade, after the hold stage (``mends.rst``)
+     - ``trk_top_g133``
+     - sign-off: FAIL (levels)
+     - +0.376
+     - 0
+     - +0.117
+     - 4 tracks on 4 edges
+     - 0 (kit deck)
+     - 321,909
+   * - Continuous integration, d0d5887 (``mends.rst``)
+     - both products
+     - placement, early sign-off, benches, coverage, mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - passed in 48 min 1 s
    * - Continuous integration, a05b17c (``release_1.4.rst``)
      - both products and revision B
      - placement, early sign-off, benches, coverage, mutants
@@ -401,6 +455,6 @@ Runs
      - not run
      - passed in 33 min 17 s
 
-WNS and TNS are setup at the slow corner; hold is the fast corner's. The placed rows are core_clk with ideal clocks, the routed rows every path group with extracted parasitics; DRC is the router's checker. Records: ``sizing.rst`` (correlator width), ``early_signoff.rst`` (constraints), ``flow/`` (placed pictures and summaries), ``layout.rst`` and ``layout/`` (clock trees, routing, sign-off and routed pictures), ``reports.rst`` (the project's own checks), ``scan_shift_four_state.rst``, ``signoff_trk_part.rst`` and ``signoff_trk_top.rst`` (the first whole sign-off runs), ``make_signoff.rst`` (every level and check from a clean checkout, with ``signoff.csv``, the sign-off record that it wrote), ``survivor_proofs.rst`` (the top's mutant survivors and the own proofs that stand in for the check's), ``worst_paths.rst`` (five worst setup and hold paths of each level, mode and corner), ``final_netlist_deskew.rst`` (the deskew runs on the routed netlist), ``handoff.rst`` (the hand-off views and their constraint check), ``release_1.0.rst`` (release 1.0), ``eco1.rst`` and ``eco1_paths.rst`` (ECO 1: the clock pin window and hold repair on the routed top, and every endpoint it repaired), ``release_1.1.rst`` (release 1.1), ``grade133_trial.rst`` and ``grade133/`` (the 133.3 MHz grade's values, benches and trial placement, with its placed and routed pictures), ``grade133.rst`` (the grade's closure and sign-off at 7.5 ns), ``worst_paths_g133.rst`` (the grade's worst paths), ``release_1.2.rst`` (release 1.2, both products), ``release_1.3.rst`` (release 1.3: the top's own bench with its history run and the rules for outputs outside their valid cycles), ``eco2.rst`` and ``eco2/`` (spare cells at both levels), ``eco3.rst`` and ``eco3/`` (revision B in Metal1 to Metal3), ``release_1.4.rst`` (what of release 1.4 has run).
+WNS and TNS are setup at the slow corner; hold is the fast corner's. The placed rows are core_clk with ideal clocks, the routed rows every path group with extracted parasitics; DRC is the router's checker. Records: ``sizing.rst`` (correlator width), ``early_signoff.rst`` (constraints), ``flow/`` (placed pictures and summaries), ``layout.rst`` and ``layout/`` (clock trees, routing, sign-off and routed pictures), ``reports.rst`` (the project's own checks), ``scan_shift_four_state.rst``, ``signoff_trk_part.rst`` and ``signoff_trk_top.rst`` (the first whole sign-off runs), ``make_signoff.rst`` (every level and check from a clean checkout, with ``signoff.csv``, the sign-off record that it wrote), ``survivor_proofs.rst`` (the top's mutant survivors and the own proofs that stand in for the check's), ``worst_paths.rst`` (five worst setup and hold paths of each level, mode and corner), ``final_netlist_deskew.rst`` (the deskew runs on the routed netlist), ``handoff.rst`` (the hand-off views and their constraint check), ``release_1.0.rst`` (release 1.0), ``eco1.rst`` and ``eco1_paths.rst`` (ECO 1: the clock pin window and hold repair on the routed top, and every endpoint it repaired), ``release_1.1.rst`` (release 1.1), ``grade133_trial.rst`` and ``grade133/`` (the 133.3 MHz grade's values, benches and trial placement, with its placed and routed pictures), ``grade133.rst`` (the grade's closure and sign-off at 7.5 ns), ``worst_paths_g133.rst`` (the grade's worst paths), ``release_1.2.rst`` (release 1.2, both products), ``release_1.3.rst`` (release 1.3: the top's own bench with its history run and the rules for outputs outside their valid cycles), ``eco2.rst`` and ``eco2/`` (spare cells at both levels), ``eco3.rst`` and ``eco3/`` (revision B in Metal1 to Metal3), ``release_1.4.rst`` (what ran toward release 1.4, which was never made), ``mends.rst`` (the RTL mends, the new layout of both products and its sign-off).
 
-The RTL was frozen at commit 3d97fe7, after the first whole sign-off runs of both levels; every run from the routed rows on is built on it. The speed grade's rows add the grade-only changes selected by ``GRADE_133``.
+The RTL was frozen at commit 3d97fe7, after the first whole sign-off runs of both levels; every run from the routed rows up to ECO 3 is built on it. The speed grade's rows add the grade-only changes selected by ``GRADE_133``. The rows of the mended RTL (``mends.rst``) are built on the RTL of commit 2c7787b, which holds revision B for the product.
