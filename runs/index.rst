@@ -436,6 +436,15 @@ Runs
      - not routed
      - not run
      - passed in 48 min 1 s
+   * - Continuous integration, d6c3c65 (``mends.rst``)
+     - both products
+     - placement, early sign-off, benches, coverage, mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - passed in 29 min 52 s
    * - Continuous integration, a05b17c (``release_1.4.rst``)
      - both products and revision B
      - placement, early sign-off, benches, coverage, mutants

@@ -166,4 +166,4 @@ What failed or was not run
 - The survivor proofs (``make survivors``) were stopped by hand in both runs, to free the machine for CI's trial; their cases name release 1.3's survivors, and the survivors of the new draws are not yet classed by proof.
 - The first ``make signoff`` run (d2d0a5d) was stopped after its partitions, with its own checks; the second began at d0d5887, and the clone was moved to adbe378 (the pending list and a record only) before its tops started, which is the commit that the hand-off manifests name.
 - No ``signoff run --release`` ran on this layout.
-- CI's trial from a fresh clone of d0d5887 (``.ci/run`` with an empty HOME, beside the sign-off) passed in 48 min 1 s: the partitions' and the product top's mutant checks pass, the grade top's stays open on its row (25 of 30).
+- CI's trial from a fresh clone of d0d5887 (``.ci/run`` with an empty HOME, beside the sign-off) passed in 48 min 1 s, and from a fresh clone of d6c3c65, the records' commit, in 29 min 52 s on an otherwise idle machine: the partitions' and the product top's mutant checks pass, the grade top's stays open on its row (25 of 30).
