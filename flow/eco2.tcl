@@ -48,6 +48,7 @@ proc row_width {cells} {
 # groups' places.
 set spare_reach 100.0
 set spare_avoid {}
+set spare_moves {}
 source $::env(SPARES)
 
 proc unit_cells {patterns} {
@@ -111,6 +112,15 @@ if {[info exists spare_grid]} {
       incr index
     }
     set targets [lreplace $targets $best $best [list $unit $ux $uy]]
+  }
+  # Grid points that the level's settings move, by index (row by row from the
+  # south-west corner) to a point in um; units have taken theirs by then.
+  foreach {index point} $spare_moves {
+    if {[lindex $targets $index 0] ne "grid"} {
+      error "eco2: grid point $index is not free to move"
+    }
+    lassign $point x y
+    set targets [lreplace $targets $index $index [list grid [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]]
   }
 } else {
   foreach {unit patterns offsets} $spare_targets {

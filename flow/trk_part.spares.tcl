@@ -9,6 +9,13 @@ set spare_units {
   lane_capture_core {u_lane_capture.u_core_side_reset.* u_lane_capture.u_write_pointer_sync.* u_lane_capture.u_sample_count_sync.* u_lane_capture.u_running_sync.* u_lane_capture.read_pointer*} 1
 }
 
+# Grid point 12 (1395, 271 um) lies in the loop update's dense logic, where
+# the routed layout has no two adjacent rows with room for a group within
+# about 160 um; its group then went to 1389, 76 um, beside point 5's, and
+# left cells up to 260 um from any group around 1410, 350 um. Moved east of
+# that area, its group lands beside the free rows at about 1580, 336 um.
+set spare_moves {12 {1560 330}}
+
 # A group placed here in the first run had a tie net that the router took up
 # to Metal3.
 set spare_avoid {{780 590 880 630}}
