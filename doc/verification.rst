@@ -295,6 +295,35 @@ Grade survivor 12 is not a top register write that passes through the read state
 
 Release 1.3 (``runs/release_1.3.rst``) confirms it: every top catches 25 of 30 by its own bench at a release, with control 19 of 20, the control survivor being 104 of the combined AXI run (Runs, above).
 
+Draws on the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL mends change the design that the mutant check draws from, so its draws from commit d0d5887 on hold other mutants under other numbers. The product's top leaves survivors 1, 12 and 21 (27 of 30 caught), the grade's 1, 11, 12, 14 and 20 (25 of 30). Each is a change that an earlier draw also left, and the cases above answer for them under their new numbers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - The same change in release 1.3's draws
+     - Case
+   * - product 1, grade 1
+     - survivor 1 of both products
+     - ``feed_last_cycle`` (``cases.toml``)
+   * - product 12, grade 11
+     - product 12, grade 11
+     - none: the cycle in which a record leaves, which the interface leaves free
+   * - product 21, grade 20 (``rtl/lane_capture.sv`` line 168)
+     - product 20, grade 19 (line 167)
+     - ``deskew_load_slot`` in each file
+   * - grade 12 (``rtl/top_regs.sv`` line 153)
+     - grade 12 (line 136)
+     - ``cfg_write_cleared`` (``cases_g133.toml``)
+   * - grade 14
+     - product 14
+     - ``code_advance_hold`` (``cases.toml``; the correlator is the same in both products)
+
+Release 1.3's product survivor 9 and grade survivor 8 (``close_wiped`` without reset) are in neither new draw; ``close_wiped_reset`` stays as a proof on the mended ``corr_accum``.
+
 Model cases
 -----------
 

@@ -427,6 +427,24 @@ Runs
      - 4 tracks on 4 edges
      - 0 (kit deck)
      - 321,909
+   * - Mended RTL, spare groups moved (``mends.rst``, ee58a27)
+     - ``trk_part``
+     - sign-off: PASS
+     - +0.433
+     - 0
+     - +0.043
+     - none
+     - 0 (kit deck)
+     - 611,616
+   * - Mended RTL, spare groups moved (``mends.rst``, ee58a27)
+     - ``trk_top``
+     - sign-off: PASS
+     - +0.534
+     - 0
+     - +0.100
+     - 6 tracks on 6 edges
+     - 0 (kit deck)
+     - 304,970
    * - Continuous integration, d0d5887 (``mends.rst``)
      - both products
      - placement, early sign-off, benches, coverage, mutants

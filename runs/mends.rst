@@ -100,13 +100,13 @@ Sign-off
      - Verdict
      - Figures
    * - ``trk_part``
-     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed (30 on the moved spare groups, below)
      - setup +0.433 ns (slow), hold +0.043 ns (fast); mutants 26 of 30, control 20 of 20; lines 99.3%, branches 98.1%; ``frozen`` 8 of 8 against the routed partition before the spare stage, ``goals`` 595 cells added (at most 630), none removed, resized or moved; static drop 0.051%; DRC, LVS and antennas clean; 37,474 cells
    * - ``trk_part_g133``
      - SIGNOFF FAIL, 28 passed; failed: ``parasitics``
      - one net of 37,741 (``net3125``) left in two pieces by the check's extraction at every corner, while the flow's extraction joins it and routing and LVS pass (``signoff/pending``); setup +0.375 ns, hold +0.073 ns; mutants 26 of 30, control 20 of 20; lines 99.3%, branches 98.1%; ``frozen`` 4 of 4 against the product's partition; static drop 0.063%; DRC, LVS and antennas clean; 37,613 cells
    * - ``trk_top``
-     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed (31 on the moved spare groups, below)
      - setup +0.534 ns, hold +0.100 ns, with the window; mutants 27 of 30 (survivors 1, 12 and 21), control 20 of 20; lines 99.1%, branches 97.9%; ``frozen`` 8 of 8 against the top after the hold stage, ``goals`` 425 cells added (at most 450), none removed, resized or moved; ``levels`` on ``trk_part``'s run; static drop 0.110%; DRC, LVS and antennas clean; 16,471 cells
    * - ``trk_top_g133``
      - SIGNOFF FAIL, 28 passed; failed: ``levels``; open: ``mutants``
@@ -153,7 +153,7 @@ Beside the sign-off, on the same build (``build/reports``, ``build/g133/reports`
      - 667 slacks of each mode and corner agree within 1 ps; top's own hold +0.1070 ns (fast)
      - 667 agree within 1 ps; top's own hold +0.1130 ns (fast)
    * - Spare groups (``make spares-check``)
-     - FAIL at both levels (below)
+     - FAIL at both levels on these groups; PASS once they were moved (below)
      - no spare groups
 
 The window self-test passes: the product's top before the hold stage misses the flat timing's own hold limit on four paths (worst +0.013 ns). The lane-latency self-test fails at 13 cycles on a lane's own pin, as it must.
@@ -161,9 +161,37 @@ The window self-test passes: the product's top before the hold stage misses the 
 What failed or was not run
 --------------------------
 
-- The spare groups' check fails on the new layout at both levels. In the partition 20 of 36,844 cells lie farther than the plan's 250 um from a group's centre, the farthest (``rebuffer5233``) at 260.3 um; every other rule holds (35 groups of the 18-cell mix, ties, tie layers, fences, SRAM distance, reach of each named unit). In the top, ``spare_13``, which the spare stage sets at ``u_column1``'s centre, was placed in free rows of the channel between partitions 1 and 2, at x = 1,772.64 um, west of the east column; every other rule holds. The spare stage's targets were set on release 1.1's layout and must be moved for this one, and then the spare stage and both product sign-offs must run again. The top's check was run by hand on the same DEF, since make stops the rule at the partition's failure.
+- The spare groups' check failed on this run's layout at both levels; the groups were then moved (next section).
 - ``trk_part_g133`` fails sign-off on ``parasitics`` alone (``signoff/pending``, a ``tool:`` row), so the grade's top cannot pass ``levels``.
 - The survivor proofs (``make survivors``) were stopped by hand in both runs, to free the machine for CI's trial; their cases name release 1.3's survivors, and the survivors of the new draws are not yet classed by proof.
 - The first ``make signoff`` run (d2d0a5d) was stopped after its partitions, with its own checks; the second began at d0d5887, and the clone was moved to adbe378 (the pending list and a record only) before its tops started, which is the commit that the hand-off manifests name.
 - No ``signoff run --release`` ran on this layout.
 - CI's trial from a fresh clone of d0d5887 (``.ci/run`` with an empty HOME, beside the sign-off) passed in 48 min 1 s, and from a fresh clone of d6c3c65, the records' commit, in 29 min 52 s on an otherwise idle machine: the partitions' and the product top's mutant checks pass, the grade top's stays open on its row (25 of 30).
+
+The spare groups moved
+----------------------
+
+On the layout above the spare groups' check (``make spares-check``) failed at both levels, since the spare stage's targets had been set on release 1.1's layout:
+
+- Partition: 20 of 36,844 cells lay farther than the plan's 250 um from a group's centre, the farthest (``rebuffer5233``) at 260.3 um, all around 1,410, 350 um. The grid point there (1,395, 271 um, point 12 of the 7 by 5 grid) lies in the loop update's dense logic, where the routed layout has no two adjacent rows with room for a group within about 160 um outside fillers under other nets' Metal1; its group went to 1,389, 76 um, beside the next point's group, and left the hole.
+- Top: ``spare_13``, the deskew control's group 60 um north of the unit's centre, went to the free rows of the channel west of the east column (x = 1,772.64 um); around that centre the routed layout has room for one group in the column, at its west edge.
+
+Commit ee58a27 moves the targets: the spare stage takes a list of grid points to move (``spare_moves`` in ``flow/eco2.tcl``), and the partition's settings move point 12 to 1,560, 330 um, east of the dense logic, where its group lands at 1,580, 336 um; the top's deskew groups lie 150 and 250 um south of the centre. ``make eco2`` then rebuilt both levels' spare stages from the same routed databases: 35 and 25 groups of the 18-cell mix, tie nets on Metal1 and Metal2, no router or antenna violation, no wiring fault beyond the start's. ``make spares-check`` passes at both levels: every partition cell within 234.4 um of a group (farthest ``_32358_``), the top's 25 groups in the east column or the north strip, every unit's reach met (the deskew control with 12 groups within 100 um of its cells).
+
+Sign-off ran again on these databases (``signoff run signoff/trk_part.toml -j 6 --record``, then ``signoff run signoff/trk_top.toml -j 8 --record`` once the partition had passed), and the product's own checks beside them (``make -k`` of the own-check list with ``RECORD=--record``, which renewed ``runs/worst_paths.rst`` and ``runs/eco1_paths.rst``), on the working checkout of ee58a27:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Figures
+   * - ``trk_part``
+     - SIGNOFF PASS, 30 passed
+     - setup +0.433 ns (slow), hold +0.043 ns (fast); mutants 26 of 30 (survivors 7, 8, 16, 21), control 20 of 20; lines 99.3%, branches 98.1%; ``frozen`` 8 of 8, ``goals`` 595 cells added (at most 630), none removed, resized or moved; static drop 0.051%; DRC, LVS and antennas clean
+   * - ``trk_top``
+     - SIGNOFF PASS, 31 passed
+     - setup +0.534 ns, hold +0.100 ns, with the window; mutants 27 of 30 (survivors 1, 12, 21; 5 others proved equivalent, 3 set aside by rule and redrawn), control 20 of 20; lines 99.1%, branches 97.9%; ``frozen`` 8 of 8, ``goals`` 425 cells added (at most 450), none removed, resized or moved; ``levels`` on ``trk_part``'s run; static drop 0.110%; DRC, LVS and antennas clean
+
+Every own check of the product passed, with the figures of the table above to the last digit (flat timing +0.519 / +6.778 ns setup, +0.050 ns hold, top's own hold +0.150 ns; clock trees; Gray buses; lane latency 13.48 / 11.87; deskew on the final netlists, 4 runs; scan shift; four-state; hand-off, 667 slacks within 1 ps, own hold +0.1070 ns; the window and lane-latency self-tests), and the worst-path record moved by at most 1 ps. ``runs/signoff.csv`` changed in two wire lengths and one hold figure in the sixth digit.
+

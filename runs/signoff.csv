@@ -12,7 +12,7 @@ trk_part,power_mw,21.9777
 trk_part,setup_slack_ns,0.433126
 trk_part,synth_cells,31821
 trk_part,timed_endpoints,24397
-trk_part,wire_length_um,2.0191e+06
+trk_part,wire_length_um,2.01909e+06
 trk_part_eco2,bench_block_cycles,2891
 trk_part_eco2,cell_area_um2,586530
 trk_part_eco2,core_area_um2,1.56496e+06
@@ -47,14 +47,14 @@ trk_top,core_area_um2,8.24871e+06
 trk_top,die_area_um2,8.31833e+06
 trk_top,excepted_endpoints,292
 trk_top,exceptions,11
-trk_top,hold_slack_ns,0.099817
+trk_top,hold_slack_ns,0.099815
 trk_top,max_delays_ns,8.5
 trk_top,period_ns,8.503
 trk_top,power_mw,106.8
 trk_top,setup_slack_ns,0.534403
 trk_top,synth_cells,10615
 trk_top,timed_endpoints,16132
-trk_top,wire_length_um,2.35456e+06
+trk_top,wire_length_um,2.35455e+06
 trk_top_eco1,bench_block_cycles,2891
 trk_top_eco1,cell_area_um2,304041
 trk_top_eco1,core_area_um2,8.24871e+06
