@@ -324,6 +324,8 @@ The RTL mends change the design that the mutant check draws from, so its draws f
 
 Release 1.3's product survivor 9 and grade survivor 8 (``close_wiped`` without reset) are in neither new draw; ``close_wiped_reset`` stays as a proof on the mended ``corr_accum``.
 
+``make survivors SURVIVOR_THREADS=2`` on the mended RTL (commit ee58a27's cases, two threads a case beside sign-off runs, load about 15 on 15 cores) answered 4 of the product's 8 cases and 1 of the grade's 5 as expected: ``close_wiped_reset`` equivalent (24 s), the correlator's and ``corr_accum``'s failing cases and ``cfg_write_cleared_at_top_regs`` different. Every case on the whole top, in both files, and ``feed_last_cycle`` and ``code_advance_hold`` ended without an answer within their 2,400 s (exit 2), so they fail, as listed misses; ``code_advance_hold`` had been proved in 191 s to six minutes at four threads on release 1.3's RTL; run again alone at four threads on the mended RTL (``python3 tools/survivors.py --cases tests/survivors/cases.toml --only code_advance_hold --threads 4``), it was proved equivalent in 1,273 s, which answers for the grade's survivor 14.
+
 Model cases
 -----------
 

@@ -445,6 +445,51 @@ Runs
      - 6 tracks on 6 edges
      - 0 (kit deck)
      - 304,970
+   * - Mended RTL, release runs (``mends.rst``, b4077d2)
+     - ``trk_part``
+     - sign-off --release: PASS
+     - +0.433
+     - 0
+     - +0.043
+     - none
+     - 0 (kit deck)
+     - 611,616
+   * - Mended RTL, release runs (``mends.rst``, b4077d2)
+     - ``trk_top``
+     - sign-off --release: PASS
+     - +0.534
+     - 0
+     - +0.100
+     - 6 tracks on 6 edges
+     - 0 (kit deck)
+     - 304,970
+   * - Mended RTL, grade again (``mends.rst``, b4077d2)
+     - ``trk_part_g133``
+     - sign-off: OPEN (parasitics)
+     - +0.375
+     - 0
+     - +0.073
+     - none
+     - 0 (kit deck)
+     - 605,396
+   * - Mended RTL, grade again (``mends.rst``, b4077d2)
+     - ``trk_top_g133``
+     - sign-off: OPEN (mutants, levels)
+     - +0.376
+     - 0
+     - +0.117
+     - 4 tracks on 4 edges
+     - 0 (kit deck)
+     - 321,909
+   * - Continuous integration, b4077d2 (``mends.rst``)
+     - both products
+     - placement, early sign-off, benches, coverage, mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - passed in 34 min 34 s
    * - Continuous integration, d0d5887 (``mends.rst``)
      - both products
      - placement, early sign-off, benches, coverage, mutants

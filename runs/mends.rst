@@ -163,9 +163,9 @@ What failed or was not run
 
 - The spare groups' check failed on this run's layout at both levels; the groups were then moved (next section).
 - ``trk_part_g133`` fails sign-off on ``parasitics`` alone (``signoff/pending``, a ``tool:`` row), so the grade's top cannot pass ``levels``.
-- The survivor proofs (``make survivors``) were stopped by hand in both runs, to free the machine for CI's trial; their cases name release 1.3's survivors, and the survivors of the new draws are not yet classed by proof.
+- The survivor proofs (``make survivors``) were stopped by hand in both runs, to free the machine for CI's trial; their cases name release 1.3's survivors, and the survivors of the new draws were not yet classed by proof in this run (they are since: Survivor proofs on the mended RTL, below).
 - The first ``make signoff`` run (d2d0a5d) was stopped after its partitions, with its own checks; the second began at d0d5887, and the clone was moved to adbe378 (the pending list and a record only) before its tops started, which is the commit that the hand-off manifests name.
-- No ``signoff run --release`` ran on this layout.
+- No ``signoff run --release`` ran in this run (the product's release runs followed on the moved spare groups: Release runs of the product, below).
 - CI's trial from a fresh clone of d0d5887 (``.ci/run`` with an empty HOME, beside the sign-off) passed in 48 min 1 s, and from a fresh clone of d6c3c65, the records' commit, in 29 min 52 s on an otherwise idle machine: the partitions' and the product top's mutant checks pass, the grade top's stays open on its row (25 of 30).
 
 The spare groups moved
@@ -194,4 +194,74 @@ Sign-off ran again on these databases (``signoff run signoff/trk_part.toml -j 6 
      - setup +0.534 ns, hold +0.100 ns, with the window; mutants 27 of 30 (survivors 1, 12, 21; 5 others proved equivalent, 3 set aside by rule and redrawn), control 20 of 20; lines 99.1%, branches 97.9%; ``frozen`` 8 of 8, ``goals`` 425 cells added (at most 450), none removed, resized or moved; ``levels`` on ``trk_part``'s run; static drop 0.110%; DRC, LVS and antennas clean
 
 Every own check of the product passed, with the figures of the table above to the last digit (flat timing +0.519 / +6.778 ns setup, +0.050 ns hold, top's own hold +0.150 ns; clock trees; Gray buses; lane latency 13.48 / 11.87; deskew on the final netlists, 4 runs; scan shift; four-state; hand-off, 667 slacks within 1 ps, own hold +0.1070 ns; the window and lane-latency self-tests), and the worst-path record moved by at most 1 ps. ``runs/signoff.csv`` changed in two wire lengths and one hold figure in the sixth digit.
+
+Release runs of the product
+---------------------------
+
+``signoff run --release`` then ran on the same build and working checkout (commit b4077d2, which adds only records and a pending row to ee58a27), each configuration in its own output folder, in dependency order: ``signoff run signoff/trk_part.toml --release -j 4 --out build/signoff/release_trk_part`` first, beside the top's plain run, and ``signoff run signoff/trk_top.toml --release -j 6 --out build/signoff/release_trk_top`` once the partition's release run had passed (its ``levels`` check read ``build/signoff/release_trk_part/report.json``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict at the release bars
+     - Figures
+   * - ``trk_part``
+     - SIGNOFF PASS, 31 passed (``record``: 16 of 16 figures within their tolerance of ``runs/signoff.csv``)
+     - as the plain run above; mutants 26 of 30, control 20 of 20
+   * - ``trk_top``
+     - SIGNOFF PASS, 32 passed (``levels`` on the partition's release run, ``record`` within tolerance)
+     - as the plain run above; mutants 27 of 30 (5 others proved equivalent, 3 set aside), control 20 of 20
+
+The 117.6 MHz product therefore meets every sign-off check at both levels, the release bars included, on this layout. No release number is given to it here: the plan's release 1.4 was to carry release 1.1's layout with ECO 2 and ECO 3 (``release_1.4.rst``), which this layout replaces.
+
+The grade's sign-off again
+--------------------------
+
+The grade's layout is unchanged. Its partition's parasitics fault was tried again (``signoff run signoff/trk_part_g133.toml --only parasitics -j 4`` into its own folder: the same split of ``net3125`` at every corner), and scratch extractions with the check's own script and rules on edited copies of the DEF showed that neither the route's leading Metal2 patch nor the check's via resistances cause it; the check's extraction drops the Metal3 wire between the driver's via stack and the loads' Metal2 tree. The grade top's ``levels`` check, which fails only because that partition run does not pass, got a ``tool:`` row that names the partition's row as its cause (commit b4077d2). Then, on the same build and checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Figures
+   * - ``trk_part_g133`` (``-j 3 --record``)
+     - SIGNOFF OPEN, 29 passed; open: ``parasitics``
+     - setup +0.375 ns, hold +0.073 ns; mutants 26 of 30, control 20 of 20; lines 99.3%; static drop 0.063%; DRC, LVS and antennas clean
+   * - ``trk_top_g133`` (``-j 4 --record``, after the partition)
+     - SIGNOFF OPEN, 29 passed; open: ``mutants``, ``levels``
+     - setup +0.376 ns, hold +0.117 ns, with the window; mutants 25 of 30 (4 others proved equivalent, 3 set aside), control 20 of 20; lines 99.2%; static drop 0.174%; DRC, LVS and antennas clean
+
+Every failure of both grade runs is now on the pending list, each a ``tool:`` row, so the verdicts are OPEN where they were FAIL; the grade is not signed off. ``runs/signoff.csv`` kept the same figures.
+
+Survivor proofs on the mended RTL
+---------------------------------
+
+``make survivors SURVIVOR_THREADS=2`` ran on the same checkout beside the release and grade sign-off runs (load about 15 on 15 cores), with the cases renumbered for the new draws (test plan, Draws on the mended RTL):
+
+.. code-block:: text
+
+   product cases (tests/survivors/cases.toml): 4 of 8 as expected
+   PASS  close_wiped_reset            equivalent, 24 s
+   FAIL  code_advance_hold            no answer, 2,247 s (exit 2)
+   FAIL  feed_last_cycle              no answer, 2,252 s (exit 2)
+   FAIL  deskew_load_slot             no answer, 2,018 s (exit 2)
+   PASS  close_wiped_without_close    different, 3 s
+   PASS  code_advance_step            different, 54 s
+   PASS  feed_first_cycle             different, 57 s
+   FAIL  lane_lost_without_up         no answer, 2,426 s (exit 2)
+   grade cases (tests/survivors/cases_g133.toml): 1 of 5 as expected
+   FAIL  deskew_load_slot             no answer, 2,111 s (exit 2)
+   FAIL  cfg_write_cleared            no answer, 2,231 s (exit 2)
+   PASS  cfg_write_cleared_at_top_regs different, 3 s
+   FAIL  lane_lost_without_up         no answer, 2,433 s (exit 2)
+   FAIL  top_write_through_read       no answer, 2,124 s (exit 2)
+
+``code_advance_hold`` alone at four threads (``python3 tools/survivors.py --cases tests/survivors/cases.toml --only code_advance_hold --threads 4``) then proved the change equivalent in 1,273 s, which answers for the grade top's survivor 14. The other failures stand as listed misses: the cases on the whole top had no answer at two threads here, as the grade's had none at two threads in release 1.3; survivors 1 and 21 (grade 20) stay undecided after the three earlier attempts.
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a fresh clone of b4077d2 with an empty HOME passed in 34 min 34 s (2,074 s), beside the grade's sign-off runs and the survivor proofs: the partitions' and the product top's mutant checks pass, the grade top's stays open on its row (25 of 30), and the layout lane passed.
 
