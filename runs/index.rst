@@ -481,6 +481,15 @@ Runs
      - 4 tracks on 4 edges
      - 0 (kit deck)
      - 321,909
+   * - Continuous integration, c375df1 (``mends.rst``)
+     - both products
+     - placement, early sign-off, benches, coverage, mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - passed in 29 min 22 s
    * - Continuous integration, b4077d2 (``mends.rst``)
      - both products
      - placement, early sign-off, benches, coverage, mutants

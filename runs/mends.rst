@@ -263,5 +263,5 @@ Survivor proofs on the mended RTL
 Continuous integration
 ----------------------
 
-``.ci/run`` from a fresh clone of b4077d2 with an empty HOME passed in 34 min 34 s (2,074 s), beside the grade's sign-off runs and the survivor proofs: the partitions' and the product top's mutant checks pass, the grade top's stays open on its row (25 of 30), and the layout lane passed.
+``.ci/run`` from a fresh clone of b4077d2 with an empty HOME passed in 34 min 34 s (2,074 s), beside the grade's sign-off runs and the survivor proofs: the partitions' and the product top's mutant checks pass, the grade top's stays open on its row (25 of 30), and the layout lane passed. From a fresh clone of c375df1, the records' commit, it passed in 29 min 22 s (1,762 s) on an otherwise idle machine.
 
